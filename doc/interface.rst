@@ -31,14 +31,18 @@ The specification derives this length from the synchronizer depths.
 
 A core reset alone empties the grid, the lanes, the estimate store and the profile pipeline.
 It clears the status, flags and counters, and the profile memories keep their contents.
-It keeps the APB registers, and an APB transfer that needs the core ends with PSLVERR while the core is in reset.
+It keeps the APB registers.
+A start or an access from 0x100 on ends with PSLVERR, with no wait state, while the core is in reset and in the first three ``pclk`` cycles after ``rst_n`` rises, until the APB side has seen the release.
 After a core reset, ingress drops beats until a beat with ``re_tuser``, and the profile unit drops taps until a tap with ``tap_tuser``.
 
 An APB reset alone clears the APB registers, ends any handshake on the APB side, and lets the core finish the occasions that it has already captured.
 An APB reset that overlaps the core's copy of a configuration cancels that start, so an occasion runs only with a complete configuration.
+The core commits its copy two ``clk`` cycles after making it, and an APB reset asserted before the copy or in the first ``clk`` cycle after it cancels the start.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``re_tready``, ``tap_tready`` and ``est_tvalid`` are low while the core is in reset, and ``apb_pready`` is low while the APB side is in reset.
+Registers take a reset at the first edge of their clock after the reset pin falls, so these signals are low from that edge until the synchronizer releases the reset.
+A transfer whose setup phase falls in the first two ``pclk`` cycles after ``presetn`` rises waits, with ``apb_pready`` low, until the APB side leaves reset, and is then served.
 
 Ingress stream
 --------------
@@ -69,8 +73,9 @@ An occasion is N_obs observations of 512 tones, sent observation-major: observat
 N_obs is the observation count of the configuration that the occasion was started with.
 The beat with ``re_tuser`` is tone 0 of observation 0.
 
-``re_tready`` is high when a started occasion holds a free grid half, or while ingress drops beats.
+``re_tready`` is high while ingress writes a started occasion, while it drops beats after a missing ``re_tlast``, and while a started occasion holds a free grid half and waits for its first beat.
 It is low while no started occasion is waiting for data, while both grid halves are full, and while ingress pads with zero words.
+``re_tready`` is a register, so in the cycle after ingress stops taking beats it can take one more, which it holds and handles in order.
 At three lanes and eight observations, with the estimate stream always ready, ``re_tready`` stays high through back-to-back occasions.
 
 Framing
@@ -90,6 +95,8 @@ Each event below sets the sticky flag FLAGS.INGRESS_FRAMING and adds one to INGR
      - the observation is complete, and the following beats are dropped up to and including the next beat with ``re_tlast``
    * - ``re_tuser`` on any beat other than the first of an occasion
      - the rest of the current occasion is written as zero words with ``re_tready`` low, and the beat then begins the next started occasion
+   * - beats without ``re_tuser`` after a complete occasion
+     - dropped up to the next beat with ``re_tuser``, and each run of them is one event
    * - beats before the first ``re_tuser`` after a core reset
      - dropped, with no flag
 
@@ -122,6 +129,9 @@ Estimate stream
 Every occasion leaves as 512 beats in tone order.
 The estimate of a disabled cell is exactly zero.
 Beats may leave in bursts and with gaps.
+Within an occasion, beats leave in consecutive cycles while ``est_tready`` is high, and the last beat of one occasion and the first beat of the next are at least five cycles apart.
+The profile unit keeps the restart bits of up to four occasions whose estimates have left and whose taps have not begun.
+While it keeps four, egress does not begin the next occasion, so a transform engine that never returns taps stops the estimate stream after four occasions.
 If ``est_tready`` is held low, both estimate halves fill, the solver waits at the next occasion boundary, the grid then stays full and ``re_tready`` falls.
 No estimate is lost or repeated.
 
@@ -156,14 +166,17 @@ The transform engine returns 256 taps for each of the four cells, cell-major, fo
 The profile unit accumulates the tap power I²+Q² (unsigned, 32 bits) into PROFILE[cell][tap].
 The sum saturates at 2³²−1.
 The occasion's profile-restart bit, captured with its start, makes its taps write the power instead of adding it.
-If taps begin an occasion for which no estimate stream has been sent, they are added, and FLAGS.TAP_FRAMING is set.
+If taps begin an occasion for which no estimate stream has been sent, they are added, FLAGS.TAP_FRAMING is set and TAP_FRAMING_COUNT counts one.
 
-The unit takes a tap at most every other cycle, because it reads the accumulator in one cycle and writes it in the next, so ``tap_tready`` is high at most every other cycle.
-An APB read of PROFILE is inserted between one tap's write and the next tap's read, so it always returns a completed update, and it delays the tap stream by one cycle.
+Each tap's accumulator is read in one cycle and written in a later one, and reads and writes of the unit's single-port memories fall in alternate cycles.
+The unit therefore takes a tap at most every other cycle, and ``tap_tready`` is low for at least one cycle after each tap taken.
+An APB read of PROFILE takes the place of one tap, so it returns the value after the last completed update, and it delays the tap stream by two cycles.
 
 ``tap_tlast`` and ``tap_tuser`` are checked per cell exactly as ``re_tlast`` and ``re_tuser`` are per observation.
 A zero tap pads a short cell, and dropping runs through the next ``tap_tlast`` or up to a ``tap_tuser``.
+Taps that arrive after a complete occasion and before the next ``tap_tuser`` are dropped, and each run of them is one event.
 Each event sets FLAGS.TAP_FRAMING and adds one to TAP_FRAMING_COUNT.
+A tap that shows two events, such as a ``tap_tuser`` with ``tap_tlast`` on tap 0 when no estimate stream has been sent, counts once.
 
 APB
 ---
@@ -197,9 +210,30 @@ APB
      - level interrupt in the ``pclk`` domain
 
 Registers below 0x100 are in the ``pclk`` domain and answer with no wait state.
-Registers from 0x100 on are in the ``clk`` domain and are reached through the readout handshake, which takes a few ``pclk`` cycles.
+Registers from 0x100 on are in the ``clk`` domain and are reached through the readout handshake.
+An access from 0x100 to 0x11C ends after four wait states, and a PROFILE read after five.
 An access to an address that is not listed, or a write to a read-only register, ends with PSLVERR and changes nothing.
 Read data is zero on PSLVERR.
+``apb_paddr[1:0]`` are ignored.
+Bits that a register does not hold are ignored on a write and read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - outcome
+   * - an address that is not listed
+     - PSLVERR, no wait state
+   * - a write to IRQ_STATUS, STATUS or PROFILE
+     - PSLVERR, no wait state
+   * - a write to OBS_COUNT of a 32-bit value outside 1 to 8
+     - PSLVERR, no wait state, the register is unchanged
+   * - START, or an access from 0x100 on, while the core is in reset or in the first three ``pclk`` cycles after ``rst_n`` rises
+     - PSLVERR, no wait state
+   * - START, or an access from 0x100 on, when a core reset is asserted before the transfer ends
+     - PSLVERR after at most the usual wait, or OKAY if the reset is asserted in the last two cycles
+   * - START with the pending slot full
+     - PSLVERR after four wait states
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +334,7 @@ Starting an occasion
 
 Software writes OBS_COUNT, CELL_ENABLE, the weights and the seeds, then writes CTRL with START set.
 PROFILE_RESTART in the same write marks this occasion as the first of a new profile.
-The write is held, with ``apb_pready`` low, until the core has copied the configuration into its one pending slot.
+The write is held, with ``apb_pready`` low, until the core has copied the configuration into its one pending slot, which takes four wait states.
 The configuration then travels with the occasion, so software can write the next one at once.
 The pending occasion leaves the slot when a grid half is free for it.
 
@@ -312,13 +346,15 @@ The pending occasion leaves the slot when a grid half is free for it.
    * - START with the pending slot empty
      - the configuration is copied, the write ends OKAY and the occasion runs
    * - START with the pending slot full
-     - the write ends with PSLVERR at once and nothing changes
-   * - START while the core is in reset, or a core reset before the copy
+     - the write ends with PSLVERR after the same wait and nothing changes
+   * - START while the core is in reset, or a core reset asserted earlier than two ``pclk`` cycles before the write would end
      - the write ends with PSLVERR and no occasion is added
-   * - a core reset after the write ended OKAY
+   * - a core reset asserted in the last two cycles of the write, or after it ended OKAY
      - the occasion is lost with the rest of the core's state
    * - an APB reset during the write
      - the transfer is abandoned; the occasion runs with the complete configuration as written, or does not run at all
+   * - an APB reset asserted before the core copies the configuration, or in the first ``clk`` cycle after the copy
+     - the occasion does not run
    * - a configuration write after START ended
      - affects only later starts
    * - CTRL written with START clear
@@ -336,9 +372,11 @@ Concurrent requests
      - the read returns the value after the last completed update
    * - a FLAGS write of one and the same flag's event in one cycle
      - the flag stays set
+   * - a FLAGS or counter write and an APB reset
+     - the transfer is abandoned; the write acts completely or not at all, and not at all if the reset is asserted before the core copies the request or in the first ``clk`` cycle after the copy
    * - a counter write and the counter's event in one cycle
      - the counter reads one afterwards
    * - ingress and the grid reader
      - never use one macro in one cycle; a word is never read before it is written
    * - both resets together
-     - the block returns to its reset state, and the first transfer after both are released is served normally
+     - the block returns to its reset state; the first transfer after both are released is served, except that a START or an access from 0x100 on ends with PSLVERR in the first three ``pclk`` cycles after ``rst_n`` rises
