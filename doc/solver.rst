@@ -45,8 +45,8 @@ Widths count the sign bit. Every multiplier operand is an 18-bit value, signed o
      - 18-bit signed, 1 fraction bit
      - ±65536 in units of the resource elements, saturated
    * - pivot d, partial pivot d′
-     - 27-bit signed, 16 fraction bits
-     - saturated
+     - 27-bit signed from dispatch, 29-bit signed in the lane, 16 fraction bits
+     - dispatch saturates, lane updates need no saturation
    * - reciprocal r
      - mantissa 18-bit unsigned, 18 fraction bits, exponent e from 0 to 17
      - r = mantissa·2⁻¹⁸·2^(8−e)
@@ -76,8 +76,8 @@ Dispatch forms, for each tone, everything that depends on r_0 alone.
 #. Pivots: d_j = sat27(d_jj − min(⌊|a_j0|²·m_0 / 2^sh⌋, 2²⁶−1)) with sh = 2k − 6 + e_0, for j = 1, 2, 3.
    The term is truncated, as in the lane. d_2 and d_3 at this point are the partial pivots d′_2 and d′_3.
 #. Column terms: u_21, u_31 and c_32 (the part of u_32 that needs only r_0) are
-   sat18(round((a_ij·2^sh − g_ij·m_0) / 2^sh)) with g_ij = a_i0·conj(a_j0) and sh = 2k − 5 + e_0,
-   per real and imaginary part, rounded once.
+   sat18(a_ij − round(g_ij·m_0 / 2^sh)) with g_ij = a_i0·conj(a_j0) and sh = 2k − 5 + e_0,
+   per real and imaginary part.
 #. v_0 = r_0·w_0 by the product rule below.
 #. Right-hand side: w_1, z′_2 and z′_3 are sat18(round((z_j·2ᵏ − a_j0·v_0) / 2ᵏ)), per part.
 
@@ -94,7 +94,7 @@ The reciprocal takes a pivot d in the 27-bit format and returns a mantissa, an e
    m in [1, 2) with 17 fraction bits (zero-filled below bit 0), and e = p − 8.
 #. Seed. Bits 16 to 9 of m index a 256-entry table of 12-bit seeds,
    s_i = round(2¹²·512 / (513 + 2i)), the reciprocal of the midpoint of the index's interval. The model's
-   ``seed_table()`` generates it, and the RTL holds the same values as a case statement.
+   ``seed_table()`` and a constant function in ``prse_reciprocal`` compute it from this formula.
 #. Newton-Raphson. t = ⌊(2³⁰ + 2¹¹ − 1 − s·m) / 2¹²⌋, which is 2 − round(s·m) with 17 fraction bits.
    The mantissa is ⌊(s·t + 2¹⁰) / 2¹¹⌋.
 
@@ -107,12 +107,14 @@ Products with a reciprocal use its mantissa as one operand, and the exponent set
 
 * Product rule (v and h): q = sat19(⌊(x·m + 2^(9+e)) / 2^(9+e)⌋) for an s16.1 value x. The 18-bit result is q / 2
   (rounded to 1 fraction bit), and the estimate is sat16(⌊(q + 1) / 4⌋), so an estimate is rounded only once.
-* Pivot update: d = sat27(d′ − min(⌊x_m·m / 2^sh⌋, 2²⁶−1)) with sh = 42 + e − n for a normalized |u|²
-  (x_m, n). The term is truncated, and a shift of 36 or more gives a zero term.
+* Pivot update: d = d′ − min(⌊x_m·m / 2^sh⌋, 2²⁶−1) with sh = 42 + e − n for a normalized |u|²
+  (x_m, n). The term is truncated, and a shift of 36 or more gives a zero term. Two updates of a 27-bit
+  partial pivot stay within 29 bits, so the loop's subtraction has no saturation.
 * |u|² is normalized without rounding: the 18 bits from its leading one, zero-filled.
 * p is normalized by one right shift s = max(0, b − 17) of both parts, where b is the larger count of magnitude bits
   (bits without the sign) of the two parts.
-* u_32 = sat18(c_32 − round(p_m·m_1 / 2^sh)) per part, with sh = 25 + e_1 − s.
+* u_32 = sat18(c_32 − ⌊p_m·m_1 / 2^sh⌋) per part, with sh = 25 + e_1 − s. The product is truncated,
+  which keeps a rounding constant that depends on s out of the multiplier's first stage.
 * Accumulations (w_2, w_3, t_2, t_1, t_0) are exact sums of the base shifted left by 15 and the 18x18 products,
   rounded once to s16.1 and saturated.
 
@@ -127,10 +129,12 @@ and the next one arriving. It has five 18x18 multipliers:
 * unit A (``prse_lane_mac``, two multipliers), for |u|², p, u_32 and the forward substitution,
 * unit B (``prse_lane_mac``, two multipliers), for the back substitution.
 
-Every product takes two register stages: Booth partial products and a carry-save tree with one addend row,
-then the carry-propagate adder. A product with r has a third stage, the shift, rounding and saturation.
-A sum of two products (one part of a complex product, or |u|²) is formed in the second stage,
-and a base or the rounding constant enters as the addend row.
+Every product takes two register stages: radix-4 Booth partial products and a carry-save tree with one addend row,
+then a Kogge-Stone carry-propagate adder. A product with r has a third stage, the shift and saturation.
+A sum of two products (one part of a complex product, or |u|²) is formed in the second stage from the two
+carry-save pairs, and a base or the rounding constant enters as the addend row.
+The rounded sum that ends an accumulation is kept in a register of the unit (one for each part), and the next
+product with r reads it there, so the saturated sum drives no other register.
 
 Each unit uses its multipliers in a window of at most 24 cycles of a tone, and a lane never receives tones less than
 24 cycles apart, so two tones never meet in a unit whatever the gaps between tones.
@@ -153,9 +157,10 @@ Cycle T0 is the cycle in which ``tone_valid`` is high at dispatch. The lane's lo
    * - T0+6 to T0+11
      - eleven products with r_0 on two multipliers, results three cycles after issue
    * - T0+12 to T0+14
-     - right-hand side, one j per cycle, results two cycles after issue
+     - right-hand side, one j per cycle (operands, products, rounding), results three cycles later
    * - T0+9
-     - the lane is loaded (``lane_load``), and it picks up later results at fixed cycles
+     - the lane is loaded (``lane_load``) with d_1 and the tone's record, and it picks up u_21 at L, u_31 at L+1,
+       c_32 and d′_2 at L+3, d′_3 at L+4, w_1 at L+5 (used as it arrives), z′_2 at L+6 and z′_3 at L+7
 
 Dispatch uses each resource for at most six cycles per tone, which is the shortest tone interval (four lanes).
 
@@ -175,7 +180,8 @@ Dispatch uses each resource for at most six cycles per tone, which is the shorte
    * - b+7
      - shift, subtract, saturate: d_{j+1}
 
-In pass 1 the loop multiplier also forms |u_31|²·r_1 at L+7, and the update d″_3 = d′_3 − |u_31|²·r_1 is made at L+9.
+In pass 1 the loop multiplier also forms |u_31|²·r_1 at L+8, and the update d″_3 = d′_3 − |u_31|²·r_1 is made at L+10.
+The multiplicand of every loop product is loaded into a register the cycle before it issues.
 r_3 is ready at L+21.
 
 .. list-table:: Unit A
@@ -270,7 +276,7 @@ The model's ``accuracy()`` compares estimates with the rounded floating-point so
 4 to 8 observations, four cells, weights from 0 to 16, a condition number of G + Λ below 20, and resource elements
 from a random channel with noise at full, half and a tenth of the 16-bit range.
 Over 3,765 such tones, the largest error of a tone (over its eight parts) was
-0 LSB in 18.7%, 1 LSB in 78.1%, 2 LSB in 3.0%, 3 LSB in 0.2%, and 4 LSB in one tone.
+0 LSB in 18.2%, 1 LSB in 78.5%, 2 LSB in 3.0%, 3 LSB in 0.2%, and 5 LSB in one tone.
 
 Ill-conditioned tones lose accuracy like any fixed-point solver, and saturate rather than wrap.
 With one observation, cells with identical sequences and zero weights, the second pivot is exactly zero and saturates,

@@ -10,7 +10,7 @@ Inputs of solve_tone, in the order of the front's tone_gram and tone_mf ports:
 
 GRAM_ORDER = ((1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2))
 
-D_FRAC = 16          # pivot format: 27-bit signed, 16 fraction bits
+D_FRAC = 16          # pivot format: 27-bit signed from dispatch, 29-bit in the lane, 16 fraction bits
 D_WIDTH = 27
 U_FRAC = 15          # Gram and column terms: 18-bit signed, 15 fraction bits
 V_FRAC = 1           # right-hand side, solution: 18-bit signed, 1 fraction bit
@@ -114,11 +114,14 @@ def estimate_from_q(q):
 
 
 def pivot_update(d_partial, x_mantissa, x_bits, recip):
-    """d_partial - |u|^2 r, with |u|^2 = x_mantissa 2^(x_bits - 48); the term is truncated."""
+    """d_partial - |u|^2 r, with |u|^2 = x_mantissa 2^(x_bits - 48); the term is truncated and clamped.
+
+    Not saturated: two updates of a 27-bit partial pivot stay within 29 bits.
+    """
     mantissa, exponent, _ = recip
     shift = 42 + exponent - x_bits
     term = min((x_mantissa * mantissa) >> shift, TERM_MAX)
-    return sat(d_partial - term, D_WIDTH)
+    return d_partial - term
 
 
 def normalize_square(square):
@@ -195,12 +198,12 @@ def column0(gram, mf, cfg):
         term = min((square * mantissa0) >> shift, TERM_MAX)
         return sat(diag[j] - term, D_WIDTH)
 
-    # column terms: a_ij - a_i0 conj(a_j0) r_0, rounded half up as one value
+    # column terms: a_ij - round(a_i0 conj(a_j0) r_0)
     def column(i, j):
         g = complex_mul_conj(a[(i, 0)], a[(j, 0)])
         base = gram_u(a[(i, j)])
         shift = 2 * k - 5 + exponent0
-        return tuple(sat(round_shift((base[p] << shift) - g[p] * mantissa0, shift), WIDTH) for p in range(2))
+        return tuple(sat(base[p] - round_shift(g[p] * mantissa0, shift), WIDTH) for p in range(2))
 
     q0 = (product_q(z[0][0], recip0), product_q(z[0][1], recip0))
     v0 = (solution_from_q(q0[0]), solution_from_q(q0[1]))
@@ -235,12 +238,12 @@ def lane(col):
     d2 = pivot_update(col['d2p'], x21[0], x21[1], recip[1])
     d3pp = pivot_update(col['d3p'], x31[0], x31[1], recip[1])
 
-    # column 2 of L: u_32 = c_32 - u_31 conj(u_21) r_1
+    # column 2 of L: u_32 = c_32 - u_31 conj(u_21) r_1, the product truncated
     p = complex_mul_conj(col['u31'], col['u21'])
     p_re, p_im, p_shift = normalize_pair(*p)
     mantissa1, exponent1, _ = recip[1]
     shift = 25 + exponent1 - p_shift
-    u32 = tuple(sat(col['c32'][i] - round_shift(m * mantissa1, shift), WIDTH) for i, m in enumerate((p_re, p_im)))
+    u32 = tuple(sat(col['c32'][i] - ((m * mantissa1) >> shift), WIDTH) for i, m in enumerate((p_re, p_im)))
 
     # pass 2
     recip[2] = reciprocal(d2)

@@ -91,26 +91,26 @@ module prse_dispatch
   assign gram[4] = (enable[3] & enable[1]) ? tone_gram[4] : '0;
   assign gram[5] = (enable[3] & enable[2]) ? tone_gram[5] : '0;
 
-  function automatic logic [17:0] saturate18(input logic signed [23:0] value);
-    if (value > 24'sd131071) begin
-      return 18'h1FFFF;
-    end else if (value < -24'sd131072) begin
-      return 18'h20000;
-    end else begin
+  function automatic logic [17:0] saturate18(input logic [23:0] value);
+    if (value[23:17] == {7{value[23]}}) begin
       return value[17:0];
+    end else begin
+      return {value[23], {17{~value[23]}}};
     end
   endfunction
 
   // z 2^(1-k), rounded half up
   function automatic logic [17:0] scale_mf(input logic [20:0] value, input logic [1:0] shift);
     logic signed [23:0] wide;
+    logic signed [23:0] scaled;
     wide = 24'(signed'(value));
     case (shift)
-      2'd0:    return saturate18(wide <<< 1);
-      2'd1:    return saturate18(wide);
-      2'd2:    return saturate18((wide + 24'sd1) >>> 1);
-      default: return saturate18((wide + 24'sd2) >>> 2);
+      2'd0:    scaled = wide <<< 1;
+      2'd1:    scaled = wide;
+      2'd2:    scaled = (wide + 24'sd1) >>> 1;
+      default: scaled = (wide + 24'sd2) >>> 2;
     endcase
+    return saturate18(scaled);
   endfunction
 
   always_comb begin
@@ -119,7 +119,12 @@ module prse_dispatch
         z_scaled[c][part] = enable[c] ? scale_mf(tone_mf[c][part], k) : 18'd0;
       end
       if (enable[c]) begin
-        diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << (4'd8 - 4'(k));
+        case (k)
+          2'd0:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 8;
+          2'd1:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 7;
+          2'd2:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 6;
+          default: diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 5;
+        endcase
       end else begin
         diagonal[c] = 27'd1 << 16;
       end
@@ -150,8 +155,15 @@ module prse_dispatch
   // Gram term in s2.15 at scale 2^-k.
   function automatic logic [1:0][17:0] gram_u(input logic [1:0][5:0] value, input logic [1:0] shift);
     logic [1:0][17:0] result;
+    logic [23:0]      wide;
     for (int part = 0; part < 2; part++) begin
-      result[part] = saturate18(24'(signed'(value[part])) <<< (5'd15 - 5'(shift)));
+      wide = 24'(signed'(value[part]));
+      case (shift)
+        2'd0:    result[part] = saturate18(wide << 15);
+        2'd1:    result[part] = saturate18(wide << 14);
+        2'd2:    result[part] = saturate18(wide << 13);
+        default: result[part] = saturate18(wide << 12);
+      endcase
     end
     return result;
   endfunction
@@ -201,8 +213,8 @@ module prse_dispatch
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (step[0]),
-    .d             (s0_d0),
-    .product_issue (1'b0),
+    .d             (29'(signed'(s0_d0))),
+    .product_load  (1'b0),
     .product_x     (18'd0),
     .product       (),
     .r_mantissa    (r0_mantissa),
@@ -210,6 +222,25 @@ module prse_dispatch
     .r_scale       (),
     .r_saturated   (r0_saturated)
   );
+
+  // Exponent of r_0, found from d_0 ahead of the reciprocal: d_0 is at least 1.0, so it never saturates.
+  logic [4:0] d0_lead;
+  logic [4:0] s0_exponent;
+
+  always_comb begin
+    d0_lead = 5'd16;
+    for (int i = 16; i < 26; i++) begin
+      if (s0_d0[i]) begin
+        d0_lead = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      s0_exponent <= d0_lead - 5'd8;
+    end
+  end
 
   // COLUMN STAGE RECORD (T0+6 to T0+11)
   logic [8:0]               s1_index;
@@ -224,6 +255,11 @@ module prse_dispatch
   logic [5:0][1:0][17:0]    s1_u;
   logic [2:0][1:0][5:0]     s1_a0;
   logic [3:0][1:0][17:0]    s1_z;
+  logic [4:0]               s1_pivot_shift;      // 2k - 6 + e0
+  logic [4:0]               s1_column_shift;     // 2k - 5 + e0
+  logic [4:0]               s1_product_shift;    // 9 + e0
+  logic [39:0]              s1_column_round;     // 2^(column shift - 1)
+  logic [39:0]              s1_product_round;    // 2^(product shift)
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
@@ -239,12 +275,17 @@ module prse_dispatch
       s1_u <= s0_u;
       s1_a0 <= s0_a0;
       s1_z <= s0_z;
+      s1_pivot_shift <= {2'd0, s0_k, 1'b0} + s0_exponent - 5'd6;
+      s1_column_shift <= {2'd0, s0_k, 1'b0} + s0_exponent - 5'd5;
+      s1_product_shift <= 5'd9 + s0_exponent;
+      s1_column_round <= 40'd1 << ({2'd0, s0_k, 1'b0} + s0_exponent - 5'd6);
+      s1_product_round <= 40'd1 << (5'd9 + s0_exponent);
     end
   end
 
   // PRODUCTS WITH r_0
-  // Two multipliers, one issue each per cycle from T0+6; results in the third cycle.
-  // Pivot: diagonal - trunc(|a|^2 r0); column term: round(a - g r0); v0 = r0 w0 to 2 fraction bits.
+  // Two multipliers, one issue each per cycle from T0+6, results written in the third cycle.
+  // Pivot d_j - trunc(|a_j0|^2 r0), column term a_ij - round(g_ij r0), and v0 = r0 w0.
   localparam logic [3:0] FIELD_NONE = 4'd0;
   localparam logic [3:0] FIELD_D1 = 4'd1;
   localparam logic [3:0] FIELD_D2 = 4'd2;
@@ -258,114 +299,91 @@ module prse_dispatch
   localparam logic [3:0] FIELD_V0_RE = 4'd10;
   localparam logic [3:0] FIELD_V0_IM = 4'd11;
 
-  logic [4:0]          pivot_shift;
-  logic [4:0]          column_shift;
-  logic [4:0]          product_shift;
-
-  assign pivot_shift = {2'd0, s1_k, 1'b0} + r0_exponent - 5'd6;
-  assign column_shift = {2'd0, s1_k, 1'b0} + r0_exponent - 5'd5;
-  assign product_shift = 5'd9 + r0_exponent;
-
-  function automatic logic [43:0] pivot_addend(input logic [26:0] partial, input logic [4:0] shift);
-    return (44'(partial) << shift) + (44'd1 << shift) - 44'd1;
-  endfunction
-
-  function automatic logic [43:0] column_addend(input logic [17:0] value, input logic [4:0] shift);
-    return (44'(signed'(value)) << shift) + (44'd1 << (shift - 5'd1));
-  endfunction
-
-  logic signed [1:0][18:0] issue_a;
-  logic [1:0]              issue_negate;
-  logic [1:0][43:0]        issue_addend;
+  logic [1:0][18:0]        issue_a;
+  logic [1:0][39:0]        issue_addend;
+  logic [1:0][26:0]        issue_base;
   logic [1:0][4:0]         issue_shift;
   logic [1:0][3:0]         issue_field;
+  logic                    pivot0;
+  logic                    pivot1;
+  logic                    column0;
+  logic                    column1;
+  logic                    product0;
+  logic                    product1;
+
+  function automatic logic [18:0] column_product(input logic [10:0] value);
+    return 19'(signed'(value));
+  endfunction
+
+  assign pivot0 = step[5] | step[10];
+  assign pivot1 = step[9];
+  assign column0 = step[6] | step[7] | step[9];
+  assign column1 = step[5] | step[6] | step[8];
+  assign product0 = step[8];
+  assign product1 = step[7];
+
+  assign issue_a[0] = ({19{step[5]}} & 19'(s1_square[1]))
+                    | ({19{step[6]}} & column_product(s1_g21[1]))
+                    | ({19{step[7]}} & column_product(s1_g31[1]))
+                    | ({19{step[8]}} & 19'(signed'(s1_z[0][1])))
+                    | ({19{step[9]}} & column_product(s1_g32[1]))
+                    | ({19{step[10]}} & 19'(s1_square[3]));
+  assign issue_a[1] = ({19{step[5]}} & column_product(s1_g21[0]))
+                    | ({19{step[6]}} & column_product(s1_g31[0]))
+                    | ({19{step[7]}} & 19'(signed'(s1_z[0][0])))
+                    | ({19{step[8]}} & column_product(s1_g32[0]))
+                    | ({19{step[9]}} & 19'(s1_square[2]));
+  assign issue_base[0] = ({27{step[5]}} & s1_diagonal[1])
+                       | ({27{step[6]}} & 27'(signed'(s1_u[2][1])))
+                       | ({27{step[7]}} & 27'(signed'(s1_u[4][1])))
+                       | ({27{step[9]}} & 27'(signed'(s1_u[5][1])))
+                       | ({27{step[10]}} & s1_diagonal[3]);
+  assign issue_base[1] = ({27{step[5]}} & 27'(signed'(s1_u[2][0])))
+                       | ({27{step[6]}} & 27'(signed'(s1_u[4][0])))
+                       | ({27{step[8]}} & 27'(signed'(s1_u[5][0])))
+                       | ({27{step[9]}} & s1_diagonal[2]);
+  assign issue_addend[0] = ({40{column0}} & s1_column_round) | ({40{product0}} & s1_product_round);
+  assign issue_addend[1] = ({40{column1}} & s1_column_round) | ({40{product1}} & s1_product_round);
+  assign issue_shift[0] = ({5{pivot0}} & s1_pivot_shift) | ({5{column0}} & s1_column_shift) | ({5{product0}} & s1_product_shift);
+  assign issue_shift[1] = ({5{pivot1}} & s1_pivot_shift) | ({5{column1}} & s1_column_shift) | ({5{product1}} & s1_product_shift);
 
   always_comb begin
-    issue_a = '0;
-    issue_negate = 2'b11;
-    issue_addend = '0;
-    issue_shift = {column_shift, column_shift};
     issue_field = {FIELD_NONE, FIELD_NONE};
     case (1'b1)
-      step[5]: begin
-        issue_a[0] = 19'(s1_square[1]);
-        issue_addend[0] = pivot_addend(s1_diagonal[1], pivot_shift);
-        issue_shift[0] = pivot_shift;
-        issue_field[0] = FIELD_D1;
-        issue_a[1] = 19'(signed'(s1_g21[0]));
-        issue_addend[1] = column_addend(s1_u[2][0], column_shift);
-        issue_field[1] = FIELD_U21_RE;
-      end
-      step[6]: begin
-        issue_a[0] = 19'(signed'(s1_g21[1]));
-        issue_addend[0] = column_addend(s1_u[2][1], column_shift);
-        issue_field[0] = FIELD_U21_IM;
-        issue_a[1] = 19'(signed'(s1_g31[0]));
-        issue_addend[1] = column_addend(s1_u[4][0], column_shift);
-        issue_field[1] = FIELD_U31_RE;
-      end
-      step[7]: begin
-        issue_a[0] = 19'(signed'(s1_g31[1]));
-        issue_addend[0] = column_addend(s1_u[4][1], column_shift);
-        issue_field[0] = FIELD_U31_IM;
-        issue_a[1] = 19'(signed'(s1_z[0][0]));
-        issue_negate[1] = 1'b0;
-        issue_addend[1] = 44'd1 << product_shift;
-        issue_shift[1] = product_shift;
-        issue_field[1] = FIELD_V0_RE;
-      end
-      step[8]: begin
-        issue_a[0] = 19'(signed'(s1_z[0][1]));
-        issue_negate[0] = 1'b0;
-        issue_addend[0] = 44'd1 << product_shift;
-        issue_shift[0] = product_shift;
-        issue_field[0] = FIELD_V0_IM;
-        issue_a[1] = 19'(signed'(s1_g32[0]));
-        issue_addend[1] = column_addend(s1_u[5][0], column_shift);
-        issue_field[1] = FIELD_C32_RE;
-      end
-      step[9]: begin
-        issue_a[0] = 19'(signed'(s1_g32[1]));
-        issue_addend[0] = column_addend(s1_u[5][1], column_shift);
-        issue_field[0] = FIELD_C32_IM;
-        issue_a[1] = 19'(s1_square[2]);
-        issue_addend[1] = pivot_addend(s1_diagonal[2], pivot_shift);
-        issue_shift[1] = pivot_shift;
-        issue_field[1] = FIELD_D2;
-      end
-      step[10]: begin
-        issue_a[0] = 19'(s1_square[3]);
-        issue_addend[0] = pivot_addend(s1_diagonal[3], pivot_shift);
-        issue_shift[0] = pivot_shift;
-        issue_field[0] = FIELD_D3;
-      end
-      default: begin
-      end
+      step[5]: issue_field = {FIELD_U21_RE, FIELD_D1};
+      step[6]: issue_field = {FIELD_U31_RE, FIELD_U21_IM};
+      step[7]: issue_field = {FIELD_V0_RE, FIELD_U31_IM};
+      step[8]: issue_field = {FIELD_C32_RE, FIELD_V0_IM};
+      step[9]: issue_field = {FIELD_D2, FIELD_C32_IM};
+      step[10]: issue_field = {FIELD_NONE, FIELD_D3};
+      default: issue_field = {FIELD_NONE, FIELD_NONE};
     endcase
   end
 
-  logic [1:0][43:0] tree_sum;
-  logic [1:0][43:0] tree_carry;
-  logic [1:0][43:0] stage_sum;
-  logic [1:0][43:0] stage_carry;
+  logic [1:0][39:0] tree_sum;
+  logic [1:0][39:0] tree_carry;
+  logic [1:0][39:0] stage_sum;
+  logic [1:0][39:0] stage_carry;
+  logic [1:0][26:0] stage_base;
   logic [1:0][4:0]  stage_shift;
   logic [1:0][3:0]  stage_field;
-  logic [1:0][43:0] adder_sum;
-  logic [1:0][43:0] result;
+  logic [1:0][39:0] adder_sum;
+  logic [1:0][39:0] result;
+  logic [1:0][26:0] result_base;
   logic [1:0][4:0]  result_shift;
   logic [1:0][3:0]  result_field;
 
   for (genvar m = 0; m < 2; m++) begin : g_multiplier
-    prse_lane_multiplier #(.WIDTH(44)) u_multiplier (
+    prse_lane_multiplier #(.WIDTH(40)) u_multiplier (
       .a      (issue_a[m]),
       .b      (19'({1'b0, r0_mantissa})),
-      .negate (issue_negate[m]),
+      .negate (1'b0),
       .addend (issue_addend[m]),
       .sum    (tree_sum[m]),
       .carry  (tree_carry[m])
     );
 
-    prse_lane_adder #(.WIDTH(44)) u_adder (
+    prse_lane_adder #(.WIDTH(40)) u_adder (
       .x        (stage_sum[m]),
       .y        (stage_carry[m]),
       .carry_in (1'b0),
@@ -386,8 +404,10 @@ module prse_dispatch
   always_ff @(posedge clk) begin
     stage_sum <= tree_sum;
     stage_carry <= tree_carry;
+    stage_base <= issue_base;
     stage_shift <= issue_shift;
     result <= adder_sum;
+    result_base <= stage_base;
     result_shift <= stage_shift;
   end
 
@@ -400,39 +420,42 @@ module prse_dispatch
   logic [1:0][17:0] c32;
   logic [1:0][17:0] v0;
 
-  function automatic logic [26:0] saturate27(input logic signed [43:0] value);
-    if (value > 44'sd67108863) begin
-      return 27'h3FFFFFF;
-    end else if (value < -44'sd67108864) begin
-      return 27'h4000000;
-    end else begin
+  function automatic logic [26:0] saturate27(input logic [40:0] value);
+    if (value[40:26] == {15{value[40]}}) begin
       return value[26:0];
-    end
-  endfunction
-
-  function automatic logic [18:0] saturate19(input logic signed [43:0] value);
-    if (value > 44'sd262143) begin
-      return 19'h3FFFF;
-    end else if (value < -44'sd262144) begin
-      return 19'h40000;
     end else begin
-      return value[18:0];
+      return {value[40], {26{~value[40]}}};
     end
   endfunction
 
-  logic signed [1:0][43:0] shifted;
+  function automatic logic [17:0] saturate18_wide(input logic [40:0] value);
+    if (value[40:17] == {24{value[40]}}) begin
+      return value[17:0];
+    end else begin
+      return {value[40], {17{~value[40]}}};
+    end
+  endfunction
+
+  function automatic logic [18:0] saturate19(input logic [40:0] value);
+    if (value[40:18] == {23{value[40]}}) begin
+      return value[18:0];
+    end else begin
+      return {value[40], {18{~value[40]}}};
+    end
+  endfunction
+
+  logic signed [1:0][40:0] shifted;
+  logic signed [1:0][40:0] difference;
   logic [1:0][26:0]        result_pivot;
   logic [1:0][17:0]        result_column;
   logic [1:0][18:0]        result_product;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      shifted[m] = signed'(result[m]) >>> result_shift[m];
-      result_pivot[m] = saturate27(shifted[m]);
-      result_column[m] = saturate18(shifted[m][23:0]);
-      if (shifted[m][43:23] != {21{shifted[m][43]}}) begin
-        result_column[m] = shifted[m][43] ? 18'h20000 : 18'h1FFFF;
-      end
+      shifted[m] = 41'(signed'(result[m]) >>> result_shift[m]);
+      difference[m] = 41'(signed'(result_base[m])) - shifted[m];
+      result_pivot[m] = saturate27(difference[m]);
+      result_column[m] = saturate18_wide(difference[m]);
       result_product[m] = saturate19(shifted[m]);
     end
   end
@@ -471,15 +494,18 @@ module prse_dispatch
   end
 
   // RIGHT-HAND SIDE
-  // z_j - a_j0 v0 for j = 1, 2, 3 at T0+12, T0+13, T0+14, rounded half up to s16.1.
-  logic [1:0][5:0]        rhs_a;
-  logic [1:0][17:0]       rhs_z;
+  // z_j - a_j0 v0 for j = 1, 2, 3 selected at T0+12, T0+13, T0+14, multiplied in the next cycle,
+  // then rounded half up to s16.1 in the third.
   logic [1:0]             rhs_select;
+  logic [1:0]             rhs_field;
+  logic [1:0]             rhs_result_field;
+  logic signed [5:0]      rhs_a_re;
+  logic signed [5:0]      rhs_a_im;
+  logic [1:0][17:0]       rhs_z;
   logic signed [23:0]     rhs_rr;
   logic signed [23:0]     rhs_ii;
   logic signed [23:0]     rhs_ri;
   logic signed [23:0]     rhs_ir;
-  logic [1:0]             rhs_field;
   logic [1:0][17:0]       rhs_base;
   logic [1:0][17:0]       w1;
   logic [1:0][17:0]       z2;
@@ -497,23 +523,36 @@ module prse_dispatch
     end
   end
 
-  assign rhs_a = s2_a0[(rhs_select == 2'd0) ? 2'd0 : rhs_select - 2'd1];
-  assign rhs_z = s2_z[(rhs_select == 2'd0) ? 2'd1 : rhs_select];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rhs_field <= 2'd0;
+      rhs_result_field <= 2'd0;
     end else begin
       rhs_field <= rhs_select;
+      rhs_result_field <= rhs_field;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rhs_select != 2'd0) begin
-      rhs_rr <= 24'(signed'(rhs_a[0])) * 24'(signed'(v0[0]));
-      rhs_ii <= 24'(signed'(rhs_a[1])) * 24'(signed'(v0[1]));
-      rhs_ri <= 24'(signed'(rhs_a[0])) * 24'(signed'(v0[1]));
-      rhs_ir <= 24'(signed'(rhs_a[1])) * 24'(signed'(v0[0]));
+      rhs_a_re <= signed'(s2_a0[rhs_select - 2'd1][0]);
+      rhs_a_im <= signed'(s2_a0[rhs_select - 2'd1][1]);
+      rhs_z <= s2_z[rhs_select];
+    end
+  end
+
+  logic signed [17:0] v0_re;
+  logic signed [17:0] v0_im;
+
+  assign v0_re = signed'(v0[0]);
+  assign v0_im = signed'(v0[1]);
+
+  always_ff @(posedge clk) begin
+    if (rhs_field != 2'd0) begin
+      rhs_rr <= 24'(rhs_a_re * v0_re);
+      rhs_ii <= 24'(rhs_a_im * v0_im);
+      rhs_ri <= 24'(rhs_a_re * v0_im);
+      rhs_ir <= 24'(rhs_a_im * v0_re);
       rhs_base <= rhs_z;
     end
   end
@@ -530,7 +569,7 @@ module prse_dispatch
   assign rhs_value[1] = saturate18(24'(rhs_im >>> s2_k));
 
   always_ff @(posedge clk) begin
-    case (rhs_field)
+    case (rhs_result_field)
       2'd1:    w1 <= rhs_value;
       2'd2:    z2 <= rhs_value;
       2'd3:    z3 <= rhs_value;
@@ -540,7 +579,8 @@ module prse_dispatch
   end
 
   // LANE HAND-OFF
-  // The lane picks up each register below at a fixed cycle after lane_load, before the next tone overwrites it.
+  // The lane picks up each register below at a fixed cycle after lane_load, before the next tone overwrites it:
+  // d1 and the record at L-1, u21 at L, u31 at L+1, c32 and d2 at L+3, d3 at L+4, w1 at L+5, z2 at L+6, z3 at L+7.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_load[lane] = step[8] & (32'(s1_lane) == lane);

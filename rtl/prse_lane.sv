@@ -20,9 +20,9 @@ module prse_lane (
   input  logic [1:0][17:0]       load_c32,         // at L+3
   input  logic [26:0]            load_d2,          // at L+3
   input  logic [26:0]            load_d3,          // at L+4
-  input  logic [1:0][17:0]       load_w1,          // at L+4
-  input  logic [1:0][17:0]       load_z2,          // at L+5
-  input  logic [1:0][17:0]       load_z3,          // at L+6
+  input  logic [1:0][17:0]       load_w1,          // at L+5, and used as it arrives
+  input  logic [1:0][17:0]       load_z2,          // at L+6
+  input  logic [1:0][17:0]       load_z3,          // at L+7
 
   // TO COLLECT
   output logic                   result_valid,     // cycle L+42
@@ -104,22 +104,25 @@ module prse_lane (
     end
     if (cycle[4]) begin
       d3_partial <= load_d3;
-      w1 <= load_w1;
     end
     if (cycle[5]) begin
-      z2 <= load_z2;
+      w1 <= load_w1;
     end
     if (cycle[6]) begin
+      z2 <= load_z2;
+    end
+    if (cycle[7]) begin
       z3 <= load_z3;
     end
   end
 
   // LOOP
-  // Pass j starts at L + 8(j-1); products |u|^2 r issue at L+5, L+7 and L+13 and update a pivot two cycles later.
-  logic [26:0]  d;
-  logic [26:0]  d3_second;
+  // Pass j starts at L + 8(j-1). Products |u|^2 r issue at L+5, L+8 and L+13 (x loaded the cycle before)
+  // and update a pivot two cycles later.
+  logic [28:0]  d;
+  logic [28:0]  d3_second;
   logic         loop_start;
-  logic         loop_issue;
+  logic         loop_load;
   logic [17:0]  loop_x;
   logic [39:0]  loop_product;
   logic [17:0]  r_mantissa;
@@ -130,23 +133,24 @@ module prse_lane (
   logic [5:0]   x21_bits;
   logic [17:0]  x31_mantissa;
   logic [5:0]   x31_bits;
-  logic [17:0]  x32_mantissa;
   logic [5:0]   x32_bits;
+  logic [17:0]  a_square_mantissa;       // unit A normalizer, third stage
   logic [5:0]   x_bits;
   logic [5:0]   update_shift;
-  logic [26:0]  update_partial;
-  logic [26:0]  update_pivot;
+  logic [28:0]  update_partial;
+  logic [28:0]  update_pivot;
 
   assign loop_start = cycle[0] | cycle[8] | cycle[16];
-  assign loop_issue = cycle[5] | cycle[7] | cycle[13];
+  assign loop_load = cycle[4] | cycle[7] | cycle[12];
 
+  // |u32|^2 goes to the multiplier straight from unit A's normalizer.
   always_comb begin
-    if (cycle[5]) begin
+    if (cycle[4]) begin
       loop_x = x21_mantissa;
     end else if (cycle[7]) begin
       loop_x = x31_mantissa;
     end else begin
-      loop_x = x32_mantissa;
+      loop_x = a_square_mantissa;
     end
   end
 
@@ -155,7 +159,7 @@ module prse_lane (
     .rst_n         (rst_n),
     .start         (loop_start),
     .d             (d),
-    .product_issue (loop_issue),
+    .product_load  (loop_load),
     .product_x     (loop_x),
     .product       (loop_product),
     .r_mantissa    (r_mantissa),
@@ -168,7 +172,7 @@ module prse_lane (
   always_comb begin
     if (cycle[6]) begin
       x_bits = x21_bits;
-    end else if (cycle[8]) begin
+    end else if (cycle[9]) begin
       x_bits = x31_bits;
     end else begin
       x_bits = x32_bits;
@@ -176,7 +180,7 @@ module prse_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (cycle[6] | cycle[8] | cycle[14]) begin
+    if (cycle[6] | cycle[9] | cycle[14]) begin
       if (7'd42 + 7'(r_exponent) >= 7'd36 + 7'(x_bits)) begin
         update_shift <= 6'd36;
       end else begin
@@ -187,9 +191,9 @@ module prse_lane (
 
   always_comb begin
     if (cycle[7]) begin
-      update_partial = d2_partial;
-    end else if (cycle[9]) begin
-      update_partial = d3_partial;
+      update_partial = 29'(signed'(d2_partial));
+    end else if (cycle[10]) begin
+      update_partial = 29'(signed'(d3_partial));
     end else begin
       update_partial = d3_second;
     end
@@ -204,17 +208,17 @@ module prse_lane (
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      d <= load_d1;
+      d <= 29'(signed'(load_d1));
     end else if (cycle[7] | cycle[15]) begin
       d <= update_pivot;
     end
-    if (cycle[9]) begin
+    if (cycle[10]) begin
       d3_second <= update_pivot;
     end
   end
 
   // UNIT A: FACTOR AND FORWARD SUBSTITUTION
-  logic               a_issue;
+  logic               a_issue;          // registered, like the selects below
   logic               a_dot;
   logic signed [18:0] a_a0;
   logic signed [18:0] a_b0;
@@ -226,12 +230,13 @@ module prse_lane (
   logic [39:0]        a_addend1;
   logic [5:0]         a_shift;
   logic               a_imaginary;
-  logic signed [17:0] a_dot_value;
+  logic               a_final;
+  logic signed [17:0] a_dot_re;
+  logic signed [17:0] a_dot_im;
   logic signed [39:0] a_acc_re;
   logic signed [39:0] a_acc_im;
   logic signed [18:0] a_q0;
   logic signed [18:0] a_q1;
-  logic [17:0]        a_square_mantissa;
   logic [5:0]         a_square_bits;
   logic signed [17:0] a_pair_re;
   logic signed [17:0] a_pair_im;
@@ -243,149 +248,154 @@ module prse_lane (
   logic [1:0][17:0]   u32;
   logic [1:0][17:0]   w2;
   logic [1:0][17:0]   v2;
-  logic [1:0][17:0]   w3;
+  logic [4:0]         p_shift;
   logic [6:0]         p_r1_exact_shift;
-  logic [5:0]         p_r1_next_shift;
   logic [5:0]         p_r1_shift;
-  logic [39:0]        p_r1_round;
 
-  // Shift and rounding constant of p r1, found with p: 25 + e - s, at most 36.
-  assign p_r1_exact_shift = 7'd25 + 7'(r_exponent) - 7'(a_pair_shift);
-  assign p_r1_next_shift = (p_r1_exact_shift > 7'd36) ? 6'd36 : p_r1_exact_shift[5:0];
+  // Shift of p r1: 25 + e - s, at most 36.
+  assign p_r1_exact_shift = 7'd25 + 7'(r_exponent) - 7'(p_shift);
+  assign p_r1_shift = (p_r1_exact_shift > 7'd36) ? 6'd36 : p_r1_exact_shift[5:0];
 
-  assign a_issue = cycle[1] | cycle[2] | cycle[3] | cycle[4] | cycle[5] | cycle[6] | cycle[8] | cycle[9]
-                 | cycle[10] | cycle[11] | cycle[12] | cycle[13] | cycle[16] | cycle[17];
+  // UNIT A SCHEDULE
+  // One select per operand source, registered in the cycle before its issues, so that each operand is one AND-OR level.
+  logic a_u21;          // a: u21 at L+1, L+8, L+9
+  logic a_u31;          // a: u31 at L+2, L+4, L+11, L+12
+  logic a_u31_swap;     // a: u31 with parts swapped at L+3
+  logic a_w1;           // a: w1 at L+5, from dispatch
+  logic a_p;            // a: p at L+6
+  logic a_u32;          // a: u32 at L+10, L+16, L+17
+  logic a_w2;           // a: w2 at L+13
+  logic b_u21;          // b: u21 at L+1 to L+3
+  logic b_u31;          // b: u31 at L+4
+  logic b_r;            // b: r at L+5, L+6, L+13
+  logic b_v1;           // b: v1 at L+8, L+11
+  logic b_v1_swap;      // b: v1 swapped at L+9, L+12
+  logic b_u32;          // b: u32 at L+10
+  logic b_v2;           // b: v2 at L+16
+  logic b_v2_swap;      // b: v2 swapped at L+17
+  logic add_round;      // rounding of r1 w1 and r2 w2 at L+5, L+13
+  logic add_p_r1;       // shift of p r1 at L+6, whose product is truncated
+  logic add_z2_re;      // bases at L+8, L+9, L+11, L+12
+  logic add_z2_im;
+  logic add_z3_re;
+  logic add_z3_im;
+  logic add_acc_re;     // accumulator at L+16, L+17
+  logic add_acc_im;
+  logic a_product;      // products kept apart at L+5, L+6, L+13
+  logic a_negate_first; // less the first product at L+8, L+9, L+11, L+12, L+16, L+17
+  logic a_negate_second;
+  logic a_imaginary_part;
+  logic a_final_sum;    // w2 and w3 at L+8, L+9, L+16, L+17
 
-  always_comb begin
-    a_dot = 1'b1;
-    a_a0 = signed19(u21[0]);
-    a_b0 = signed19(u21[0]);
-    a_a1 = signed19(u21[1]);
-    a_b1 = signed19(u21[1]);
-    a_negate0 = 1'b0;
-    a_negate1 = 1'b0;
-    a_addend0 = 40'd0;
-    a_addend1 = 40'd0;
-    a_shift = 6'd9 + 6'(r_exponent);
-    a_imaginary = 1'b0;
-    case (1'b1)
-      // |u21|^2
-      cycle[1]: begin
-      end
-      // u31 conj(u21), real part
-      cycle[2]: begin
-        a_a0 = signed19(u31[0]);
-        a_a1 = signed19(u31[1]);
-      end
-      // u31 conj(u21), imaginary part
-      cycle[3]: begin
-        a_a0 = signed19(u31[1]);
-        a_a1 = signed19(u31[0]);
-        a_negate1 = 1'b1;
-        a_imaginary = 1'b1;
-      end
-      // |u31|^2
-      cycle[4]: begin
-        a_a0 = signed19(u31[0]);
-        a_b0 = signed19(u31[0]);
-        a_a1 = signed19(u31[1]);
-        a_b1 = signed19(u31[1]);
-      end
-      // v1 = r1 w1
-      cycle[5]: begin
-        a_dot = 1'b0;
-        a_a0 = signed19(w1[0]);
-        a_b0 = unsigned19(r_mantissa);
-        a_a1 = signed19(w1[1]);
-        a_b1 = unsigned19(r_mantissa);
-        a_addend0 = round_constant(r_scale);
-        a_addend1 = round_constant(r_scale);
-      end
-      // p r1, rounded
-      cycle[6]: begin
-        a_dot = 1'b0;
-        a_a0 = signed19(p[0]);
-        a_b0 = unsigned19(r_mantissa);
-        a_a1 = signed19(p[1]);
-        a_b1 = unsigned19(r_mantissa);
-        a_shift = p_r1_shift;
-        a_addend0 = p_r1_round;
-        a_addend1 = p_r1_round;
-      end
-      // w2 = z2 - u21 v1
-      cycle[8]: begin
-        a_b0 = signed19(v1[0]);
-        a_b1 = signed19(v1[1]);
-        a_negate0 = 1'b1;
-        a_addend0 = base(z2[0]);
-      end
-      cycle[9]: begin
-        a_b0 = signed19(v1[1]);
-        a_b1 = signed19(v1[0]);
-        a_negate0 = 1'b1;
-        a_negate1 = 1'b1;
-        a_addend0 = base(z2[1]);
-        a_imaginary = 1'b1;
-      end
-      // |u32|^2
-      cycle[10]: begin
-        a_a0 = signed19(u32[0]);
-        a_b0 = signed19(u32[0]);
-        a_a1 = signed19(u32[1]);
-        a_b1 = signed19(u32[1]);
-      end
-      // z3 - u31 v1
-      cycle[11]: begin
-        a_a0 = signed19(u31[0]);
-        a_b0 = signed19(v1[0]);
-        a_a1 = signed19(u31[1]);
-        a_b1 = signed19(v1[1]);
-        a_negate0 = 1'b1;
-        a_addend0 = base(z3[0]);
-      end
-      cycle[12]: begin
-        a_a0 = signed19(u31[0]);
-        a_b0 = signed19(v1[1]);
-        a_a1 = signed19(u31[1]);
-        a_b1 = signed19(v1[0]);
-        a_negate0 = 1'b1;
-        a_negate1 = 1'b1;
-        a_addend0 = base(z3[1]);
-        a_imaginary = 1'b1;
-      end
-      // v2 = r2 w2
-      cycle[13]: begin
-        a_dot = 1'b0;
-        a_a0 = signed19(w2[0]);
-        a_b0 = unsigned19(r_mantissa);
-        a_a1 = signed19(w2[1]);
-        a_b1 = unsigned19(r_mantissa);
-        a_addend0 = round_constant(r_scale);
-        a_addend1 = round_constant(r_scale);
-      end
-      // w3 = (z3 - u31 v1) - u32 v2
-      cycle[16]: begin
-        a_a0 = signed19(u32[0]);
-        a_b0 = signed19(v2[0]);
-        a_a1 = signed19(u32[1]);
-        a_b1 = signed19(v2[1]);
-        a_negate0 = 1'b1;
-        a_addend0 = a_acc_re;
-      end
-      cycle[17]: begin
-        a_a0 = signed19(u32[0]);
-        a_b0 = signed19(v2[1]);
-        a_a1 = signed19(u32[1]);
-        a_b1 = signed19(v2[0]);
-        a_negate0 = 1'b1;
-        a_negate1 = 1'b1;
-        a_addend0 = a_acc_im;
-        a_imaginary = 1'b1;
-      end
-      default: begin
-      end
-    endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_issue <= 1'b0;
+      a_final_sum <= 1'b0;
+      a_u21 <= 1'b0;
+      a_u31 <= 1'b0;
+      a_u31_swap <= 1'b0;
+      a_w1 <= 1'b0;
+      a_p <= 1'b0;
+      a_u32 <= 1'b0;
+      a_w2 <= 1'b0;
+      b_u21 <= 1'b0;
+      b_u31 <= 1'b0;
+      b_r <= 1'b0;
+      b_v1 <= 1'b0;
+      b_v1_swap <= 1'b0;
+      b_u32 <= 1'b0;
+      b_v2 <= 1'b0;
+      b_v2_swap <= 1'b0;
+      add_round <= 1'b0;
+      add_p_r1 <= 1'b0;
+      add_z2_re <= 1'b0;
+      add_z2_im <= 1'b0;
+      add_z3_re <= 1'b0;
+      add_z3_im <= 1'b0;
+      add_acc_re <= 1'b0;
+      add_acc_im <= 1'b0;
+      a_product <= 1'b0;
+      a_negate_first <= 1'b0;
+      a_negate_second <= 1'b0;
+      a_imaginary_part <= 1'b0;
+    end else begin
+      a_issue <= |cycle[16:0] & ~cycle[6] & ~cycle[13] & ~cycle[14];
+      a_u21 <= cycle[0] | cycle[7] | cycle[8];
+      a_u31 <= cycle[1] | cycle[3] | cycle[10] | cycle[11];
+      a_u31_swap <= cycle[2];
+      a_w1 <= cycle[4];
+      a_p <= cycle[5];
+      a_u32 <= cycle[9] | cycle[15] | cycle[16];
+      a_w2 <= cycle[12];
+      b_u21 <= cycle[0] | cycle[1] | cycle[2];
+      b_u31 <= cycle[3];
+      b_r <= cycle[4] | cycle[5] | cycle[12];
+      b_v1 <= cycle[7] | cycle[10];
+      b_v1_swap <= cycle[8] | cycle[11];
+      b_u32 <= cycle[9];
+      b_v2 <= cycle[15];
+      b_v2_swap <= cycle[16];
+      add_round <= cycle[4] | cycle[12];
+      add_p_r1 <= cycle[5];
+      add_z2_re <= cycle[7];
+      add_z2_im <= cycle[8];
+      add_z3_re <= cycle[10];
+      add_z3_im <= cycle[11];
+      add_acc_re <= cycle[15];
+      add_acc_im <= cycle[16];
+      a_product <= cycle[4] | cycle[5] | cycle[12];
+      a_negate_first <= cycle[7] | cycle[8] | cycle[10] | cycle[11] | cycle[15] | cycle[16];
+      a_negate_second <= cycle[2] | cycle[8] | cycle[11] | cycle[16];
+      a_imaginary_part <= cycle[2] | cycle[8] | cycle[11] | cycle[16];
+      a_final_sum <= cycle[7] | cycle[8] | cycle[15] | cycle[16];
+    end
   end
+
+  // UNIT A OPERANDS
+  assign a_a0 = ({19{a_u21}} & signed19(u21[0]))
+              | ({19{a_u31}} & signed19(u31[0]))
+              | ({19{a_u31_swap}} & signed19(u31[1]))
+              | ({19{a_w1}} & signed19(load_w1[0]))
+              | ({19{a_p}} & signed19(p[0]))
+              | ({19{a_u32}} & signed19(u32[0]))
+              | ({19{a_w2}} & signed19(a_dot_re));
+  assign a_a1 = ({19{a_u21}} & signed19(u21[1]))
+              | ({19{a_u31}} & signed19(u31[1]))
+              | ({19{a_u31_swap}} & signed19(u31[0]))
+              | ({19{a_w1}} & signed19(load_w1[1]))
+              | ({19{a_p}} & signed19(p[1]))
+              | ({19{a_u32}} & signed19(u32[1]))
+              | ({19{a_w2}} & signed19(a_dot_im));
+  assign a_b0 = ({19{b_u21}} & signed19(u21[0]))
+              | ({19{b_u31}} & signed19(u31[0]))
+              | ({19{b_r}} & unsigned19(r_mantissa))
+              | ({19{b_v1}} & signed19(v1[0]))
+              | ({19{b_v1_swap}} & signed19(v1[1]))
+              | ({19{b_u32}} & signed19(u32[0]))
+              | ({19{b_v2}} & signed19(v2[0]))
+              | ({19{b_v2_swap}} & signed19(v2[1]));
+  assign a_b1 = ({19{b_u21}} & signed19(u21[1]))
+              | ({19{b_u31}} & signed19(u31[1]))
+              | ({19{b_r}} & unsigned19(r_mantissa))
+              | ({19{b_v1}} & signed19(v1[1]))
+              | ({19{b_v1_swap}} & signed19(v1[0]))
+              | ({19{b_u32}} & signed19(u32[1]))
+              | ({19{b_v2}} & signed19(v2[1]))
+              | ({19{b_v2_swap}} & signed19(v2[0]));
+  assign a_addend0 = ({40{add_round}} & round_constant(r_scale))
+                   | ({40{add_z2_re}} & base(z2[0]))
+                   | ({40{add_z2_im}} & base(z2[1]))
+                   | ({40{add_z3_re}} & base(z3[0]))
+                   | ({40{add_z3_im}} & base(z3[1]))
+                   | ({40{add_acc_re}} & a_acc_re)
+                   | ({40{add_acc_im}} & a_acc_im);
+  assign a_addend1 = {40{add_round}} & round_constant(r_scale);
+  assign a_dot = ~a_product;
+  assign a_negate0 = a_negate_first;
+  assign a_negate1 = a_negate_second;
+  assign a_imaginary = a_imaginary_part;
+  assign a_final = a_final_sum;
+  assign a_shift = add_p_r1 ? p_r1_shift : 6'd9 + 6'(r_exponent);
 
   prse_lane_mac u_unit_a (
     .clk             (clk),
@@ -403,7 +413,9 @@ module prse_lane (
     .shift           (a_shift),
     .accumulator     (1'b0),
     .imaginary       (a_imaginary),
-    .dot_value       (a_dot_value),
+    .keep_sum        (a_final),
+    .dot_re          (a_dot_re),
+    .dot_im          (a_dot_im),
     .acc0_re         (a_acc_re),
     .acc0_im         (a_acc_im),
     .acc1_re         (),
@@ -426,8 +438,7 @@ module prse_lane (
     if (cycle[5]) begin
       p[0] <= a_pair_re;
       p[1] <= a_pair_im;
-      p_r1_shift <= p_r1_next_shift;
-      p_r1_round <= 40'd1 << (p_r1_next_shift - 6'd1);
+      p_shift <= a_pair_shift;
     end
     if (cycle[6]) begin
       x31_mantissa <= a_square_mantissa;
@@ -444,24 +455,15 @@ module prse_lane (
     if (cycle[9]) begin
       u32[0] <= saturate18(20'(signed'(c32[0])) - 20'(signed'(p_r1[0])));
       u32[1] <= saturate18(20'(signed'(c32[1])) - 20'(signed'(p_r1[1])));
-      w2[0] <= a_dot_value;
-    end
-    if (cycle[10]) begin
-      w2[1] <= a_dot_value;
     end
     if (cycle[12]) begin
-      x32_mantissa <= a_square_mantissa;
       x32_bits <= a_square_bits;
+      w2[0] <= a_dot_re;
+      w2[1] <= a_dot_im;
     end
     if (cycle[15]) begin
       v2[0] <= a_q0[18:1];
       v2[1] <= a_q1[18:1];
-    end
-    if (cycle[17]) begin
-      w3[0] <= a_dot_value;
-    end
-    if (cycle[18]) begin
-      w3[1] <= a_dot_value;
     end
   end
 
@@ -544,7 +546,9 @@ module prse_lane (
   logic [5:0]         b_shift;
   logic               b_accumulator;
   logic               b_imaginary;
-  logic signed [17:0] b_dot_value;
+  logic               b_final;
+  logic signed [17:0] b_dot_re;
+  logic signed [17:0] b_dot_im;
   logic signed [39:0] b_acc0_re;
   logic signed [39:0] b_acc0_im;
   logic signed [39:0] b_acc1_re;
@@ -559,183 +563,199 @@ module prse_lane (
   logic [1:0][17:0]   h3;
   logic [1:0][17:0]   h2;
   logic [1:0][17:0]   h1;
-  logic [1:0][17:0]   t2;
-  logic [1:0][17:0]   t1;
-  logic [1:0][17:0]   t0;
 
   assign h3 = {q3[1][18:1], q3[0][18:1]};
   assign h2 = {q2[1][18:1], q2[0][18:1]};
   assign h1 = {q1[1][18:1], q1[0][18:1]};
 
-  assign b_issue = cycle[21] | cycle[24] | cycle[25] | cycle[26] | cycle[27] | cycle[28] | cycle[29] | cycle[30]
-                 | cycle[31] | cycle[32] | cycle[33] | cycle[34] | cycle[35] | cycle[36] | cycle[37] | cycle[39];
+  // UNIT B SCHEDULE
+  // As for unit A. The real part of conj(u) h is ur hr + ui hi, the imaginary part ur hi - ui hr.
+  logic c_w3;           // a: w3 at L+21
+  logic c_u32;          // a: u32 at L+24, L+25
+  logic c_u31;          // a: u31 at L+26, L+28
+  logic c_t2;           // a: t2 at L+27
+  logic c_u30;          // a: u30 at L+29, L+32
+  logic c_u21;          // a: u21 at L+30, L+31
+  logic c_t1;           // a: t1 at L+33
+  logic c_u20;          // a: u20 at L+34, L+35
+  logic c_u10;          // a: u10 at L+36, L+37
+  logic c_t0;           // a: t0 at L+39
+  logic d_r3;           // b: r3 at L+21
+  logic d_h3;           // b: h3 at L+24, L+26, L+29
+  logic d_h3_swap;      // b: h3 swapped at L+25, L+28, L+32
+  logic d_r2;           // b: r2 at L+27
+  logic d_h2;           // b: h2 at L+30, L+34
+  logic d_h2_swap;      // b: h2 swapped at L+31, L+35
+  logic d_r1;           // b: r1 at L+33
+  logic d_h1;           // b: h1 at L+36
+  logic d_h1_swap;      // b: h1 swapped at L+37
+  logic d_r0;           // b: r0 at L+39
+  logic e_w2_re;        // bases
+  logic e_w2_im;
+  logic e_w1_re;
+  logic e_w1_im;
+  logic e_w0_re;
+  logic e_w0_im;
+  logic e_acc0_re;      // accumulators
+  logic e_acc0_im;
+  logic e_acc1_re;
+  logic e_acc1_im;
+  logic b_product;      // products kept apart at L+21, L+27, L+33, L+39
+  logic b_negate_second;
+  logic b_imaginary_part;
+  logic b_second_pair;  // accumulator pair 1, for t0
+  logic b_final_sum;    // t2, t1, t0 at L+24, L+25, L+30, L+31, L+36, L+37
 
-  // Real part of conj(u) h is ur hr + ui hi, imaginary part ur hi - ui hr.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_issue <= 1'b0;
+      c_w3 <= 1'b0;
+      c_u32 <= 1'b0;
+      c_u31 <= 1'b0;
+      c_t2 <= 1'b0;
+      c_u30 <= 1'b0;
+      c_u21 <= 1'b0;
+      c_t1 <= 1'b0;
+      c_u20 <= 1'b0;
+      c_u10 <= 1'b0;
+      c_t0 <= 1'b0;
+      d_r3 <= 1'b0;
+      d_h3 <= 1'b0;
+      d_h3_swap <= 1'b0;
+      d_r2 <= 1'b0;
+      d_h2 <= 1'b0;
+      d_h2_swap <= 1'b0;
+      d_r1 <= 1'b0;
+      d_h1 <= 1'b0;
+      d_h1_swap <= 1'b0;
+      d_r0 <= 1'b0;
+      e_w2_re <= 1'b0;
+      e_w2_im <= 1'b0;
+      e_w1_re <= 1'b0;
+      e_w1_im <= 1'b0;
+      e_w0_re <= 1'b0;
+      e_w0_im <= 1'b0;
+      e_acc0_re <= 1'b0;
+      e_acc0_im <= 1'b0;
+      e_acc1_re <= 1'b0;
+      e_acc1_im <= 1'b0;
+      b_product <= 1'b0;
+      b_negate_second <= 1'b0;
+      b_imaginary_part <= 1'b0;
+      b_second_pair <= 1'b0;
+      b_final_sum <= 1'b0;
+    end else begin
+      b_issue <= cycle[20] | (|cycle[36:23]) | cycle[38];
+      c_w3 <= cycle[20];
+      c_u32 <= cycle[23] | cycle[24];
+      c_u31 <= cycle[25] | cycle[27];
+      c_t2 <= cycle[26];
+      c_u30 <= cycle[28] | cycle[31];
+      c_u21 <= cycle[29] | cycle[30];
+      c_t1 <= cycle[32];
+      c_u20 <= cycle[33] | cycle[34];
+      c_u10 <= cycle[35] | cycle[36];
+      c_t0 <= cycle[38];
+      d_r3 <= cycle[20];
+      d_h3 <= cycle[23] | cycle[25] | cycle[28];
+      d_h3_swap <= cycle[24] | cycle[27] | cycle[31];
+      d_r2 <= cycle[26];
+      d_h2 <= cycle[29] | cycle[33];
+      d_h2_swap <= cycle[30] | cycle[34];
+      d_r1 <= cycle[32];
+      d_h1 <= cycle[35];
+      d_h1_swap <= cycle[36];
+      d_r0 <= cycle[38];
+      e_w2_re <= cycle[23];
+      e_w2_im <= cycle[24];
+      e_w1_re <= cycle[25];
+      e_w1_im <= cycle[27];
+      e_w0_re <= cycle[28];
+      e_w0_im <= cycle[31];
+      e_acc0_re <= cycle[29];
+      e_acc0_im <= cycle[30];
+      e_acc1_re <= cycle[33] | cycle[35];
+      e_acc1_im <= cycle[34] | cycle[36];
+      b_product <= cycle[20] | cycle[26] | cycle[32] | cycle[38];
+      b_negate_second <= cycle[23] | cycle[25] | cycle[28] | cycle[29] | cycle[33] | cycle[35];
+      b_imaginary_part <= cycle[24] | cycle[27] | cycle[30] | cycle[31] | cycle[34] | cycle[36];
+      b_second_pair <= cycle[28] | cycle[31] | cycle[33] | cycle[34] | cycle[35] | cycle[36];
+      b_final_sum <= cycle[23] | cycle[24] | cycle[29] | cycle[30] | cycle[35] | cycle[36];
+    end
+  end
+
+  // UNIT B OPERANDS
+  assign b_a0 = ({19{c_w3}} & signed19(a_dot_re))
+              | ({19{c_u32}} & signed19(u32[0]))
+              | ({19{c_u31}} & signed19(back_u31[0]))
+              | ({19{c_t2}} & signed19(b_dot_re))
+              | ({19{c_u30}} & signed19(u30[0]))
+              | ({19{c_u21}} & signed19(back_u21[0]))
+              | ({19{c_t1}} & signed19(b_dot_re))
+              | ({19{c_u20}} & signed19(u20[0]))
+              | ({19{c_u10}} & signed19(u10[0]))
+              | ({19{c_t0}} & signed19(b_dot_re));
+  assign b_a1 = ({19{c_w3}} & signed19(a_dot_im))
+              | ({19{c_u32}} & signed19(u32[1]))
+              | ({19{c_u31}} & signed19(back_u31[1]))
+              | ({19{c_t2}} & signed19(b_dot_im))
+              | ({19{c_u30}} & signed19(u30[1]))
+              | ({19{c_u21}} & signed19(back_u21[1]))
+              | ({19{c_t1}} & signed19(b_dot_im))
+              | ({19{c_u20}} & signed19(u20[1]))
+              | ({19{c_u10}} & signed19(u10[1]))
+              | ({19{c_t0}} & signed19(b_dot_im));
+  assign b_b0 = ({19{d_r3}} & unsigned19(r_mantissa))
+              | ({19{d_h3}} & signed19(h3[0]))
+              | ({19{d_h3_swap}} & signed19(h3[1]))
+              | ({19{d_r2}} & unsigned19(r2_mantissa))
+              | ({19{d_h2}} & signed19(h2[0]))
+              | ({19{d_h2_swap}} & signed19(h2[1]))
+              | ({19{d_r1}} & unsigned19(r1_mantissa))
+              | ({19{d_h1}} & signed19(h1[0]))
+              | ({19{d_h1_swap}} & signed19(h1[1]))
+              | ({19{d_r0}} & unsigned19(r0_mantissa));
+  assign b_b1 = ({19{d_r3}} & unsigned19(r_mantissa))
+              | ({19{d_h3}} & signed19(h3[1]))
+              | ({19{d_h3_swap}} & signed19(h3[0]))
+              | ({19{d_r2}} & unsigned19(r2_mantissa))
+              | ({19{d_h2}} & signed19(h2[1]))
+              | ({19{d_h2_swap}} & signed19(h2[0]))
+              | ({19{d_r1}} & unsigned19(r1_mantissa))
+              | ({19{d_h1}} & signed19(h1[1]))
+              | ({19{d_h1_swap}} & signed19(h1[0]))
+              | ({19{d_r0}} & unsigned19(r0_mantissa));
+  assign b_addend0 = ({40{d_r3}} & round_constant(r_scale))
+                   | ({40{d_r2}} & round_constant(r2_scale))
+                   | ({40{d_r1}} & round_constant(r1_scale))
+                   | ({40{d_r0}} & round_constant(r0_scale))
+                   | ({40{e_w2_re}} & base(w2[0]))
+                   | ({40{e_w2_im}} & base(w2[1]))
+                   | ({40{e_w1_re}} & base(w1[0]))
+                   | ({40{e_w1_im}} & base(w1[1]))
+                   | ({40{e_w0_re}} & base(w0[0]))
+                   | ({40{e_w0_im}} & base(w0[1]))
+                   | ({40{e_acc0_re}} & b_acc0_re)
+                   | ({40{e_acc0_im}} & b_acc0_im)
+                   | ({40{e_acc1_re}} & b_acc1_re)
+                   | ({40{e_acc1_im}} & b_acc1_im);
+  assign b_addend1 = ({40{d_r3}} & round_constant(r_scale))
+                   | ({40{d_r2}} & round_constant(r2_scale))
+                   | ({40{d_r1}} & round_constant(r1_scale))
+                   | ({40{d_r0}} & round_constant(r0_scale));
+  assign b_dot = ~b_product;
+  assign b_negate0 = ~b_product;
+  assign b_negate1 = b_negate_second;
+  assign b_imaginary = b_imaginary_part;
+  assign b_accumulator = b_second_pair;
+  assign b_final = b_final_sum;
+
   always_comb begin
-    b_dot = 1'b1;
-    b_a0 = signed19(u32[0]);
-    b_b0 = signed19(h3[0]);
-    b_a1 = signed19(u32[1]);
-    b_b1 = signed19(h3[1]);
-    b_negate0 = 1'b1;
-    b_negate1 = 1'b1;
-    b_addend0 = 40'd0;
-    b_addend1 = 40'd0;
-    b_shift = 6'd9 + 6'(r_exponent);
-    b_accumulator = 1'b0;
-    b_imaginary = 1'b0;
     case (1'b1)
-      // h3 = r3 w3
-      cycle[21]: begin
-        b_dot = 1'b0;
-        b_a0 = signed19(w3[0]);
-        b_b0 = unsigned19(r_mantissa);
-        b_a1 = signed19(w3[1]);
-        b_b1 = unsigned19(r_mantissa);
-        b_negate0 = 1'b0;
-        b_negate1 = 1'b0;
-        b_addend0 = round_constant(r_scale);
-        b_addend1 = round_constant(r_scale);
-      end
-      // t2 = w2 - conj(u32) h3
-      cycle[24]: begin
-        b_addend0 = base(w2[0]);
-      end
-      cycle[25]: begin
-        b_b0 = signed19(h3[1]);
-        b_b1 = signed19(h3[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = base(w2[1]);
-        b_imaginary = 1'b1;
-      end
-      // w1 - conj(u31) h3
-      cycle[26]: begin
-        b_a0 = signed19(back_u31[0]);
-        b_a1 = signed19(back_u31[1]);
-        b_addend0 = base(w1[0]);
-      end
-      // h2 = r2 t2
-      cycle[27]: begin
-        b_dot = 1'b0;
-        b_a0 = signed19(t2[0]);
-        b_b0 = unsigned19(r2_mantissa);
-        b_a1 = signed19(t2[1]);
-        b_b1 = unsigned19(r2_mantissa);
-        b_negate0 = 1'b0;
-        b_negate1 = 1'b0;
-        b_shift = 6'd9 + 6'(r2_exponent);
-        b_addend0 = round_constant(r2_scale);
-        b_addend1 = round_constant(r2_scale);
-      end
-      cycle[28]: begin
-        b_a0 = signed19(back_u31[0]);
-        b_b0 = signed19(h3[1]);
-        b_a1 = signed19(back_u31[1]);
-        b_b1 = signed19(h3[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = base(w1[1]);
-        b_imaginary = 1'b1;
-      end
-      // w0 - conj(u30) h3
-      cycle[29]: begin
-        b_a0 = signed19(u30[0]);
-        b_a1 = signed19(u30[1]);
-        b_addend0 = base(w0[0]);
-        b_accumulator = 1'b1;
-      end
-      // t1 = (w1 - conj(u31) h3) - conj(u21) h2
-      cycle[30]: begin
-        b_a0 = signed19(back_u21[0]);
-        b_b0 = signed19(h2[0]);
-        b_a1 = signed19(back_u21[1]);
-        b_b1 = signed19(h2[1]);
-        b_addend0 = b_acc0_re;
-      end
-      cycle[31]: begin
-        b_a0 = signed19(back_u21[0]);
-        b_b0 = signed19(h2[1]);
-        b_a1 = signed19(back_u21[1]);
-        b_b1 = signed19(h2[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = b_acc0_im;
-        b_imaginary = 1'b1;
-      end
-      cycle[32]: begin
-        b_a0 = signed19(u30[0]);
-        b_b0 = signed19(h3[1]);
-        b_a1 = signed19(u30[1]);
-        b_b1 = signed19(h3[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = base(w0[1]);
-        b_accumulator = 1'b1;
-        b_imaginary = 1'b1;
-      end
-      // h1 = r1 t1
-      cycle[33]: begin
-        b_dot = 1'b0;
-        b_a0 = signed19(t1[0]);
-        b_b0 = unsigned19(r1_mantissa);
-        b_a1 = signed19(t1[1]);
-        b_b1 = unsigned19(r1_mantissa);
-        b_negate0 = 1'b0;
-        b_negate1 = 1'b0;
-        b_shift = 6'd9 + 6'(r1_exponent);
-        b_addend0 = round_constant(r1_scale);
-        b_addend1 = round_constant(r1_scale);
-      end
-      // less conj(u20) h2
-      cycle[34]: begin
-        b_a0 = signed19(u20[0]);
-        b_b0 = signed19(h2[0]);
-        b_a1 = signed19(u20[1]);
-        b_b1 = signed19(h2[1]);
-        b_addend0 = b_acc1_re;
-        b_accumulator = 1'b1;
-      end
-      cycle[35]: begin
-        b_a0 = signed19(u20[0]);
-        b_b0 = signed19(h2[1]);
-        b_a1 = signed19(u20[1]);
-        b_b1 = signed19(h2[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = b_acc1_im;
-        b_accumulator = 1'b1;
-        b_imaginary = 1'b1;
-      end
-      // t0 = ... - conj(u10) h1
-      cycle[36]: begin
-        b_a0 = signed19(u10[0]);
-        b_b0 = signed19(h1[0]);
-        b_a1 = signed19(u10[1]);
-        b_b1 = signed19(h1[1]);
-        b_addend0 = b_acc1_re;
-        b_accumulator = 1'b1;
-      end
-      cycle[37]: begin
-        b_a0 = signed19(u10[0]);
-        b_b0 = signed19(h1[1]);
-        b_a1 = signed19(u10[1]);
-        b_b1 = signed19(h1[0]);
-        b_negate1 = 1'b0;
-        b_addend0 = b_acc1_im;
-        b_accumulator = 1'b1;
-        b_imaginary = 1'b1;
-      end
-      // h0 = r0 t0
-      cycle[39]: begin
-        b_dot = 1'b0;
-        b_a0 = signed19(t0[0]);
-        b_b0 = unsigned19(r0_mantissa);
-        b_a1 = signed19(t0[1]);
-        b_b1 = unsigned19(r0_mantissa);
-        b_negate0 = 1'b0;
-        b_negate1 = 1'b0;
-        b_shift = 6'd9 + 6'(r0_exponent);
-        b_addend0 = round_constant(r0_scale);
-        b_addend1 = round_constant(r0_scale);
-      end
-      default: begin
-      end
+      d_r2:    b_shift = 6'd9 + 6'(r2_exponent);
+      d_r1:    b_shift = 6'd9 + 6'(r1_exponent);
+      d_r0:    b_shift = 6'd9 + 6'(r0_exponent);
+      default: b_shift = 6'd9 + 6'(r_exponent);
     endcase
   end
 
@@ -755,7 +775,9 @@ module prse_lane (
     .shift           (b_shift),
     .accumulator     (b_accumulator),
     .imaginary       (b_imaginary),
-    .dot_value       (b_dot_value),
+    .keep_sum        (b_final),
+    .dot_re          (b_dot_re),
+    .dot_im          (b_dot_im),
     .acc0_re         (b_acc0_re),
     .acc0_im         (b_acc0_im),
     .acc1_re         (b_acc1_re),
@@ -773,29 +795,11 @@ module prse_lane (
     if (cycle[23]) begin
       q3 <= {b_q1, b_q0};
     end
-    if (cycle[25]) begin
-      t2[0] <= b_dot_value;
-    end
-    if (cycle[26]) begin
-      t2[1] <= b_dot_value;
-    end
     if (cycle[29]) begin
       q2 <= {b_q1, b_q0};
     end
-    if (cycle[31]) begin
-      t1[0] <= b_dot_value;
-    end
-    if (cycle[32]) begin
-      t1[1] <= b_dot_value;
-    end
     if (cycle[35]) begin
       q1 <= {b_q1, b_q0};
-    end
-    if (cycle[37]) begin
-      t0[0] <= b_dot_value;
-    end
-    if (cycle[38]) begin
-      t0[1] <= b_dot_value;
     end
     if (cycle[41]) begin
       q0 <= {b_q1, b_q0};

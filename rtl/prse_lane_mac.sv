@@ -17,9 +17,11 @@ module prse_lane_mac (
   input  logic [5:0]         shift,          // right shift of both products, at most 36
   input  logic               accumulator,    // accumulator pair of a dot issue
   input  logic               imaginary,      // part of a dot issue
+  input  logic               keep_sum,       // a dot issue whose rounded sum is kept in dot_re or dot_im
 
-  // ACCUMULATORS, SECOND STAGE
-  output logic signed [17:0] dot_value,      // the sum of this cycle, rounded by its base to s16.1, saturated
+  // ACCUMULATORS AND FINAL SUMS, SECOND STAGE
+  output logic signed [17:0] dot_re,         // last final sum of each part, rounded by its base to s16.1, saturated
+  output logic signed [17:0] dot_im,
   output logic signed [39:0] acc0_re,
   output logic signed [39:0] acc0_im,
   output logic signed [39:0] acc1_re,
@@ -69,6 +71,7 @@ module prse_lane_mac (
   logic        stage_dot;
   logic        stage_accumulator;
   logic        stage_imaginary;
+  logic        stage_final;
   logic [5:0]  stage_shift;
 
   always_ff @(posedge clk) begin
@@ -88,6 +91,7 @@ module prse_lane_mac (
       stage_dot <= dot;
       stage_accumulator <= accumulator;
       stage_imaginary <= imaginary;
+      stage_final <= keep_sum;
       stage_shift <= shift;
     end
   end
@@ -128,8 +132,9 @@ module prse_lane_mac (
     .sum      (adder1_sum)
   );
 
-  // Rounded dot value: the base carries the half LSB, so dropping 15 bits rounds.
+  // Rounded sum: the base carries the half LSB, so dropping 15 bits rounds.
   logic signed [24:0] dot_high;
+  logic signed [17:0] dot_value;
 
   assign dot_high = dot_sum[39:15];
 
@@ -140,6 +145,16 @@ module prse_lane_mac (
       dot_value = -18'sd131072;
     end else begin
       dot_value = dot_high[17:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid & stage_dot & stage_final) begin
+      if (stage_imaginary) begin
+        dot_im <= dot_value;
+      end else begin
+        dot_re <= dot_value;
+      end
     end
   end
 

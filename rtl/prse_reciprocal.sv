@@ -5,12 +5,12 @@ module prse_reciprocal (
 
   // PIVOT
   input  logic               start,            // d is valid, the result follows five cycles later
-  input  logic signed [26:0] d,
+  input  logic signed [28:0] d,                // 16 fraction bits; positive pivots are below 2^25
 
   // PRODUCT WITH THE CURRENT RECIPROCAL
-  input  logic               product_issue,    // never in the second or fourth cycle after start
+  input  logic               product_load,     // x times r in the next cycle; never from start to two cycles after it
   input  logic [17:0]        product_x,
-  output logic [39:0]        product,          // valid two cycles after product_issue
+  output logic [39:0]        product,          // valid three cycles after product_load
 
   // RECIPROCAL
   output logic [17:0]        r_mantissa,       // r = r_mantissa * 2^(8 - r_exponent - 18)
@@ -38,7 +38,7 @@ module prse_reciprocal (
   logic [4:0]  lead;
   logic [25:0] normalized;
 
-  assign below_range = d[26] | (d[25:8] == 18'd0);
+  assign below_range = d[28] | (d[25:8] == 18'd0);
 
   always_comb begin
     lead = 5'd0;
@@ -54,7 +54,8 @@ module prse_reciprocal (
   // STEP CONTROL
   logic [3:0]  step;               // one-hot, cycles 1 to 4 after start
   logic [17:0] m;                  // u1.17
-  logic [11:0] seed;
+  logic [17:0] multiplicand;       // the seed, or x
+  logic        product_issue;
   logic [4:0]  exponent;
   logic        saturated;
 
@@ -67,11 +68,21 @@ module prse_reciprocal (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_issue <= 1'b0;
+    end else begin
+      product_issue <= product_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
       m <= normalized[25:8];
-      seed <= seed_table[normalized[24:17]];
+      multiplicand <= {6'd0, seed_table[normalized[24:17]]};
       exponent <= lead - 5'd8;
       saturated <= below_range;
+    end else if (product_load) begin
+      multiplicand <= product_x;
     end
   end
 
@@ -88,18 +99,16 @@ module prse_reciprocal (
   logic               stage_valid;
 
   always_comb begin
+    operand_a = 19'({1'b0, multiplicand});
     if (step[0]) begin
-      operand_a = 19'({7'd0, seed});
       operand_b = 19'({1'b0, m});
       negate = 1'b1;
       addend = (40'd1 << 30) + (40'd1 << 11) - 40'd1;
     end else if (step[2]) begin
-      operand_a = 19'({7'd0, seed});
       operand_b = 19'({1'b0, product[29:12]});
       negate = 1'b0;
       addend = 40'd1 << 10;
     end else begin
-      operand_a = 19'({1'b0, product_x});
       operand_b = 19'({1'b0, r_mantissa});
       negate = 1'b0;
       addend = 40'd0;
