@@ -41,7 +41,7 @@ The core commits its copy two ``clk`` cycles after making it, and an APB reset a
 
 No port accepts a transfer while the logic behind it is in reset.
 ``re_tready``, ``tap_tready`` and ``est_tvalid`` are low while the core is in reset, and ``apb_pready`` is low while the APB side is in reset.
-Registers take a reset at the first edge of their clock after the reset pin falls, so these signals are low from that edge until the synchronizer releases the reset.
+These four signals are gated by the synchronized resets, which assert as soon as the reset pin falls, so they are low from that moment until the synchronizer releases the reset.
 A transfer whose setup phase falls in the first two ``pclk`` cycles after ``presetn`` rises waits, with ``apb_pready`` low, until the APB side leaves reset, and is then served.
 
 Ingress stream

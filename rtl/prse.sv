@@ -81,6 +81,19 @@ module prse
   );
 
 
+  // PORT HANDSHAKES IN RESET
+  // The reset synchronizers assert at once, while the unit registers clear only at the next edge.
+  // Gating here keeps a port from taking a transfer at that edge.
+  logic re_tready_unit;
+  logic est_tvalid_unit;
+  logic tap_tready_unit;
+  logic apb_pready_unit;
+
+  assign re_tready = re_tready_unit & core_rst_n;
+  assign est_tvalid = est_tvalid_unit & core_rst_n;
+  assign tap_tready = tap_tready_unit & core_rst_n;
+  assign apb_pready = apb_pready_unit & apb_rst_n;
+
   // APB REGISTER FILE
   logic          start_request;
   occasion_cfg_t start_cfg;
@@ -107,7 +120,7 @@ module prse
     .apb_pwrite          (apb_pwrite),
     .apb_pwdata          (apb_pwdata),
     .apb_prdata          (apb_prdata),
-    .apb_pready          (apb_pready),
+    .apb_pready          (apb_pready_unit),
     .apb_pslverr         (apb_pslverr),
     .irq                 (irq),
     .start_request       (start_request),
@@ -198,7 +211,7 @@ module prse
     .scan_en           (scan_en),
     .re_tdata          (re_tdata),
     .re_tvalid         (re_tvalid),
-    .re_tready         (re_tready),
+    .re_tready         (re_tready_unit),
     .re_tlast          (re_tlast),
     .re_tuser          (re_tuser),
     .pending_valid     (pending_valid),
@@ -340,12 +353,12 @@ module prse
     .store_data         (store_data),
     .store_last         (store_last),
     .est_tdata          (est_tdata),
-    .est_tvalid         (est_tvalid),
+    .est_tvalid         (est_tvalid_unit),
     .est_tready         (est_tready),
     .est_tlast          (est_tlast),
     .tap_tdata          (tap_tdata),
     .tap_tvalid         (tap_tvalid),
-    .tap_tready         (tap_tready),
+    .tap_tready         (tap_tready_unit),
     .tap_tlast          (tap_tlast),
     .tap_tuser          (tap_tuser),
     .profile_read       (profile_read),
