@@ -2,7 +2,7 @@
 package prse_pkg;
 
   // SIZE
-  parameter int LANES = 3;                 // solver lanes, 2 to 4
+  parameter int LANES = 2;                 // solver lanes, 2 to 4; set from the trial synthesis
   parameter int CELLS = 4;
   parameter int OBS_MAX = 8;
   parameter int TONES = 512;
