@@ -143,7 +143,7 @@ A value that a later window still needs is copied into a register of its own at 
 Schedule
 --------
 
-Cycle T0 is the cycle in which ``tone_valid`` is high at dispatch. The lane's loop starts at L = T0 + 10.
+Cycle T0 is the cycle in which ``tone_valid`` is high at dispatch. The lane's loop starts at L = T0 + 11.
 
 .. list-table:: Dispatch, for every tone
    :header-rows: 1
@@ -151,18 +151,42 @@ Cycle T0 is the cycle in which ``tone_valid`` is high at dispatch. The lane's lo
    * - cycle
      - step
    * - T0
-     - inputs masked and scaled, small Gram products, diagonals, lane pointer
+     - inputs masked and scaled, diagonals, lane pointer
    * - T0+1 to T0+5
      - r_0 (normalize, two Newton-Raphson products)
+   * - T0+5 to T0+10
+     - one small complex product per cycle (|a_10|², g_21, g_31, g_32, |a_20|², |a_30|²), registered as the
+       next operand
    * - T0+6 to T0+11
-     - eleven products with r_0 on two multipliers, results three cycles after issue
-   * - T0+12 to T0+14
-     - right-hand side, one j per cycle (operands, products, rounding), results three cycles later
-   * - T0+9
+     - nine products with r_0 on two 12x18 multipliers, each result written four cycles after issue
+       (d_1 at T0+10, u_21, u_31, c_32 at T0+11 to T0+13, d′_2 and d′_3 at T0+14 and T0+15)
+   * - T0+6, T0+7
+     - z_0·r_0 on the reciprocal's multiplier, v_0 ready at T0+10 (real part) and T0+11 (imaginary part)
+   * - T0+10 to T0+12
+     - right-hand side, one j per cycle (operands and base, carry-save products, sum and rounding),
+       w_1, z′_2 and z′_3 ready at T0+13 to T0+15
+   * - T0+10
      - the lane is loaded (``lane_load``) with d_1 and the tone's record, and it picks up u_21 at L, u_31 at L+1,
        c_32 and d′_2 at L+3, d′_3 at L+4, w_1 at L+5 (used as it arrives), z′_2 at L+6 and z′_3 at L+7
 
-Dispatch uses each resource for at most six cycles per tone, which is the shortest tone interval (four lanes).
+Dispatch uses each resource for at most six cycles per tone, which is the shortest tone interval (four lanes),
+so one fixed schedule serves every tone spacing of six cycles or more.
+The tone's record is registered at T0 and copied at T0+6, so each copy is read only in the six cycles after it
+is written. The two fields needed at T0+13 (k and the diagonal of cell 3) are copied once more.
+Every field for the lane is held from its write until the lane has picked it up, so d_1, d′_2 and d′_3 share one
+register, and u_21, u_31 and c_32 share another.
+
+Dispatch has three 18x18-class multipliers: the reciprocal's, and two 12x18 multipliers for the products with r_0,
+whose small operand (a square or a g_ij, 11 bits) is the Booth-recoded one.
+A product with r_0 takes four stages after its registered operand: Booth rows and carry-save tree, carry-propagate
+adder, the shift by 2k − 6 + e_0, and the subtraction with saturation.
+A column term is shifted one bit less than its rounding shift and then formed as ⌊(2a − g·m_0 / 2^(sh−1)) / 2⌋,
+which equals a − round(g·m_0 / 2^sh), so no rounding constant enters the multiplier.
+The reciprocal's multiplier takes its operand as unsigned, so m_0·2¹⁸ is subtracted from the product of a
+negative w_0, together with the rounding constant 2^(9+e_0). The shift by 10 + e_0 and saturation to 18 bits then
+give v_0 = q / 2 of the product rule.
+The right-hand side forms both Booth-coded 6x18 products of a part in one carry-save tree, with z_j·2ᵏ and
+the rounding constant as its addend row.
 
 .. list-table:: Loop, for pass j = 1, 2, 3 starting at b = L + 8(j−1)
    :header-rows: 1
@@ -259,7 +283,7 @@ r_3 is ready at L+21.
      - L+42
 
 The lane presents its four q results at L+42, collect rounds them to estimates and registers them, and
-``store_write`` is high at L+43. The latency from ``tone_valid`` to ``store_write`` is therefore 53 cycles,
+``store_write`` is high at L+43. The latency from ``tone_valid`` to ``store_write`` is therefore 54 cycles,
 against the limit of 56.
 
 Collect

@@ -38,7 +38,8 @@ module prse_dispatch
   localparam int POINTER_WIDTH = (LANES > 2) ? 2 : 1;
 
   // TONE STEPS
-  // step[n] is high in cycle T0+n+1 of a tone; tones are never less than six cycles apart.
+  // step[n] is high in cycle T0+n+1 of a tone. Tones are never less than six cycles apart, so every resource
+  // below is used by a tone within six cycles, and every record is read only in the six cycles after its write.
   logic [13:0] step;
 
   always_ff @(posedge clk) begin
@@ -65,32 +66,7 @@ module prse_dispatch
     end
   end
 
-  // INPUT STAGE
-  logic [1:0]               k;
-  logic [3:0]               enable;
-  logic [5:0][1:0][5:0]     gram;
-  logic [3:0][1:0][17:0]    z_scaled;
-  logic [3:0][26:0]         diagonal;
-
-  always_comb begin
-    case (tone_cfg.obs_count)
-      4'd0, 4'd1: k = 2'd0;
-      4'd2:       k = 2'd1;
-      4'd3, 4'd4: k = 2'd2;
-      default:    k = 2'd3;
-    endcase
-  end
-
-  assign enable = tone_cfg.cell_enable;
-
-  // Gram terms of pairs (1,0), (2,0), (2,1), (3,0), (3,1), (3,2).
-  assign gram[0] = (enable[1] & enable[0]) ? tone_gram[0] : '0;
-  assign gram[1] = (enable[2] & enable[0]) ? tone_gram[1] : '0;
-  assign gram[2] = (enable[2] & enable[1]) ? tone_gram[2] : '0;
-  assign gram[3] = (enable[3] & enable[0]) ? tone_gram[3] : '0;
-  assign gram[4] = (enable[3] & enable[1]) ? tone_gram[4] : '0;
-  assign gram[5] = (enable[3] & enable[2]) ? tone_gram[5] : '0;
-
+  // FORMATS
   function automatic logic [17:0] saturate18(input logic [23:0] value);
     if (value[23:17] == {7{value[23]}}) begin
       return value[17:0];
@@ -113,73 +89,79 @@ module prse_dispatch
     return saturate18(scaled);
   endfunction
 
+  // Gram term in s2.15 at scale 2^-k
+  function automatic logic [17:0] gram_term(input logic [5:0] value, input logic [1:0] shift);
+    logic [23:0] wide;
+    wide = 24'(signed'(value));
+    case (shift)
+      2'd0:    return saturate18(wide << 15);
+      2'd1:    return saturate18(wide << 14);
+      2'd2:    return saturate18(wide << 13);
+      default: return saturate18(wide << 12);
+    endcase
+  endfunction
+
+  function automatic logic [1:0][17:0] gram_pair(input logic [1:0][5:0] value, input logic [1:0] shift);
+    return {gram_term(value[1], shift), gram_term(value[0], shift)};
+  endfunction
+
+  // Diagonal in the pivot format from its compact form (2 N_obs + lambda) 2^8, or 2^(8+k) for a disabled cell
+  function automatic logic [26:0] diagonal(input logic [16:0] value, input logic [1:0] shift);
+    case (shift)
+      2'd0:    return 27'(value) << 8;
+      2'd1:    return 27'(value) << 7;
+      2'd2:    return 27'(value) << 6;
+      default: return 27'(value) << 5;
+    endcase
+  endfunction
+
+  // INPUT STAGE
+  logic [1:0]               k;
+  logic [3:0]               enable;
+  logic [5:0][1:0][5:0]     gram;
+  logic [3:0][1:0][17:0]    z_scaled;
+  logic [3:0][16:0]         diagonal_compact;
+
+  always_comb begin
+    case (tone_cfg.obs_count)
+      4'd0, 4'd1: k = 2'd0;
+      4'd2:       k = 2'd1;
+      4'd3, 4'd4: k = 2'd2;
+      default:    k = 2'd3;
+    endcase
+  end
+
+  assign enable = tone_cfg.cell_enable;
+
+  // Gram terms of pairs (1,0), (2,0), (2,1), (3,0), (3,1), (3,2)
+  assign gram[0] = (enable[1] & enable[0]) ? tone_gram[0] : '0;
+  assign gram[1] = (enable[2] & enable[0]) ? tone_gram[1] : '0;
+  assign gram[2] = (enable[2] & enable[1]) ? tone_gram[2] : '0;
+  assign gram[3] = (enable[3] & enable[0]) ? tone_gram[3] : '0;
+  assign gram[4] = (enable[3] & enable[1]) ? tone_gram[4] : '0;
+  assign gram[5] = (enable[3] & enable[2]) ? tone_gram[5] : '0;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int part = 0; part < 2; part++) begin
         z_scaled[c][part] = enable[c] ? scale_mf(tone_mf[c][part], k) : 18'd0;
       end
       if (enable[c]) begin
-        case (k)
-          2'd0:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 8;
-          2'd1:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 7;
-          2'd2:    diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 6;
-          default: diagonal[c] = 27'({4'(tone_cfg.obs_count), 9'd0} + 17'(tone_cfg.weight[c])) << 5;
-        endcase
+        diagonal_compact[c] = 17'({tone_cfg.obs_count, 9'd0}) + 17'(tone_cfg.weight[c]);
       end else begin
-        diagonal[c] = 27'd1 << 16;
+        diagonal_compact[c] = 17'd1 << (4'd8 + 4'(k));
       end
     end
   end
 
-  // Small exact products of column 0: |a_j0|^2 and g_ij = a_i0 conj(a_j0).
-  function automatic logic [10:0] square(input logic [1:0][5:0] value);
-    logic signed [5:0] re;
-    logic signed [5:0] im;
-    re = signed'(value[0]);
-    im = signed'(value[1]);
-    return 11'(re * re) + 11'(im * im);
-  endfunction
-
-  function automatic logic [1:0][10:0] times_conj(input logic [1:0][5:0] x, input logic [1:0][5:0] y);
-    logic signed [5:0] xr;
-    logic signed [5:0] xi;
-    logic signed [5:0] yr;
-    logic signed [5:0] yi;
-    xr = signed'(x[0]);
-    xi = signed'(x[1]);
-    yr = signed'(y[0]);
-    yi = signed'(y[1]);
-    return {11'(xi * yr) - 11'(xr * yi), 11'(xr * yr) + 11'(xi * yi)};
-  endfunction
-
-  // Gram term in s2.15 at scale 2^-k.
-  function automatic logic [1:0][17:0] gram_u(input logic [1:0][5:0] value, input logic [1:0] shift);
-    logic [1:0][17:0] result;
-    logic [23:0]      wide;
-    for (int part = 0; part < 2; part++) begin
-      wide = 24'(signed'(value[part]));
-      case (shift)
-        2'd0:    result[part] = saturate18(wide << 15);
-        2'd1:    result[part] = saturate18(wide << 14);
-        2'd2:    result[part] = saturate18(wide << 13);
-        default: result[part] = saturate18(wide << 12);
-      endcase
-    end
-    return result;
-  endfunction
-
+  // RECORD, T0+1 TO T0+6
   logic [8:0]               s0_index;
   logic                     s0_last;
   logic [POINTER_WIDTH-1:0] s0_lane;
   logic [1:0]               s0_k;
   logic [26:0]              s0_d0;
-  logic [3:1][26:0]         s0_diagonal;
-  logic [3:1][10:0]         s0_square;
-  logic [1:0][10:0]         s0_g21;
-  logic [1:0][10:0]         s0_g31;
-  logic [1:0][10:0]         s0_g32;
-  logic [5:0][1:0][17:0]    s0_u;
-  logic [2:0][1:0][5:0]     s0_a0;
+  logic [3:1][16:0]         s0_diagonal;
+  logic [5:0][1:0][5:0]     s0_gram;
   logic [3:0][1:0][17:0]    s0_z;
 
   always_ff @(posedge clk) begin
@@ -188,402 +170,432 @@ module prse_dispatch
       s0_last <= tone_last;
       s0_lane <= pointer;
       s0_k <= k;
-      s0_d0 <= diagonal[0];
-      s0_diagonal <= diagonal[3:1];
-      s0_square[1] <= square(gram[0]);
-      s0_square[2] <= square(gram[1]);
-      s0_square[3] <= square(gram[3]);
-      s0_g21 <= times_conj(gram[1], gram[0]);
-      s0_g31 <= times_conj(gram[3], gram[0]);
-      s0_g32 <= times_conj(gram[3], gram[1]);
-      for (int i = 0; i < 6; i++) begin
-        s0_u[i] <= gram_u(gram[i], k);
-      end
-      s0_a0 <= {gram[3], gram[1], gram[0]};
+      s0_d0 <= diagonal(diagonal_compact[0], k);
+      s0_diagonal <= diagonal_compact[3:1];
+      s0_gram <= gram;
       s0_z <= z_scaled;
     end
   end
 
+  // RECORD, T0+7 TO T0+12
+  logic [8:0]               s1_index;
+  logic                     s1_last;
+  logic [POINTER_WIDTH-1:0] s1_lane;
+  logic [1:0]               s1_k;
+  logic [3:1][16:0]         s1_diagonal;
+  logic [5:0][1:0][5:0]     s1_gram;
+  logic [3:0][1:0][17:0]    s1_z;
+
+  always_ff @(posedge clk) begin
+    if (step[5]) begin
+      s1_index <= s0_index;
+      s1_last <= s0_last;
+      s1_lane <= s0_lane;
+      s1_k <= s0_k;
+      s1_diagonal <= s0_diagonal;
+      s1_gram <= s0_gram;
+      s1_z <= s0_z;
+    end
+  end
+
+  // RECORD FOR T0+13
+  logic [1:0]               s2_k;
+  logic [16:0]              s2_diagonal3;
+
+  always_ff @(posedge clk) begin
+    if (step[11]) begin
+      s2_k <= s1_k;
+      s2_diagonal3 <= s1_diagonal[3];
+    end
+  end
+
   // RECIPROCAL OF THE FIRST PIVOT
+  // r_0 is valid from T0+6 to T0+11. Its multiplier is free after the Newton-Raphson step and forms
+  // z_0 r_0 for v_0, issued at T0+6 and T0+7 and read at T0+8 and T0+9.
   logic [17:0] r0_mantissa;
   logic [4:0]  r0_exponent;
   logic        r0_saturated;
+  logic [39:0] r0_product;
 
   prse_reciprocal u_reciprocal (
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (step[0]),
     .d             (29'(signed'(s0_d0))),
-    .product_load  (1'b0),
-    .product_x     (18'd0),
-    .product       (),
+    .product_load  (step[4] | step[5]),
+    .product_x     (step[4] ? s0_z[0][0] : s0_z[0][1]),
+    .product       (r0_product),
     .r_mantissa    (r0_mantissa),
     .r_exponent    (r0_exponent),
     .r_scale       (),
     .r_saturated   (r0_saturated)
   );
 
-  // Exponent of r_0, found from d_0 ahead of the reciprocal: d_0 is at least 1.0, so it never saturates.
-  logic [4:0] d0_lead;
-  logic [4:0] s0_exponent;
-
-  always_comb begin
-    d0_lead = 5'd16;
-    for (int i = 16; i < 26; i++) begin
-      if (s0_d0[i]) begin
-        d0_lead = 5'(i);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      s0_exponent <= d0_lead - 5'd8;
-    end
-  end
-
-  // COLUMN STAGE RECORD (T0+6 to T0+11)
-  logic [8:0]               s1_index;
-  logic                     s1_last;
-  logic [POINTER_WIDTH-1:0] s1_lane;
-  logic [1:0]               s1_k;
-  logic [3:1][26:0]         s1_diagonal;
-  logic [3:1][10:0]         s1_square;
-  logic [1:0][10:0]         s1_g21;
-  logic [1:0][10:0]         s1_g31;
-  logic [1:0][10:0]         s1_g32;
-  logic [5:0][1:0][17:0]    s1_u;
-  logic [2:0][1:0][5:0]     s1_a0;
-  logic [3:0][1:0][17:0]    s1_z;
-  logic [4:0]               s1_pivot_shift;      // 2k - 6 + e0
-  logic [4:0]               s1_column_shift;     // 2k - 5 + e0
-  logic [4:0]               s1_product_shift;    // 9 + e0
-  logic [39:0]              s1_column_round;     // 2^(column shift - 1)
-  logic [39:0]              s1_product_round;    // 2^(product shift)
+  // SMALL PRODUCTS
+  // One complex product x conj(y) of Gram terms per cycle gives the next operand of each multiplier with r_0.
+  // The pair is selected a cycle ahead: (a_10, a_10) at T0+4, (a_20, a_10), (a_30, a_10), (a_30, a_20),
+  // (a_20, a_20) and (a_30, a_30) at T0+5 to T0+9.
+  logic [1:0][5:0]    small_x;
+  logic [1:0][5:0]    small_y;
+  logic               small_square;
+  logic signed [5:0]  xr;
+  logic signed [5:0]  xi;
+  logic signed [5:0]  yr;
+  logic signed [5:0]  yi;
+  logic [10:0]        small_re;
+  logic [10:0]        small_im;
+  logic signed [11:0] operand_re;
+  logic signed [11:0] operand_im;
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
-      s1_index <= s0_index;
-      s1_last <= s0_last;
-      s1_lane <= s0_lane;
-      s1_k <= s0_k;
-      s1_diagonal <= s0_diagonal;
-      s1_square <= s0_square;
-      s1_g21 <= s0_g21;
-      s1_g31 <= s0_g31;
-      s1_g32 <= s0_g32;
-      s1_u <= s0_u;
-      s1_a0 <= s0_a0;
-      s1_z <= s0_z;
-      s1_pivot_shift <= {2'd0, s0_k, 1'b0} + s0_exponent - 5'd6;
-      s1_column_shift <= {2'd0, s0_k, 1'b0} + s0_exponent - 5'd5;
-      s1_product_shift <= 5'd9 + s0_exponent;
-      s1_column_round <= 40'd1 << ({2'd0, s0_k, 1'b0} + s0_exponent - 5'd6);
-      s1_product_round <= 40'd1 << (5'd9 + s0_exponent);
+    if (step[3]) begin
+      small_x <= s0_gram[0];
+      small_y <= s0_gram[0];
+    end else if (step[4]) begin
+      small_x <= s0_gram[1];
+      small_y <= s0_gram[0];
+    end else if (step[5]) begin
+      small_x <= s0_gram[3];
+      small_y <= s0_gram[0];
+    end else if (step[6]) begin
+      small_x <= s1_gram[3];
+      small_y <= s1_gram[1];
+    end else if (step[7]) begin
+      small_x <= s1_gram[1];
+      small_y <= s1_gram[1];
+    end else begin
+      small_x <= s1_gram[3];
+      small_y <= s1_gram[3];
+    end
+    small_square <= step[3] | step[7] | step[8];
+  end
+
+  assign xr = signed'(small_x[0]);
+  assign xi = signed'(small_x[1]);
+  assign yr = signed'(small_y[0]);
+  assign yi = signed'(small_y[1]);
+  assign small_re = 11'(xr * yr) + 11'(xi * yi);
+  assign small_im = 11'(xi * yr) - 11'(xr * yi);
+
+  // A square is unsigned, a column product signed.
+  always_ff @(posedge clk) begin
+    operand_re <= small_square ? signed'({1'b0, small_re}) : signed'({small_re[10], small_re});
+    operand_im <= signed'({small_im[10], small_im});
+  end
+
+  // SHIFT OF THE PRODUCTS WITH r_0
+  // 2k - 6 + e_0 truncates a pivot term; a column term is shifted one bit less and rounded at the subtraction.
+  logic [4:0] pivot_shift;
+
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      pivot_shift <= {2'd0, s1_k, 1'b0} + r0_exponent - 5'd6;
     end
   end
 
   // PRODUCTS WITH r_0
-  // Two multipliers, one issue each per cycle from T0+6, results written in the third cycle.
-  // Pivot d_j - trunc(|a_j0|^2 r0), column term a_ij - round(g_ij r0), and v0 = r0 w0.
-  localparam logic [3:0] FIELD_NONE = 4'd0;
-  localparam logic [3:0] FIELD_D1 = 4'd1;
-  localparam logic [3:0] FIELD_D2 = 4'd2;
-  localparam logic [3:0] FIELD_D3 = 4'd3;
-  localparam logic [3:0] FIELD_U21_RE = 4'd4;
-  localparam logic [3:0] FIELD_U21_IM = 4'd5;
-  localparam logic [3:0] FIELD_U31_RE = 4'd6;
-  localparam logic [3:0] FIELD_U31_IM = 4'd7;
-  localparam logic [3:0] FIELD_C32_RE = 4'd8;
-  localparam logic [3:0] FIELD_C32_IM = 4'd9;
-  localparam logic [3:0] FIELD_V0_RE = 4'd10;
-  localparam logic [3:0] FIELD_V0_IM = 4'd11;
+  // First stage of a 12x18 product: radix-4 Booth rows of the small signed operand a and a carry-save tree.
+  // Each row is a 20-bit two's complement value with its sign bit inverted; the constant row takes back
+  // 2^19 for every row and holds the +1 of every negated row. Seven rows reduce to two in four levels.
+  function automatic logic [1:0][29:0] booth_tree(input logic [11:0] a, input logic [17:0] b);
+    logic [12:0] a_ext;
+    logic [19:0] b_ext;
+    logic [29:0] rows [6];
+    logic [29:0] constant_row;
+    logic [29:0] level1 [4];
+    logic [29:0] level2 [2];
+    logic [29:0] level3 [2];
+    logic [29:0] sum;
+    logic [29:0] carry;
 
-  logic [1:0][18:0]        issue_a;
-  logic [1:0][39:0]        issue_addend;
-  logic [1:0][26:0]        issue_base;
-  logic [1:0][4:0]         issue_shift;
-  logic [1:0][3:0]         issue_field;
-  logic                    pivot0;
-  logic                    pivot1;
-  logic                    column0;
-  logic                    column1;
-  logic                    product0;
-  logic                    product1;
+    a_ext = {a, 1'b0};
+    b_ext = {2'b00, b};
+    constant_row = '0;
+    for (int i = 0; i < 6; i++) begin
+      logic [2:0]  bits;
+      logic        one;
+      logic        two;
+      logic [19:0] magnitude;
+      logic [19:0] row;
 
-  function automatic logic [18:0] column_product(input logic [10:0] value);
-    return 19'(signed'(value));
+      bits = a_ext[2*i +: 3];
+      one = bits[1] ^ bits[0];
+      two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      magnitude = one ? b_ext : (two ? {b_ext[18:0], 1'b0} : 20'd0);
+      row = magnitude ^ {20{bits[2]}};
+      rows[i] = 30'({~row[19], row[18:0]}) << (2 * i);
+      constant_row = constant_row - (30'(1) << (19 + 2 * i)) + (30'(bits[2]) << (2 * i));
+    end
+
+    level1[0] = rows[0] ^ rows[1] ^ rows[2];
+    level1[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    level1[2] = rows[3] ^ rows[4] ^ rows[5];
+    level1[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    level3[0] = level2[0] ^ level2[1] ^ level1[3];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level1[3]) | (level2[1] & level1[3])) << 1;
+    sum = level3[0] ^ level3[1] ^ constant_row;
+    carry = ((level3[0] & level3[1]) | (level3[0] & constant_row) | (level3[1] & constant_row)) << 1;
+    return {carry, sum};
   endfunction
 
-  assign pivot0 = step[5] | step[10];
-  assign pivot1 = step[9];
-  assign column0 = step[6] | step[7] | step[9];
-  assign column1 = step[5] | step[6] | step[8];
-  assign product0 = step[8];
-  assign product1 = step[7];
+  // Multiplier 0 issues d_1, u_21, u_31, c_32 (real parts), d_2 and d_3 at T0+6 to T0+11, multiplier 1 the
+  // imaginary parts at T0+7 to T0+9. Each result is ready four cycles after issue.
+  logic [1:0][11:0] issue_a;
+  logic [1:0][29:0] tree_sum;
+  logic [1:0][29:0] tree_carry;
+  logic [1:0][29:0] stage_sum;
+  logic [1:0][29:0] stage_carry;
+  logic [1:0][29:0] product;
+  logic [1:0][29:0] shifted;
+  logic [1:0][27:0] base;
 
-  assign issue_a[0] = ({19{step[5]}} & 19'(s1_square[1]))
-                    | ({19{step[6]}} & column_product(s1_g21[1]))
-                    | ({19{step[7]}} & column_product(s1_g31[1]))
-                    | ({19{step[8]}} & 19'(signed'(s1_z[0][1])))
-                    | ({19{step[9]}} & column_product(s1_g32[1]))
-                    | ({19{step[10]}} & 19'(s1_square[3]));
-  assign issue_a[1] = ({19{step[5]}} & column_product(s1_g21[0]))
-                    | ({19{step[6]}} & column_product(s1_g31[0]))
-                    | ({19{step[7]}} & 19'(signed'(s1_z[0][0])))
-                    | ({19{step[8]}} & column_product(s1_g32[0]))
-                    | ({19{step[9]}} & 19'(s1_square[2]));
-  assign issue_base[0] = ({27{step[5]}} & s1_diagonal[1])
-                       | ({27{step[6]}} & 27'(signed'(s1_u[2][1])))
-                       | ({27{step[7]}} & 27'(signed'(s1_u[4][1])))
-                       | ({27{step[9]}} & 27'(signed'(s1_u[5][1])))
-                       | ({27{step[10]}} & s1_diagonal[3]);
-  assign issue_base[1] = ({27{step[5]}} & 27'(signed'(s1_u[2][0])))
-                       | ({27{step[6]}} & 27'(signed'(s1_u[4][0])))
-                       | ({27{step[8]}} & 27'(signed'(s1_u[5][0])))
-                       | ({27{step[9]}} & s1_diagonal[2]);
-  assign issue_addend[0] = ({40{column0}} & s1_column_round) | ({40{product0}} & s1_product_round);
-  assign issue_addend[1] = ({40{column1}} & s1_column_round) | ({40{product1}} & s1_product_round);
-  assign issue_shift[0] = ({5{pivot0}} & s1_pivot_shift) | ({5{column0}} & s1_column_shift) | ({5{product0}} & s1_product_shift);
-  assign issue_shift[1] = ({5{pivot1}} & s1_pivot_shift) | ({5{column1}} & s1_column_shift) | ({5{product1}} & s1_product_shift);
+  assign issue_a = {operand_im, operand_re};
 
   always_comb begin
-    issue_field = {FIELD_NONE, FIELD_NONE};
-    case (1'b1)
-      step[5]: issue_field = {FIELD_U21_RE, FIELD_D1};
-      step[6]: issue_field = {FIELD_U31_RE, FIELD_U21_IM};
-      step[7]: issue_field = {FIELD_V0_RE, FIELD_U31_IM};
-      step[8]: issue_field = {FIELD_C32_RE, FIELD_V0_IM};
-      step[9]: issue_field = {FIELD_D2, FIELD_C32_IM};
-      step[10]: issue_field = {FIELD_NONE, FIELD_D3};
-      default: issue_field = {FIELD_NONE, FIELD_NONE};
-    endcase
-  end
-
-  logic [1:0][39:0] tree_sum;
-  logic [1:0][39:0] tree_carry;
-  logic [1:0][39:0] stage_sum;
-  logic [1:0][39:0] stage_carry;
-  logic [1:0][26:0] stage_base;
-  logic [1:0][4:0]  stage_shift;
-  logic [1:0][3:0]  stage_field;
-  logic [1:0][39:0] adder_sum;
-  logic [1:0][39:0] result;
-  logic [1:0][26:0] result_base;
-  logic [1:0][4:0]  result_shift;
-  logic [1:0][3:0]  result_field;
-
-  for (genvar m = 0; m < 2; m++) begin : g_multiplier
-    prse_lane_multiplier #(.WIDTH(40)) u_multiplier (
-      .a      (issue_a[m]),
-      .b      (19'({1'b0, r0_mantissa})),
-      .negate (1'b0),
-      .addend (issue_addend[m]),
-      .sum    (tree_sum[m]),
-      .carry  (tree_carry[m])
-    );
-
-    prse_lane_adder #(.WIDTH(40)) u_adder (
-      .x        (stage_sum[m]),
-      .y        (stage_carry[m]),
-      .carry_in (1'b0),
-      .sum      (adder_sum[m])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_field <= '0;
-      result_field <= '0;
-    end else begin
-      stage_field <= issue_field;
-      result_field <= stage_field;
+    for (int m = 0; m < 2; m++) begin
+      {tree_carry[m], tree_sum[m]} = booth_tree(issue_a[m], r0_mantissa);
     end
   end
 
   always_ff @(posedge clk) begin
     stage_sum <= tree_sum;
     stage_carry <= tree_carry;
-    stage_base <= issue_base;
-    stage_shift <= issue_shift;
-    result <= adder_sum;
-    result_base <= stage_base;
-    result_shift <= stage_shift;
+    for (int m = 0; m < 2; m++) begin
+      product[m] <= stage_sum[m] + stage_carry[m];
+      shifted[m] <= 30'(signed'(product[m]) >>> pivot_shift);
+    end
+  end
+
+  // Bases: a pivot's diagonal, or twice a column's Gram term, selected in the shift cycle
+  function automatic logic [27:0] pivot_base(input logic [16:0] value, input logic [1:0] shift);
+    return 28'(diagonal(value, shift));
+  endfunction
+
+  function automatic logic [27:0] column_base(input logic [5:0] value, input logic [1:0] shift);
+    logic [17:0] term;
+    term = gram_term(value, shift);
+    return {{9{term[17]}}, term, 1'b0};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    base[0] <= ({28{step[7]}} & pivot_base(s1_diagonal[1], s1_k))
+             | ({28{step[8]}} & column_base(s1_gram[2][0], s1_k))
+             | ({28{step[9]}} & column_base(s1_gram[4][0], s1_k))
+             | ({28{step[10]}} & column_base(s1_gram[5][0], s1_k))
+             | ({28{step[11]}} & pivot_base(s1_diagonal[2], s1_k))
+             | ({28{step[12]}} & pivot_base(s2_diagonal3, s2_k));
+    base[1] <= ({28{step[8]}} & column_base(s1_gram[2][1], s1_k))
+             | ({28{step[9]}} & column_base(s1_gram[4][1], s1_k))
+             | ({28{step[10]}} & column_base(s1_gram[5][1], s1_k));
   end
 
   // RESULTS
-  logic [26:0]      d1;
-  logic [26:0]      d2;
-  logic [26:0]      d3;
-  logic [1:0][17:0] u21;
-  logic [1:0][17:0] u31;
-  logic [1:0][17:0] c32;
-  logic [1:0][17:0] v0;
-
-  function automatic logic [26:0] saturate27(input logic [40:0] value);
-    if (value[40:26] == {15{value[40]}}) begin
+  // With P = floor(x m_0 / 2^s), a pivot is sat27(d - P), and a column term a - round(g m_0 / 2^(s+1)) equals
+  // floor((2a - P) / 2), so it needs no rounding constant.
+  function automatic logic [26:0] saturate27(input logic [29:0] value);
+    if (value[29:26] == {4{value[29]}}) begin
       return value[26:0];
     end else begin
-      return {value[40], {26{~value[40]}}};
+      return {value[29], {26{~value[29]}}};
     end
   endfunction
 
-  function automatic logic [17:0] saturate18_wide(input logic [40:0] value);
-    if (value[40:17] == {24{value[40]}}) begin
-      return value[17:0];
+  function automatic logic [17:0] saturate18_half(input logic [29:1] value);
+    if (value[29:18] == {12{value[29]}}) begin
+      return value[18:1];
     end else begin
-      return {value[40], {17{~value[40]}}};
+      return {value[29], {17{~value[29]}}};
     end
   endfunction
 
-  function automatic logic [18:0] saturate19(input logic [40:0] value);
-    if (value[40:18] == {23{value[40]}}) begin
-      return value[18:0];
-    end else begin
-      return {value[40], {18{~value[40]}}};
-    end
-  endfunction
-
-  logic signed [1:0][40:0] shifted;
-  logic signed [1:0][40:0] difference;
-  logic [1:0][26:0]        result_pivot;
-  logic [1:0][17:0]        result_column;
-  logic [1:0][18:0]        result_product;
+  logic [1:0][29:0] difference;
+  logic [26:0]      pivot;
+  logic [1:0][17:0] column;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      shifted[m] = 41'(signed'(result[m]) >>> result_shift[m]);
-      difference[m] = 41'(signed'(result_base[m])) - shifted[m];
-      result_pivot[m] = saturate27(difference[m]);
-      result_column[m] = saturate18_wide(difference[m]);
-      result_product[m] = saturate19(shifted[m]);
+      difference[m] = 30'(signed'(base[m])) - shifted[m];
     end
   end
 
+  // One register holds d_1, d_2 and d_3 in turn, and one holds u_21, u_31 and c_32, each until the lane has
+  // picked it up.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      case (result_field[m])
-        FIELD_D1:     d1 <= result_pivot[m];
-        FIELD_D2:     d2 <= result_pivot[m];
-        FIELD_D3:     d3 <= result_pivot[m];
-        FIELD_U21_RE: u21[0] <= result_column[m];
-        FIELD_U21_IM: u21[1] <= result_column[m];
-        FIELD_U31_RE: u31[0] <= result_column[m];
-        FIELD_U31_IM: u31[1] <= result_column[m];
-        FIELD_C32_RE: c32[0] <= result_column[m];
-        FIELD_C32_IM: c32[1] <= result_column[m];
-        FIELD_V0_RE:  v0[0] <= result_product[m][18:1];
-        FIELD_V0_IM:  v0[1] <= result_product[m][18:1];
-        default: begin
-        end
-      endcase
+    if (step[8] | step[12] | step[13]) begin
+      pivot <= saturate27(difference[0]);
+    end
+    if (step[9] | step[10] | step[11]) begin
+      column[0] <= saturate18_half(difference[0][29:1]);
+      column[1] <= saturate18_half(difference[1][29:1]);
     end
   end
 
-  // RIGHT-HAND SIDE STAGE RECORD (T0+12 to T0+17)
-  logic [1:0]            s2_k;
-  logic [2:0][1:0][5:0]  s2_a0;
-  logic [3:1][1:0][17:0] s2_z;
+  // v_0 = r_0 w_0
+  // The reciprocal's multiplier takes its operand as unsigned, so m_0 2^18 is taken back for a negative w_0.
+  // The product rule's rounding to s16.1 is folded into one constant 2^(9+e_0) and a shift by 10 + e_0.
+  logic               w0_negative;
+  logic signed [39:0] v0_product;
+  logic signed [39:0] v0_shifted;
+  logic [1:0][17:0]   v0;
+
+  function automatic logic [17:0] saturate18_wide(input logic [39:0] value);
+    if (value[39:17] == {23{value[39]}}) begin
+      return value[17:0];
+    end else begin
+      return {value[39], {17{~value[39]}}};
+    end
+  endfunction
+
+  assign w0_negative = step[7] ? s1_z[0][0][17] : s1_z[0][1][17];
+  assign v0_shifted = v0_product >>> (5'd10 + r0_exponent);
 
   always_ff @(posedge clk) begin
-    if (step[10]) begin
-      s2_k <= s1_k;
-      s2_a0 <= s1_a0;
-      s2_z <= s1_z[3:1];
+    v0_product <= signed'(r0_product) - (w0_negative ? signed'({4'd0, r0_mantissa, 18'd0}) : 40'sd0)
+                + signed'(40'd1 << (5'd9 + r0_exponent));
+    if (step[8]) begin
+      v0[0] <= saturate18_wide(v0_shifted);
+    end
+    if (step[9]) begin
+      v0[1] <= saturate18_wide(v0_shifted);
     end
   end
 
   // RIGHT-HAND SIDE
-  // z_j - a_j0 v0 for j = 1, 2, 3 selected at T0+12, T0+13, T0+14, multiplied in the next cycle,
-  // then rounded half up to s16.1 in the third.
-  logic [1:0]             rhs_select;
-  logic [1:0]             rhs_field;
-  logic [1:0]             rhs_result_field;
-  logic signed [5:0]      rhs_a_re;
-  logic signed [5:0]      rhs_a_im;
-  logic [1:0][17:0]       rhs_z;
-  logic signed [23:0]     rhs_rr;
-  logic signed [23:0]     rhs_ii;
-  logic signed [23:0]     rhs_ri;
-  logic signed [23:0]     rhs_ir;
-  logic [1:0][17:0]       rhs_base;
-  logic [1:0][17:0]       w1;
-  logic [1:0][17:0]       z2;
-  logic [1:0][17:0]       z3;
+  // (z_j 2^k + 2^(k-1) - a_j0 v_0) / 2^k for j = 1, 2, 3: operands and base at T0+10 to T0+12, products in
+  // carry-save form in the next cycle, then added, shifted and saturated in the third.
+  // Radix-4 Booth rows of two 6x18 products, each negated or not, with the base as the addend row.
+  function automatic logic [1:0][26:0] rhs_tree(input logic [5:0] a_first, input logic [17:0] v_first,
+                                                input logic negate_first, input logic [5:0] a_second,
+                                                input logic [17:0] v_second, input logic negate_second,
+                                                input logic [26:0] addend);
+    logic [6:0]  a_ext [2];
+    logic [19:0] v_ext [2];
+    logic        negate [2];
+    logic [26:0] rows [6];
+    logic [26:0] constant_row;
+    logic [26:0] level1 [4];
+    logic [26:0] level2 [4];
+    logic [26:0] level3 [2];
+    logic [26:0] sum;
+    logic [26:0] carry;
+
+    a_ext[0] = {a_first, 1'b0};
+    a_ext[1] = {a_second, 1'b0};
+    v_ext[0] = 20'(signed'(v_first));
+    v_ext[1] = 20'(signed'(v_second));
+    negate[0] = negate_first;
+    negate[1] = negate_second;
+    constant_row = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 3; i++) begin
+        logic [2:0]  bits;
+        logic        one;
+        logic        two;
+        logic        negative;
+        logic [19:0] magnitude;
+        logic [19:0] row;
+
+        bits = a_ext[p][2*i +: 3];
+        one = bits[1] ^ bits[0];
+        two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        negative = bits[2] ^ negate[p];
+        magnitude = one ? v_ext[p] : (two ? {v_ext[p][18:0], 1'b0} : 20'd0);
+        row = magnitude ^ {20{negative}};
+        rows[3*p+i] = 27'({~row[19], row[18:0]}) << (2 * i);
+        constant_row = constant_row - (27'(1) << (19 + 2 * i)) + (27'(negative) << (2 * i));
+      end
+    end
+
+    level1[0] = rows[0] ^ rows[1] ^ rows[2];
+    level1[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    level1[2] = rows[3] ^ rows[4] ^ rows[5];
+    level1[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    level2[2] = level1[3] ^ constant_row ^ addend;
+    level2[3] = ((level1[3] & constant_row) | (level1[3] & addend) | (constant_row & addend)) << 1;
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    sum = level3[0] ^ level3[1] ^ level2[3];
+    carry = ((level3[0] & level3[1]) | (level3[0] & level2[3]) | (level3[1] & level2[3])) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [1:0][5:0]         rhs_a;
+  logic [1:0][26:0]        rhs_addend;
+  logic [1:0]              rhs_k;
+  logic [1:0]              rhs_total_k;
+  logic [1:0][17:0]        rhs_z;
+  logic [26:0]             rhs_round;
+  logic [1:0][26:0]        rhs_sum;
+  logic [1:0][26:0]        rhs_carry;
+  logic signed [1:0][26:0] rhs_total;
+  logic [1:0][17:0]        rhs_value;
+  logic [1:0][17:0]        w1;
+  logic [1:0][17:0]        z2;
+  logic [1:0][17:0]        z3;
 
   always_comb begin
+    if (step[9]) begin
+      rhs_z = s1_z[1];
+    end else if (step[10]) begin
+      rhs_z = s1_z[2];
+    end else begin
+      rhs_z = s1_z[3];
+    end
+  end
+
+  assign rhs_round = (s1_k == 2'd0) ? 27'd0 : 27'd1 << (s1_k - 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
+      rhs_a <= s1_gram[0];
+    end else if (step[10]) begin
+      rhs_a <= s1_gram[1];
+    end else begin
+      rhs_a <= s1_gram[3];
+    end
+    for (int part = 0; part < 2; part++) begin
+      rhs_addend[part] <= (27'(signed'(rhs_z[part])) << s1_k) | rhs_round;
+    end
+    rhs_k <= s1_k;
+    rhs_total_k <= rhs_k;
+  end
+
+  // Real part -a_r v_r + a_i v_i, imaginary part -a_r v_i - a_i v_r.
+  always_ff @(posedge clk) begin
+    {rhs_carry[0], rhs_sum[0]} <= rhs_tree(rhs_a[0], v0[0], 1'b1, rhs_a[1], v0[1], 1'b0, rhs_addend[0]);
+    {rhs_carry[1], rhs_sum[1]} <= rhs_tree(rhs_a[0], v0[1], 1'b1, rhs_a[1], v0[0], 1'b1, rhs_addend[1]);
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      rhs_total[part] = signed'(rhs_sum[part] + rhs_carry[part]);
+      rhs_value[part] = saturate18(24'(rhs_total[part] >>> rhs_total_k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (step[11]) begin
-      rhs_select = 2'd1;
-    end else if (step[12]) begin
-      rhs_select = 2'd2;
-    end else if (step[13]) begin
-      rhs_select = 2'd3;
-    end else begin
-      rhs_select = 2'd0;
+      w1 <= rhs_value;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rhs_field <= 2'd0;
-      rhs_result_field <= 2'd0;
-    end else begin
-      rhs_field <= rhs_select;
-      rhs_result_field <= rhs_field;
+    if (step[12]) begin
+      z2 <= rhs_value;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rhs_select != 2'd0) begin
-      rhs_a_re <= signed'(s2_a0[rhs_select - 2'd1][0]);
-      rhs_a_im <= signed'(s2_a0[rhs_select - 2'd1][1]);
-      rhs_z <= s2_z[rhs_select];
+    if (step[13]) begin
+      z3 <= rhs_value;
     end
-  end
-
-  logic signed [17:0] v0_re;
-  logic signed [17:0] v0_im;
-
-  assign v0_re = signed'(v0[0]);
-  assign v0_im = signed'(v0[1]);
-
-  always_ff @(posedge clk) begin
-    if (rhs_field != 2'd0) begin
-      rhs_rr <= 24'(rhs_a_re * v0_re);
-      rhs_ii <= 24'(rhs_a_im * v0_im);
-      rhs_ri <= 24'(rhs_a_re * v0_im);
-      rhs_ir <= 24'(rhs_a_im * v0_re);
-      rhs_base <= rhs_z;
-    end
-  end
-
-  logic signed [26:0] rhs_round;
-  logic signed [26:0] rhs_re;
-  logic signed [26:0] rhs_im;
-  logic [1:0][17:0]   rhs_value;
-
-  assign rhs_round = (s2_k == 2'd0) ? 27'sd0 : 27'sd1 <<< (s2_k - 2'd1);
-  assign rhs_re = (27'(signed'(rhs_base[0])) <<< s2_k) + rhs_round - (27'(rhs_rr) - 27'(rhs_ii));
-  assign rhs_im = (27'(signed'(rhs_base[1])) <<< s2_k) + rhs_round - (27'(rhs_ri) + 27'(rhs_ir));
-  assign rhs_value[0] = saturate18(24'(rhs_re >>> s2_k));
-  assign rhs_value[1] = saturate18(24'(rhs_im >>> s2_k));
-
-  always_ff @(posedge clk) begin
-    case (rhs_result_field)
-      2'd1:    w1 <= rhs_value;
-      2'd2:    z2 <= rhs_value;
-      2'd3:    z3 <= rhs_value;
-      default: begin
-      end
-    endcase
   end
 
   // LANE HAND-OFF
-  // The lane picks up each register below at a fixed cycle after lane_load, before the next tone overwrites it:
-  // d1 and the record at L-1, u21 at L, u31 at L+1, c32 and d2 at L+3, d3 at L+4, w1 at L+5, z2 at L+6, z3 at L+7.
+  // The lane is loaded at T0+10 (L-1) and picks up each later field at a fixed cycle: u21 at L, u31 at L+1,
+  // c32 and d2 at L+3, d3 at L+4, w1 at L+5, z2 at L+6, z3 at L+7. Each is written at most three cycles
+  // ahead and held until then, so d1, d2 and d3 share a register, as do u21, u31 and c32.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_load[lane] = step[8] & (32'(s1_lane) == lane);
+      lane_load[lane] = step[9] & (32'(s1_lane) == lane);
     end
   end
 
@@ -592,16 +604,16 @@ module prse_dispatch
   assign load_pivot = r0_saturated;
   assign load_r0_mantissa = r0_mantissa;
   assign load_r0_exponent = r0_exponent;
-  assign load_u10 = s1_u[0];
-  assign load_u20 = s1_u[1];
-  assign load_u30 = s1_u[3];
+  assign load_u10 = gram_pair(s1_gram[0], s1_k);
+  assign load_u20 = gram_pair(s1_gram[1], s1_k);
+  assign load_u30 = gram_pair(s1_gram[3], s1_k);
   assign load_w0 = s1_z[0];
-  assign load_d1 = d1;
-  assign load_u21 = u21;
-  assign load_u31 = u31;
-  assign load_c32 = c32;
-  assign load_d2 = d2;
-  assign load_d3 = d3;
+  assign load_d1 = pivot;
+  assign load_u21 = column;
+  assign load_u31 = column;
+  assign load_c32 = column;
+  assign load_d2 = pivot;
+  assign load_d3 = pivot;
   assign load_w1 = w1;
   assign load_z2 = z2;
   assign load_z3 = z3;

@@ -2,7 +2,7 @@
 module prse_lane_tb;
   import prse_pkg::*;
 
-  localparam int LATENCY = 53;
+  localparam int LATENCY = 54;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
