@@ -41,13 +41,19 @@ module prse_lane (
   endfunction
 
   // Rounding constant of a product with r: half an LSB of s16.1, 2^(9 + e).
-  function automatic logic [39:0] round_constant(input logic [17:0] scale);
-    return 40'({scale, 9'd0});
+  function automatic logic [37:0] round_constant(input logic [17:0] scale);
+    return 38'({scale, 9'd0});
+  endfunction
+
+  // A column 0 term is a Gram integer shifted left by 12 or more, or saturated to 2^17 - 1, so only its
+  // bits 17:11 are kept and bit 11 fills the bits below.
+  function automatic logic [17:0] gram_term(input logic [6:0] high);
+    return {high, {11{high[0]}}};
   endfunction
 
   // An s16.1 base aligned with the 16 fraction bits of a product, plus half an LSB of s16.1.
-  function automatic logic [39:0] base(input logic [17:0] value);
-    return {{7{value[17]}}, value, 1'b1, 14'd0};
+  function automatic logic [37:0] base(input logic [17:0] value);
+    return {{5{value[17]}}, value, 1'b1, 14'd0};
   endfunction
 
   // TONE TIMING
@@ -68,9 +74,9 @@ module prse_lane (
   logic              front_pivot;
   logic [17:0]       front_r0_mantissa;
   logic [4:0]        front_r0_exponent;
-  logic [1:0][17:0]  front_u10;
-  logic [1:0][17:0]  front_u20;
-  logic [1:0][17:0]  front_u30;
+  logic [1:0][6:0]   front_u10;        // bits 17:11
+  logic [1:0][6:0]   front_u20;
+  logic [1:0][6:0]   front_u30;
   logic [1:0][17:0]  front_w0;
   logic [1:0][17:0]  u21;
   logic [1:0][17:0]  u31;
@@ -87,9 +93,9 @@ module prse_lane (
       front_last <= load_last;
       front_r0_mantissa <= load_r0_mantissa;
       front_r0_exponent <= load_r0_exponent;
-      front_u10 <= load_u10;
-      front_u20 <= load_u20;
-      front_u30 <= load_u30;
+      front_u10 <= {load_u10[1][17:11], load_u10[0][17:11]};
+      front_u20 <= {load_u20[1][17:11], load_u20[0][17:11]};
+      front_u30 <= {load_u30[1][17:11], load_u30[0][17:11]};
       front_w0 <= load_w0;
     end
     if (cycle[0]) begin
@@ -116,6 +122,17 @@ module prse_lane (
     end
   end
 
+  // Dispatch sends column 0 terms that gram_term restores exactly.
+  always_ff @(posedge clk) begin
+    if (rst_n & lane_load) begin
+      for (int p = 0; p < 2; p++) begin
+        assert (load_u10[p] == gram_term(load_u10[p][17:11]));
+        assert (load_u20[p] == gram_term(load_u20[p][17:11]));
+        assert (load_u30[p] == gram_term(load_u30[p][17:11]));
+      end
+    end
+  end
+
   // LOOP
   // Pass j starts at L + 8(j-1). Products |u|^2 r issue at L+5, L+8 and L+13 (x loaded the cycle before)
   // and update a pivot two cycles later.
@@ -129,9 +146,8 @@ module prse_lane (
   logic [4:0]   r_exponent;
   logic [17:0]  r_scale;
   logic         r_saturated;
-  logic [17:0]  x21_mantissa;
+  logic [17:0]  square_last;             // unit A normalizer, one cycle later
   logic [5:0]   x21_bits;
-  logic [17:0]  x31_mantissa;
   logic [5:0]   x31_bits;
   logic [5:0]   x32_bits;
   logic [17:0]  a_square_mantissa;       // unit A normalizer, third stage
@@ -143,16 +159,8 @@ module prse_lane (
   assign loop_start = cycle[0] | cycle[8] | cycle[16];
   assign loop_load = cycle[4] | cycle[7] | cycle[12];
 
-  // |u32|^2 goes to the multiplier straight from unit A's normalizer.
-  always_comb begin
-    if (cycle[4]) begin
-      loop_x = x21_mantissa;
-    end else if (cycle[7]) begin
-      loop_x = x31_mantissa;
-    end else begin
-      loop_x = a_square_mantissa;
-    end
-  end
+  // |u21|^2 and |u31|^2 are loaded a cycle after their normalization, |u32|^2 straight from unit A's normalizer.
+  assign loop_x = (cycle[4] | cycle[7]) ? square_last : a_square_mantissa;
 
   prse_reciprocal u_reciprocal (
     .clk           (clk),
@@ -180,12 +188,10 @@ module prse_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (cycle[6] | cycle[9] | cycle[14]) begin
-      if (7'd42 + 7'(r_exponent) >= 7'd36 + 7'(x_bits)) begin
-        update_shift <= 6'd36;
-      end else begin
-        update_shift <= 6'(7'd42 + 7'(r_exponent) - 7'(x_bits));
-      end
+    if (7'd42 + 7'(r_exponent) >= 7'd36 + 7'(x_bits)) begin
+      update_shift <= 6'd36;
+    end else begin
+      update_shift <= 6'(7'd42 + 7'(r_exponent) - 7'(x_bits));
     end
   end
 
@@ -226,15 +232,15 @@ module prse_lane (
   logic signed [18:0] a_b1;
   logic               a_negate0;
   logic               a_negate1;
-  logic [39:0]        a_addend0;
-  logic [39:0]        a_addend1;
+  logic [37:0]        a_addend0;
+  logic [37:0]        a_addend1;
   logic [5:0]         a_shift;
   logic               a_imaginary;
   logic               a_final;
   logic signed [17:0] a_dot_re;
   logic signed [17:0] a_dot_im;
-  logic signed [39:0] a_acc_re;
-  logic signed [39:0] a_acc_im;
+  logic signed [37:0] a_acc_re;
+  logic signed [37:0] a_acc_im;
   logic signed [18:0] a_q0;
   logic signed [18:0] a_q1;
   logic [5:0]         a_square_bits;
@@ -382,14 +388,14 @@ module prse_lane (
               | ({19{b_u32}} & signed19(u32[1]))
               | ({19{b_v2}} & signed19(v2[1]))
               | ({19{b_v2_swap}} & signed19(v2[0]));
-  assign a_addend0 = ({40{add_round}} & round_constant(r_scale))
-                   | ({40{add_z2_re}} & base(z2[0]))
-                   | ({40{add_z2_im}} & base(z2[1]))
-                   | ({40{add_z3_re}} & base(z3[0]))
-                   | ({40{add_z3_im}} & base(z3[1]))
-                   | ({40{add_acc_re}} & a_acc_re)
-                   | ({40{add_acc_im}} & a_acc_im);
-  assign a_addend1 = {40{add_round}} & round_constant(r_scale);
+  assign a_addend0 = ({38{add_round}} & round_constant(r_scale))
+                   | ({38{add_z2_re}} & base(z2[0]))
+                   | ({38{add_z2_im}} & base(z2[1]))
+                   | ({38{add_z3_re}} & base(z3[0]))
+                   | ({38{add_z3_im}} & base(z3[1]))
+                   | ({38{add_acc_re}} & a_acc_re)
+                   | ({38{add_acc_im}} & a_acc_im);
+  assign a_addend1 = {38{add_round}} & round_constant(r_scale);
   assign a_dot = ~a_product;
   assign a_negate0 = a_negate_first;
   assign a_negate1 = a_negate_second;
@@ -411,15 +417,12 @@ module prse_lane (
     .addend0         (a_addend0),
     .addend1         (a_addend1),
     .shift           (a_shift),
-    .accumulator     (1'b0),
     .imaginary       (a_imaginary),
     .keep_sum        (a_final),
     .dot_re          (a_dot_re),
     .dot_im          (a_dot_im),
-    .acc0_re         (a_acc_re),
-    .acc0_im         (a_acc_im),
-    .acc1_re         (),
-    .acc1_im         (),
+    .acc_re          (a_acc_re),
+    .acc_im          (a_acc_im),
     .q0              (a_q0),
     .q1              (a_q1),
     .square_mantissa (a_square_mantissa),
@@ -430,18 +433,19 @@ module prse_lane (
   );
 
   // Unit A results, written in the last stage of each issue.
+  // square_last and p are loaded in every cycle, because they are read only in the cycle after their normalization.
+  always_ff @(posedge clk) begin
+    square_last <= a_square_mantissa;
+    p[0] <= a_pair_re;
+    p[1] <= a_pair_im;
+    p_shift <= a_pair_shift;
+  end
+
   always_ff @(posedge clk) begin
     if (cycle[3]) begin
-      x21_mantissa <= a_square_mantissa;
       x21_bits <= a_square_bits;
     end
-    if (cycle[5]) begin
-      p[0] <= a_pair_re;
-      p[1] <= a_pair_im;
-      p_shift <= a_pair_shift;
-    end
     if (cycle[6]) begin
-      x31_mantissa <= a_square_mantissa;
       x31_bits <= a_square_bits;
     end
     if (cycle[7]) begin
@@ -484,16 +488,13 @@ module prse_lane (
   logic              back_pivot;
   logic [17:0]       r0_mantissa;
   logic [4:0]        r0_exponent;
-  logic [17:0]       r0_scale;
   logic [17:0]       r1_mantissa;
   logic [4:0]        r1_exponent;
-  logic [17:0]       r1_scale;
   logic [17:0]       r2_mantissa;
   logic [4:0]        r2_exponent;
-  logic [17:0]       r2_scale;
-  logic [1:0][17:0]  u10;
-  logic [1:0][17:0]  u20;
-  logic [1:0][17:0]  u30;
+  logic [1:0][6:0]   u10;
+  logic [1:0][6:0]   u20;
+  logic [1:0][6:0]   u30;
   logic [1:0][17:0]  back_u21;
   logic [1:0][17:0]  back_u31;
   logic [1:0][17:0]  w0;
@@ -507,17 +508,14 @@ module prse_lane (
     if (cycle[12]) begin
       r1_mantissa <= r_mantissa;
       r1_exponent <= r_exponent;
-      r1_scale <= r_scale;
     end
     if (cycle[20]) begin
       back_index <= front_index;
       back_last <= front_last;
       r0_mantissa <= front_r0_mantissa;
       r0_exponent <= front_r0_exponent;
-      r0_scale <= 18'd1 << front_r0_exponent;
       r2_mantissa <= r_mantissa;
       r2_exponent <= r_exponent;
-      r2_scale <= r_scale;
       u10 <= front_u10;
       u20 <= front_u20;
       u30 <= front_u30;
@@ -541,18 +539,15 @@ module prse_lane (
   logic signed [18:0] b_b1;
   logic               b_negate0;
   logic               b_negate1;
-  logic [39:0]        b_addend0;
-  logic [39:0]        b_addend1;
+  logic [37:0]        b_addend0;
+  logic [37:0]        b_addend1;
   logic [5:0]         b_shift;
-  logic               b_accumulator;
   logic               b_imaginary;
   logic               b_final;
   logic signed [17:0] b_dot_re;
   logic signed [17:0] b_dot_im;
-  logic signed [39:0] b_acc0_re;
-  logic signed [39:0] b_acc0_im;
-  logic signed [39:0] b_acc1_re;
-  logic signed [39:0] b_acc1_im;
+  logic signed [37:0] b_acc_re;
+  logic signed [37:0] b_acc_im;
   logic signed [18:0] b_q0;
   logic signed [18:0] b_q1;
 
@@ -573,13 +568,11 @@ module prse_lane (
   logic c_w3;           // a: w3 at L+21
   logic c_u32;          // a: u32 at L+24, L+25
   logic c_u31;          // a: u31 at L+26, L+28
-  logic c_t2;           // a: t2 at L+27
+  logic c_t;            // a: t2, t1, t0 at L+27, L+33, L+39
   logic c_u30;          // a: u30 at L+29, L+32
   logic c_u21;          // a: u21 at L+30, L+31
-  logic c_t1;           // a: t1 at L+33
   logic c_u20;          // a: u20 at L+34, L+35
   logic c_u10;          // a: u10 at L+36, L+37
-  logic c_t0;           // a: t0 at L+39
   logic d_r3;           // b: r3 at L+21
   logic d_h3;           // b: h3 at L+24, L+26, L+29
   logic d_h3_swap;      // b: h3 swapped at L+25, L+28, L+32
@@ -590,20 +583,18 @@ module prse_lane (
   logic d_h1;           // b: h1 at L+36
   logic d_h1_swap;      // b: h1 swapped at L+37
   logic d_r0;           // b: r0 at L+39
+  logic d_round;        // rounding constant of r2, r1 or r0
   logic e_w2_re;        // bases
   logic e_w2_im;
   logic e_w1_re;
   logic e_w1_im;
   logic e_w0_re;
   logic e_w0_im;
-  logic e_acc0_re;      // accumulators
-  logic e_acc0_im;
-  logic e_acc1_re;
-  logic e_acc1_im;
+  logic e_acc_re;       // partial sums at L+30, L+34, L+36 and L+31, L+35, L+37
+  logic e_acc_im;
   logic b_product;      // products kept apart at L+21, L+27, L+33, L+39
   logic b_negate_second;
   logic b_imaginary_part;
-  logic b_second_pair;  // accumulator pair 1, for t0
   logic b_final_sum;    // t2, t1, t0 at L+24, L+25, L+30, L+31, L+36, L+37
 
   always_ff @(posedge clk) begin
@@ -612,13 +603,11 @@ module prse_lane (
       c_w3 <= 1'b0;
       c_u32 <= 1'b0;
       c_u31 <= 1'b0;
-      c_t2 <= 1'b0;
+      c_t <= 1'b0;
       c_u30 <= 1'b0;
       c_u21 <= 1'b0;
-      c_t1 <= 1'b0;
       c_u20 <= 1'b0;
       c_u10 <= 1'b0;
-      c_t0 <= 1'b0;
       d_r3 <= 1'b0;
       d_h3 <= 1'b0;
       d_h3_swap <= 1'b0;
@@ -629,33 +618,29 @@ module prse_lane (
       d_h1 <= 1'b0;
       d_h1_swap <= 1'b0;
       d_r0 <= 1'b0;
+      d_round <= 1'b0;
       e_w2_re <= 1'b0;
       e_w2_im <= 1'b0;
       e_w1_re <= 1'b0;
       e_w1_im <= 1'b0;
       e_w0_re <= 1'b0;
       e_w0_im <= 1'b0;
-      e_acc0_re <= 1'b0;
-      e_acc0_im <= 1'b0;
-      e_acc1_re <= 1'b0;
-      e_acc1_im <= 1'b0;
+      e_acc_re <= 1'b0;
+      e_acc_im <= 1'b0;
       b_product <= 1'b0;
       b_negate_second <= 1'b0;
       b_imaginary_part <= 1'b0;
-      b_second_pair <= 1'b0;
       b_final_sum <= 1'b0;
     end else begin
       b_issue <= cycle[20] | (|cycle[36:23]) | cycle[38];
       c_w3 <= cycle[20];
       c_u32 <= cycle[23] | cycle[24];
       c_u31 <= cycle[25] | cycle[27];
-      c_t2 <= cycle[26];
+      c_t <= cycle[26] | cycle[32] | cycle[38];
       c_u30 <= cycle[28] | cycle[31];
       c_u21 <= cycle[29] | cycle[30];
-      c_t1 <= cycle[32];
       c_u20 <= cycle[33] | cycle[34];
       c_u10 <= cycle[35] | cycle[36];
-      c_t0 <= cycle[38];
       d_r3 <= cycle[20];
       d_h3 <= cycle[23] | cycle[25] | cycle[28];
       d_h3_swap <= cycle[24] | cycle[27] | cycle[31];
@@ -666,45 +651,62 @@ module prse_lane (
       d_h1 <= cycle[35];
       d_h1_swap <= cycle[36];
       d_r0 <= cycle[38];
+      d_round <= cycle[26] | cycle[32] | cycle[38];
       e_w2_re <= cycle[23];
       e_w2_im <= cycle[24];
       e_w1_re <= cycle[25];
       e_w1_im <= cycle[27];
       e_w0_re <= cycle[28];
       e_w0_im <= cycle[31];
-      e_acc0_re <= cycle[29];
-      e_acc0_im <= cycle[30];
-      e_acc1_re <= cycle[33] | cycle[35];
-      e_acc1_im <= cycle[34] | cycle[36];
+      e_acc_re <= cycle[29] | cycle[33] | cycle[35];
+      e_acc_im <= cycle[30] | cycle[34] | cycle[36];
       b_product <= cycle[20] | cycle[26] | cycle[32] | cycle[38];
       b_negate_second <= cycle[23] | cycle[25] | cycle[28] | cycle[29] | cycle[33] | cycle[35];
       b_imaginary_part <= cycle[24] | cycle[27] | cycle[30] | cycle[31] | cycle[34] | cycle[36];
-      b_second_pair <= cycle[28] | cycle[31] | cycle[33] | cycle[34] | cycle[35] | cycle[36];
       b_final_sum <= cycle[23] | cycle[24] | cycle[29] | cycle[30] | cycle[35] | cycle[36];
     end
+  end
+
+  // Exponent and rounding constant of the next product with r2, r1 or r0, loaded in the cycle before its issue.
+  // r3 is ready only in the cycle of its issue and is taken from the loop.
+  logic [4:0]  round_exponent;
+  logic [17:0] round_scale;
+  logic [4:0]  next_exponent;
+
+  always_comb begin
+    if (cycle[26]) begin
+      next_exponent = r2_exponent;
+    end else if (cycle[32]) begin
+      next_exponent = r1_exponent;
+    end else begin
+      next_exponent = r0_exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_exponent <= next_exponent;
+    round_scale <= 18'd1 << next_exponent;
   end
 
   // UNIT B OPERANDS
   assign b_a0 = ({19{c_w3}} & signed19(a_dot_re))
               | ({19{c_u32}} & signed19(u32[0]))
               | ({19{c_u31}} & signed19(back_u31[0]))
-              | ({19{c_t2}} & signed19(b_dot_re))
-              | ({19{c_u30}} & signed19(u30[0]))
+              | ({19{c_t}} & signed19(b_dot_re))
+              | ({19{c_u30}} & signed19(gram_term(u30[0])))
               | ({19{c_u21}} & signed19(back_u21[0]))
-              | ({19{c_t1}} & signed19(b_dot_re))
-              | ({19{c_u20}} & signed19(u20[0]))
-              | ({19{c_u10}} & signed19(u10[0]))
-              | ({19{c_t0}} & signed19(b_dot_re));
+              | ({19{c_u20}} & signed19(gram_term(u20[0])))
+              | ({19{c_u10}} & signed19(gram_term(u10[0])));
+
   assign b_a1 = ({19{c_w3}} & signed19(a_dot_im))
               | ({19{c_u32}} & signed19(u32[1]))
               | ({19{c_u31}} & signed19(back_u31[1]))
-              | ({19{c_t2}} & signed19(b_dot_im))
-              | ({19{c_u30}} & signed19(u30[1]))
+              | ({19{c_t}} & signed19(b_dot_im))
+              | ({19{c_u30}} & signed19(gram_term(u30[1])))
               | ({19{c_u21}} & signed19(back_u21[1]))
-              | ({19{c_t1}} & signed19(b_dot_im))
-              | ({19{c_u20}} & signed19(u20[1]))
-              | ({19{c_u10}} & signed19(u10[1]))
-              | ({19{c_t0}} & signed19(b_dot_im));
+              | ({19{c_u20}} & signed19(gram_term(u20[1])))
+              | ({19{c_u10}} & signed19(gram_term(u10[1])));
+
   assign b_b0 = ({19{d_r3}} & unsigned19(r_mantissa))
               | ({19{d_h3}} & signed19(h3[0]))
               | ({19{d_h3_swap}} & signed19(h3[1]))
@@ -725,39 +727,25 @@ module prse_lane (
               | ({19{d_h1}} & signed19(h1[1]))
               | ({19{d_h1_swap}} & signed19(h1[0]))
               | ({19{d_r0}} & unsigned19(r0_mantissa));
-  assign b_addend0 = ({40{d_r3}} & round_constant(r_scale))
-                   | ({40{d_r2}} & round_constant(r2_scale))
-                   | ({40{d_r1}} & round_constant(r1_scale))
-                   | ({40{d_r0}} & round_constant(r0_scale))
-                   | ({40{e_w2_re}} & base(w2[0]))
-                   | ({40{e_w2_im}} & base(w2[1]))
-                   | ({40{e_w1_re}} & base(w1[0]))
-                   | ({40{e_w1_im}} & base(w1[1]))
-                   | ({40{e_w0_re}} & base(w0[0]))
-                   | ({40{e_w0_im}} & base(w0[1]))
-                   | ({40{e_acc0_re}} & b_acc0_re)
-                   | ({40{e_acc0_im}} & b_acc0_im)
-                   | ({40{e_acc1_re}} & b_acc1_re)
-                   | ({40{e_acc1_im}} & b_acc1_im);
-  assign b_addend1 = ({40{d_r3}} & round_constant(r_scale))
-                   | ({40{d_r2}} & round_constant(r2_scale))
-                   | ({40{d_r1}} & round_constant(r1_scale))
-                   | ({40{d_r0}} & round_constant(r0_scale));
+  assign b_addend0 = ({38{d_r3}} & round_constant(r_scale))
+                   | ({38{d_round}} & round_constant(round_scale))
+                   | ({38{e_w2_re}} & base(w2[0]))
+                   | ({38{e_w2_im}} & base(w2[1]))
+                   | ({38{e_w1_re}} & base(w1[0]))
+                   | ({38{e_w1_im}} & base(w1[1]))
+                   | ({38{e_w0_re}} & base(w0[0]))
+                   | ({38{e_w0_im}} & base(w0[1]))
+                   | ({38{e_acc_re}} & b_acc_re)
+                   | ({38{e_acc_im}} & b_acc_im);
+  assign b_addend1 = ({38{d_r3}} & round_constant(r_scale))
+                   | ({38{d_round}} & round_constant(round_scale));
   assign b_dot = ~b_product;
   assign b_negate0 = ~b_product;
   assign b_negate1 = b_negate_second;
   assign b_imaginary = b_imaginary_part;
-  assign b_accumulator = b_second_pair;
   assign b_final = b_final_sum;
 
-  always_comb begin
-    case (1'b1)
-      d_r2:    b_shift = 6'd9 + 6'(r2_exponent);
-      d_r1:    b_shift = 6'd9 + 6'(r1_exponent);
-      d_r0:    b_shift = 6'd9 + 6'(r0_exponent);
-      default: b_shift = 6'd9 + 6'(r_exponent);
-    endcase
-  end
+  assign b_shift = 6'd9 + 6'(d_r3 ? r_exponent : round_exponent);
 
   prse_lane_mac u_unit_b (
     .clk             (clk),
@@ -773,15 +761,12 @@ module prse_lane (
     .addend0         (b_addend0),
     .addend1         (b_addend1),
     .shift           (b_shift),
-    .accumulator     (b_accumulator),
     .imaginary       (b_imaginary),
     .keep_sum        (b_final),
     .dot_re          (b_dot_re),
     .dot_im          (b_dot_im),
-    .acc0_re         (b_acc0_re),
-    .acc0_im         (b_acc0_im),
-    .acc1_re         (b_acc1_re),
-    .acc1_im         (b_acc1_im),
+    .acc_re          (b_acc_re),
+    .acc_im          (b_acc_im),
     .q0              (b_q0),
     .q1              (b_q1),
     .square_mantissa (),
@@ -801,9 +786,11 @@ module prse_lane (
     if (cycle[35]) begin
       q1 <= {b_q1, b_q0};
     end
-    if (cycle[41]) begin
-      q0 <= {b_q1, b_q0};
-    end
+  end
+
+  // q0 is loaded in every cycle, because the result is read only at L+42.
+  always_ff @(posedge clk) begin
+    q0 <= {b_q1, b_q0};
   end
 
   // RESULT

@@ -1,6 +1,7 @@
 // First stage of an 18x18 product: radix-4 Booth rows and a carry-save tree with one addend row.
 module prse_lane_multiplier #(
-  parameter int WIDTH = 40
+  parameter int WIDTH = 40,
+  parameter bit SIGNED_A = 1'b0            // a is 18-bit signed (a[18] = a[17]), so its ninth digit is the last
 ) (
   input  logic signed [18:0] a,            // Booth-recoded operand, 18-bit signed or unsigned value
   input  logic signed [18:0] b,
@@ -10,13 +11,13 @@ module prse_lane_multiplier #(
   output logic [WIDTH-1:0]   carry
 );
 
-  localparam int DIGITS = 10;
+  localparam int DIGITS = SIGNED_A ? 9 : 10;
 
   // BOOTH ROWS
   // Each row is a 20-bit two's complement value with its sign bit inverted; the constant row takes back
   // 2^19 for every row and holds the +1 of every negated row.
   logic [20:0]             a_ext;
-  logic [WIDTH-1:0]        rows [DIGITS];
+  logic [WIDTH-1:0]        rows [10];
   logic [WIDTH-1:0]        constant_row;
   logic signed [19:0]      b_ext;
 
@@ -25,6 +26,7 @@ module prse_lane_multiplier #(
 
   always_comb begin
     constant_row = '0;
+    rows[9] = '0;
     for (int i = 0; i < DIGITS; i++) begin
       logic [2:0]  bits;
       logic        one;
@@ -45,7 +47,7 @@ module prse_lane_multiplier #(
   end
 
   // CARRY-SAVE TREE
-  // Twelve rows reduce to two in five levels of 3:2 compressors.
+  // Twelve rows, or eleven with nine digits, reduce to two in five levels of 3:2 compressors.
   logic [WIDTH-1:0] level1 [8];
   logic [WIDTH-1:0] level2 [6];
   logic [WIDTH-1:0] level3 [4];
@@ -67,8 +69,13 @@ module prse_lane_multiplier #(
   assign level1[3] = csa_carry(rows[3], rows[4], rows[5]);
   assign level1[4] = csa_sum(rows[6], rows[7], rows[8]);
   assign level1[5] = csa_carry(rows[6], rows[7], rows[8]);
-  assign level1[6] = csa_sum(rows[9], constant_row, addend);
-  assign level1[7] = csa_carry(rows[9], constant_row, addend);
+  if (SIGNED_A) begin : g_nine
+    assign level1[6] = constant_row;
+    assign level1[7] = addend;
+  end else begin : g_ten
+    assign level1[6] = csa_sum(rows[9], constant_row, addend);
+    assign level1[7] = csa_carry(rows[9], constant_row, addend);
+  end
 
   assign level2[0] = csa_sum(level1[0], level1[1], level1[2]);
   assign level2[1] = csa_carry(level1[0], level1[1], level1[2]);

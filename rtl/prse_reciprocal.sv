@@ -75,9 +75,13 @@ module prse_reciprocal (
     end
   end
 
+  // m is read only in the cycle after a start.
+  always_ff @(posedge clk) begin
+    m <= normalized[25:8];
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      m <= normalized[25:8];
       multiplicand <= {6'd0, seed_table[normalized[24:17]]};
       exponent <= lead - 5'd8;
       saturated <= below_range;
@@ -133,10 +137,8 @@ module prse_reciprocal (
   end
 
   always_ff @(posedge clk) begin
-    if (step[0] | step[2] | product_issue) begin
-      stage_sum <= tree_sum;
-      stage_carry <= tree_carry;
-    end
+    stage_sum <= tree_sum;
+    stage_carry <= tree_carry;
   end
 
   // MULTIPLIER, SECOND STAGE
