@@ -1302,10 +1302,11 @@ module prse_tb;
   endtask
 
   // STALLS
-  // est_tready low until ingress stalls, slow taps, then the FFT pausing in the last observation.
+  // est_tready low until both estimate halves are full and ingress stalls, slow taps, then the FFT pausing in the last observation.
   task automatic test_stalls();
     longint longest_stall;
     longint stall_run;
+    longint stall_needed;
     longint start;
     int held;
     held = occasion_total - 2;
@@ -1316,18 +1317,23 @@ module prse_tb;
     end
     start_in_background(0, held);
 
-    // the halves fill and ingress must stall
+    // Both estimate halves fill, the solver waits and the grid stays full. The reader's pace alone stalls
+    // ingress for at most 512 (P - N_obs) cycles per occasion, so a stall of two occasion periods shows that
+    // a third occasion found no free half, and its estimates must not take the place of the first one's.
+    stall_needed = 2 * TONES * (cfg_field(0, REC_OBS) > read_period() ? cfg_field(0, REC_OBS) : read_period());
     longest_stall = 0;
     stall_run = 0;
     start = cycle;
-    while (cycle - start < 40000 && longest_stall < 3000) begin
+    while (cycle - start < 60000 && longest_stall < stall_needed) begin
       @(posedge clk);
       if (re_tvalid && !re_tready) stall_run++;
       else stall_run = 0;
       if (stall_run > longest_stall) longest_stall = stall_run;
     end
     checks++;
-    if (longest_stall < 3000) fail($sformatf("stalls: ingress never stalled for 3000 cycles with est_tready low (longest %0d)", longest_stall));
+    if (longest_stall < stall_needed) begin
+      fail($sformatf("stalls: ingress never stalled for %0d cycles with est_tready low (longest %0d)", stall_needed, longest_stall));
+    end
     expect_equal("stalls: no estimate left while est_tready was low", est_beats_total, 0);
     begin
       logic [31:0] status;
