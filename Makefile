@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+# Every stage writes under WORK and saves its database there, so that a stage
+# can be rerun alone.
+WORK ?= build/prse
+
+ROOT := $(CURDIR)
+WORK_PATH := $(abspath $(WORK))
+RESULTS := $(WORK_PATH)/results/asap7/prse/base
+LOGS := $(WORK_PATH)/logs/asap7/prse/base
+KEYS := $(WORK_PATH)/keys
+
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PDN_STANDIN ?=
+PDN_SCRIPT := $(firstword $(wildcard flow/pdn.tcl) $(PDN_STANDIN))
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin. Synthesis maps to LVT alone: with all three Vts,
+# ABC took SLVT for 36% of the cells, over the specification's 35%, and RVT
+# where LVT was as small and faster. The resizer then chooses Vt by slack.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_PATH) PRSE_ROOT=$(ROOT) \
+  VERILOG_FILES="$(abspath $(RTL))" PDN_TCL=$(abspath $(PDN_SCRIPT)) \
+  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS)
+
+OPENROAD = openroad -threads $(THREADS) -no_init -exit
+
+# KEYS
+# Each stage has a key file that lists the checksums of its own inputs and the
+# settings given here. The file is rewritten only when that content changes, so
+# a stage is redone when its inputs change and not when a file is only touched.
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/prse_func.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/floorplan.tcl flow/scan.tcl \
+  flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl flow/hooks/io_constraints.tcl \
+  $(PDN_SCRIPT) $(wildcard flow/scripts/*.tcl)
+PLACE_INPUTS = flow/place.mk flow/setup.tcl flow/scan.tcl flow/eco.tcl \
+  flow/hooks/post_global_place_skip_io.tcl flow/hooks/post_global_place.tcl \
+  flow/hooks/post_resize.tcl flow/hooks/post_detail_place.tcl
+CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/prse_func.sdc \
+  flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+ROUTE_INPUTS = flow/config.mk
+FINAL_INPUTS = flow/config.mk
+
+define key_rule
+$(KEYS)/$(1).key: FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call key_rule,synth,$(SYNTH_INPUTS),$(RTL) | $(SYNTH_DONT_USE) | $(FLOW_HOME)))
+$(eval $(call key_rule,floorplan,$(FLOORPLAN_INPUTS),$(PDN_SCRIPT)))
+$(eval $(call key_rule,place,$(PLACE_INPUTS),))
+$(eval $(call key_rule,cts,$(CTS_INPUTS),))
+$(eval $(call key_rule,route,$(ROUTE_INPUTS),))
+$(eval $(call key_rule,final,$(FINAL_INPUTS),))
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+.PHONY: synth floorplan place-global place cts route final
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(KEYS)/synth.key
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(KEYS)/floorplan.key
+	@test -n "$(PDN_SCRIPT)" || { echo "flow/pdn.tcl is missing: give PDN_STANDIN=FILE"; exit 1; }
+	$(ORFS) do-floorplan
+
+place-global: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
+	$(ORFS) do-finish
+
+# CHECKS
+.PHONY: check-placed ci-flow core-size
+
+floorplan_setting = $(shell sed -n 's/^export $(1) = //p' flow/floorplan.mk)
+
+core-size: $(RESULTS)/1_synth.odb
+	PRSE_ODB=$< PRSE_GROWTH=$(call floorplan_setting,PRSE_GROWTH) \
+	  PRSE_UTILIZATION=$(call floorplan_setting,PRSE_UTILIZATION) $(OPENROAD) flow/size_core.tcl
+
+# Global placement is not legal yet, so the keep-out and legality checks wait
+# for the detailed placement (LEGAL=1).
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+LEGAL ?= 1
+check-placed: $(CHECK_ODB)
+	PRSE_ROOT=$(ROOT) PRSE_ODB=$(CHECK_ODB) PRSE_LEGAL=$(LEGAL) $(OPENROAD) flow/check_placed.tcl \
+	  2>&1 | tee $(LOGS)/check_placed.log; exit $${PIPESTATUS[0]}
+
+ci-flow: place-global
+	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb LEGAL=0
+
+# POWER GRID
+.PHONY: bumps early-ir ir-maps
+bumps: $(RESULTS)/2_floorplan.odb
+	BUMP_DATABASE=$(RESULTS)/2_4_floorplan_pdn.odb BUMP_FILE=signoff/prse_bumps.toml $(OPENROAD) flow/scripts/write_bumps.tcl
+
+early-ir: $(RESULTS)/2_floorplan.odb signoff/prse_bumps.toml
+	IR_DATABASE=$(RESULTS)/2_4_floorplan_pdn.odb IR_BUMPS=signoff/prse_bumps.toml IR_DIR=$(WORK_PATH)/early_ir $(OPENROAD) flow/early_ir.tcl
+	python3 flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --step 4.5 --title "early, 1.25 times the estimate: " \
+	  --output $(WORK_PATH)/early_ir $(WORK_PATH)/early_ir/VDD.voltage.csv $(WORK_PATH)/early_ir/VSS.voltage.csv
+
+ir-maps:
+	python3 flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "signoff: " \
+	  --output $(WORK_PATH)/ir_maps build/signoff/prse/ir/VDD.voltage.csv build/signoff/prse/ir/VSS.voltage.csv
+
+# OWN CHECKS AND PICTURES
+.PHONY: vt-share placement-png
+vt-share: $(CHECK_ODB)
+	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/scripts/vt_share.tcl
+
+placement-png: $(CHECK_ODB)
+	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/scripts/dump_placement.tcl
+	python3 flow/scripts/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
+
+# TESTS
+# The README's test command: sign-off of the sources and bench, the flow through global placement
+# with its own check, and the early sign-off of the placed database.
+.PHONY: test
+test:
+	signoff run signoff/prse.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlist, SPEF and SDC targets follow the final stage.
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK_PATH)

@@ -1,0 +1,3 @@
+source $::env(PRSE_FLOW)/setup.tcl
+source $::env(PRSE_FLOW)/floorplan.tcl
+prse::constrain_pins
