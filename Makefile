@@ -132,11 +132,11 @@ ir-maps:
 # OWN CHECKS AND PICTURES
 .PHONY: vt-share placement-png
 vt-share: $(CHECK_ODB)
-	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/scripts/vt_share.tcl
+	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/checks/vt_share.tcl
 
 placement-png: $(CHECK_ODB)
-	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/scripts/dump_placement.tcl
-	python3 flow/scripts/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
+	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/checks/dump_placement.tcl
+	python3 flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
 
 # TESTS
 # The README's test command: sign-off of the sources and bench, the flow through global placement

@@ -52,7 +52,7 @@ Names
    * - corners
      - ASAP7 SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
    * - sizing parameter
-     - ``LANES`` in ``prse_pkg``: 3 planned, 2 to 4 allowed
+     - ``LANES`` in ``prse_pkg``: 3 planned, 2 to 4 allowed, 2 after the trial synthesis
    * - workload run
      - the bench run ``+test=workload``, which is also the power virus
    * - throughput figures
@@ -103,6 +103,62 @@ One module is one file, and the file carries the module's name.
 At three lanes this comes to about 50,000 cells after synthesis.
 Timing repair, scan and the clock tree bring it to about 52,000 placed cells.
 Trial synthesis counts the cells, and ``LANES`` is then set to the value that comes nearest to 52,000 placed cells.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The trial synthesis at three lanes gave 144,959 cells, about three times the plan, and ``LANES`` is
+therefore 2.
+After the dispatch and lane rework the flow's synthesis of the RTL at two lanes gives the sizes
+below (Yosys at SS, cells of each unit with its submodules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at ``LANES`` = 2
+     - planned
+   * - ``prse_lane`` (each of two)
+     - 25,095 and 24,975
+     - 11,500
+   * - ``prse_dispatch``
+     - 18,235
+     - 300
+   * - ``prse_reference``
+     - 6,980
+     - 3,500
+   * - ``prse_correlator``
+     - 5,377
+     - 2,500
+   * - ``prse_ingress``, ``prse_grid`` and the reader
+     - 2,193
+     - 2,000
+   * - ``prse_apb``
+     - 4,425
+     - 3,500 with the core control
+   * - ``prse_core_control``
+     - 3,666
+     -
+   * - ``prse_profile``
+     - 2,627
+     - 1,500
+   * - ``prse_estimate_store``, ``prse_egress``
+     - 2,600
+     - 1,500 with collect
+   * - ``prse_collect``
+     - 1,367
+     -
+   * - whole block
+     - 97,586
+     - about 50,000 at three lanes
+
+The lane holds five 18x18 multipliers of two stages each, and registers for up to three tones in
+flight, which the plan underestimated.
+Dispatch computes column 0 of every tone (nine products with r_0 and the right-hand side) on three
+time-shared multipliers.
+At two lanes the solver takes one tone every 12 cycles, so the reader paces tones at
+P = max(N_obs, 12), and at eight observations ingress waits for a third of each occasion.
+The placed size is well above the plan's 52,000 cells, and this stays an open item.
 
 The formats are set by the symbols.
 Unnormalized QPSK has \|s\|² = 2, so the diagonal of G is 2·N_obs for an enabled cell and each off-diagonal term lies in [-16, 16].

@@ -42,7 +42,15 @@ now has no halo.
      - 1.05%
      - 0.98%
 
-The maps are ``early_ir/vdd_early.png`` and ``early_ir/vss_early.png``.
+The core was then resized for two lanes (die 238.194 x 284.85 um), the bump file was written again
+for that die (``make bumps``), and the same analysis on the new floorplan read:
+
+::
+
+   VDD worst drop       7.96 mV = 1.14% of 0.7 V at 1.25 times, 0.91% at the workload, at (201.6040, 36.2880) u_back/u_profile/g_macro\[2\].u_sram/u_macro
+   VSS worst drop       9.09 mV = 1.30% of 0.7 V at 1.25 times, 1.04% at the workload, at (201.6040, 35.9040) u_back/u_profile/g_macro\[2\].u_sram/u_macro
+
+The maps of this last analysis are ``early_ir/vdd_early.png`` and ``early_ir/vss_early.png``.
+The worst spot sits over the profile macros, which are dense and narrow, so only one or two M5
+straps of each net cross them.
 Not checked here: measured power and activity, placed cells, and a full-die DRC of the grid.
-The die will grow when the core is resized for two lanes, and the bump file and this analysis must
-then be run again.

@@ -39,7 +39,7 @@ from the column terms through two buffer levels) and the ``u32`` term.
 The placed WNS is within 5% of the period (-47 ps), which the trial-netlist target asks for.
 The lane rework that landed after this run trims these stages further.
 
-SLVT share (``flow/scripts/vt_share.tcl``): 1,199 of 97,065 standard cells, 1.24%, against 35%.
+SLVT share (``flow/checks/vt_share.tcl``): 1,199 of 97,065 standard cells, 1.24%, against 35%.
 The script failed, as it should, on a copy of the database with half of the LVT cells swapped to
 SLVT (50.26%).
 
