@@ -316,9 +316,17 @@ check "supply pins connected" [expr { [llength $floating] == 0 }] \
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# Cells off their rows after global placement touch no rail yet, so there the
+# grid alone is checked, and the supply pins by the global connection above.
+set legal [expr { ![info exists ::env(PRSE_LEGAL)] || $::env(PRSE_LEGAL) }]
 foreach net {VDD VSS} {
-  set ok [expr { ![catch { check_power_grid -net $net } message] }]
-  check "grid $net" $ok [expr { $ok ? "every instance reaches the grid" : $message }]
+  if { $legal } {
+    set ok [expr { ![catch { check_power_grid -net $net } message] }]
+    check "grid $net" $ok [expr { $ok ? "every instance reaches the grid" : $message }]
+  } else {
+    set ok [expr { ![catch { check_power_grid -net $net -floorplanning } message] }]
+    check "grid $net" $ok [expr { $ok ? "the grid is in one piece and fed" : $message }]
+  }
 }
 
 # SCAN
