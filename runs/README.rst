@@ -48,6 +48,26 @@ tree the clocks are ideal.
      - not run
      - 34,138 (62% of the core)
      - ``place_trial.rst``
+   * - placement, 2 lanes, clean checkout
+     - ``11830c2``
+     - detailed placement
+     - -13.3
+     - -92.5
+     - -8.1 (ideal clocks)
+     - not routed
+     - not run
+     - 33,877 (52% of the core)
+     - ``place.rst``
+   * - stock clock tree, 2 lanes
+     - lane RTL during its rework
+     - clock tree and repair
+     - +0.1
+     - 0
+     - +4.7
+     - not routed
+     - not run
+     - 53.3% of the core
+     - ``cts_stock.rst``
    * - bench, coverage, mutants
      - ``HEAD`` of this record
      - RTL

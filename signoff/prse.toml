@@ -2,9 +2,9 @@ include = ["signoff/prse.limits.toml", "signoff/prse_bumps.toml"]
 design = "design.json"
 
 [files]
-synth = "build/prse/results/1_synth.v"
-odb = "build/prse/results/6_final.odb"
-gds = "build/prse/results/6_final.gds"
+synth = "build/prse/results/asap7/prse/base/1_2_yosys.v"
+odb = "build/prse/results/asap7/prse/base/6_final.odb"
+gds = "build/prse/results/asap7/prse/base/6_final.gds"
 
 # MODES
 [[mode]]
