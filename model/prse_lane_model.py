@@ -29,7 +29,7 @@ def seed_table():
 SEED = seed_table()
 
 
-# HELPERS
+# SMALL FUNCTIONS
 
 def sat(value, bits):
     low = -(1 << (bits - 1))
