@@ -71,7 +71,7 @@ proc prse::place_macros { } {
 
   # Profile: east, lower half, inset from the south-east corner
   set x [expr { $core_x1 - $inset - [prse::row_width $profile $channel $halo] }]
-  set y [prse::snap_up [expr { $core_y0 + $inset }] 2.16]
+  set y [expr { [prse::snap [expr { $core_y0 + $inset }] 2.16] + 2.16 }]
   prse::place_row $profile $x $y $channel $halo
 
   foreach inst [concat $grid $estimate $profile] {
@@ -116,12 +116,9 @@ proc prse::constrain_pins { } {
   set layer [[ord::get_db_tech] findLayer $::env(PRSE_NORTH_PIN_LAYER)]
   set tracks [[$block findTrackGrid $layer] getGridX]
   set centre [expr { [$die xMin] + [$die dx] / 2 }]
-  set clock_x [lindex $tracks 0]
-  foreach track $tracks {
-    if { abs($track - $centre) < abs($clock_x - $centre) } {
-      set clock_x $track
-    }
-  }
+  set clock_x [lindex [lsort -integer -command [list apply {{centre a b} {
+    expr { abs($a - $centre) - abs($b - $centre) }
+  }} $centre] $tracks] 0]
   place_pin -pin_name clk -layer $::env(PRSE_NORTH_PIN_LAYER) \
     -location [list [prse::microns $clock_x] $height] -pin_size {0.024 0.192} -force_to_die_boundary
 }
