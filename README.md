@@ -63,7 +63,7 @@ The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts (`F
 with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and Matplotlib, and the
 ASAP7 platform of OpenROAD-flow-scripts.
 
-    make test                 # what CI runs: sign-off of the RTL and bench, then the flow through global placement
+    make test                 # what CI runs (about 40 minutes): sign-off of the RTL and bench, the flow through global placement, the early sign-off
     make place                # synthesis, floorplan, power grid, scan and placement under build/prse
     make check-placed         # the placed design against the floorplan and scan targets
     make early-ir             # static IR of the base grid at floorplan with the bump sources
