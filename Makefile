@@ -43,8 +43,8 @@ PLACE_INPUTS = flow/place.mk flow/setup.tcl flow/scan.tcl flow/eco.tcl \
   flow/hooks/post_resize.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/prse_func.sdc \
   flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
-ROUTE_INPUTS = flow/config.mk
-FINAL_INPUTS = flow/config.mk
+ROUTE_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/route.mk flow/hooks/pre_final_report.tcl
 
 define key_rule
 $(KEYS)/$(1).key: FORCE
@@ -64,7 +64,7 @@ $(eval $(call key_rule,final,$(FINAL_INPUTS),))
 FORCE:
 
 # STAGES
-.PHONY: synth floorplan place-global place cts route final
+.PHONY: synth floorplan place-global place cts global-route route final
 
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(KEYS)/synth.key
@@ -87,9 +87,15 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-cts
 
+# Detailed routing is judged at global route first: 'make global-route', then
+# read the overflow and timing before 'make route'.
+global-route: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
+	$(ORFS) do-5_1_grt
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key

@@ -107,9 +107,9 @@ The grid at the block's edges has to continue the neighbours' grids, and it does
    * - layer
      - straps
    * - M9 (vertical)
-     - 1.6 um wide, 1.0 um apart, a VDD and VSS pair centred under each bump column and another midway, so each net every 25 um
+     - 1.6 um wide, 1.0 um apart, pairs every 12.5 um, with a pair 6.25 um to either side of each bump column
    * - M8 (horizontal)
-     - the same, under each bump row and midway
+     - the same, with a pair 6.25 um to either side of each bump row
    * - M8 and M9 ring
      - just inside the die edge, tied into each strap
    * - M7

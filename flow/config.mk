@@ -23,3 +23,4 @@ include $(PRSE_FLOW)/synth.mk
 include $(PRSE_FLOW)/floorplan.mk
 include $(PRSE_FLOW)/place.mk
 include $(PRSE_FLOW)/cts.mk
+include $(PRSE_FLOW)/route.mk

@@ -1,5 +1,7 @@
 include = ["signoff/prse.limits.toml", "signoff/prse_bumps.toml"]
 design = "design.json"
+# The flat design takes several times the default tool time-outs.
+patience = 4
 
 [files]
 synth = "build/prse/results/asap7/prse/base/1_2_yosys.v"
@@ -28,9 +30,51 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# CROSSINGS
+# Each side holds its copy of the other's toggles at zero while the other side
+# is in reset, so the first stages are also cleared by the other domain's reset,
+# as seen through its own synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.start_request", "u_apb.readout_request", "u_core_control.start_acknowledge",
+        "u_core_control.readout_acknowledge", "u_core_control.flags"]
+gated_by = ["u_apb.core_active", "u_core_control.apb_active"]
+reason = "start and readout toggle handshakes, and the single-bit status flags, through prse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through prse_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through prse_reset_sync in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cell_enable", "u_apb.g_weight[*].value", "u_apb.obs_count", "u_apb.start_restart",
+        "u_apb.g_seed[*].value", "u_apb.readout_write", "u_apb.readout_wdata",
+        "u_apb.readout_profile", "u_apb.readout_index"]
+reason = "configuration and readout requests are held by the APB side until the core acknowledges, and captured under the synchronized start or readout toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.readout_data", "u_core_control.start_refused"]
+reason = "readout data and the start refusal are held by the core until the APB side sees the synchronized acknowledge toggle"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement"
+
+# POWER
+# The workload's steady stretch, between the window figures that its run prints.
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
