@@ -99,7 +99,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # CHECKS
 .PHONY: check-placed ci-flow core-size
