@@ -15,7 +15,7 @@ Along each axis the centre holds either a bump or the gap between two bumps, and
 With the array at a fixed offset from the corner instead, the corners lay 85 to 92 um from the nearest bump of one rail.
 Counting columns from the west and rows from the south, the bump in column i and row j is VDD when i + j is even, so the south-west bump is VDD.
 
-For the floorplan's die of 219.348 by 262.44 um this gives:
+For the floorplan's die of 238.194 by 284.85 um this gives:
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,12 @@ For the floorplan's die of 219.348 by 262.44 um this gives:
      - outer bump to edge
    * - x
      - bump
-     - 9.674 + 50i, i = 0 to 4
-     - 9.7 um
+     - 19.097 + 50i, i = 0 to 4
+     - 19.1 um
    * - y
      - gap
-     - 6.22 + 50j, j = 0 to 5
-     - 6.2 um
+     - 17.425 + 50j, j = 0 to 5
+     - 17.4 um
 
 That is 30 bumps, 15 of each rail.
 The phase is a constraint on chip integration: the top must place the block so that these positions fall on its own bump lattice, with the same rail at each position.

@@ -30,6 +30,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# ALLOWED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte offset is ignored; the transfer is decoded in its setup phase and answered by registered outputs, so apb_penable is not needed"
+
 # CROSSINGS
 # Each side holds its copy of the other's toggles at zero while the other side
 # is in reset, so the first stages are also cleared by the other domain's reset,
