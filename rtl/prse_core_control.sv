@@ -236,7 +236,7 @@ module prse_core_control
   end
 
   // COUNTERS
-  logic [31:0] count [6];
+  logic [5:0][31:0] count;   // packed, so that synthesis keeps one register per bit
 
   for (genvar i = 0; i < 6; i++) begin : g_counter
     logic clear;
