@@ -136,7 +136,12 @@ ir-maps:
 	  --output $(WORK_PATH)/ir_maps build/signoff/prse/ir/VDD.voltage.csv build/signoff/prse/ir/VSS.voltage.csv
 
 # OWN CHECKS AND PICTURES
-.PHONY: vt-share placement-png
+.PHONY: vt-share placement-png utilization
+# The specification's outline is 1.2 times as tall as wide.
+utilization: $(CHECK_ODB)
+	UTILIZATION_DATABASE=$(CHECK_ODB) PRSE_UTILIZATION=$(call floorplan_setting,PRSE_UTILIZATION) PRSE_ASPECT=1.2 \
+	  $(OPENROAD) flow/checks/utilization.tcl
+
 vt-share: $(CHECK_ODB)
 	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/checks/vt_share.tcl
 
@@ -154,7 +159,44 @@ test:
 	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC targets follow the final stage.
+# The Liberty views are written one corner a session, from the constraints
+# without the driving cell, which write_timing_model would add to every arc.
+# HANDOFF_SPEF=FILE replaces the extraction with sign-off's parasitics.
+HANDOFF := $(WORK_PATH)/handoff
+HANDOFF_SDC := $(WORK_PATH)/objects/asap7/prse/base/prse_views.sdc
+HANDOFF_SPEF ?=
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
+  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef)
+
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
+
+$(HANDOFF)/prse.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/prse.sdc: $(RESULTS)/6_final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/prse.lef: $(RESULTS)/6_final.odb flow/handoff/abstract.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DATABASE=$< HANDOFF_LEF=$@ $(OPENROAD) flow/handoff/abstract.tcl
+
+$(HANDOFF)/prse.v $(HANDOFF)/prse_pg.v &: $(RESULTS)/6_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DATABASE=$< HANDOFF_DIR=$(@D) $(OPENROAD) flow/handoff/netlist.tcl
+
+$(HANDOFF_SDC): flow/prse_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff/timing_model.tcl
+	@mkdir -p $(@D) $(LOGS)
+	HANDOFF_CORNER=$* HANDOFF_DATABASE=$< HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  $(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log; exit $${PIPESTATUS[0]}
 
 .PHONY: clean
 clean:
