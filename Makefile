@@ -149,12 +149,22 @@ placement-png: $(CHECK_ODB)
 	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/checks/dump_placement.tcl
 	python3 flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
 
+# SIMULATION CHECKS
+.PHONY: scan-shift four-state
+NETLIST ?= $(RESULTS)/6_final.v
+scan-shift:
+	BUILD=$(WORK_PATH)/scan tests/scan/run.sh $(NETLIST)
+
+four-state:
+	BUILD=$(WORK_PATH)/four_state tests/four_state/run.sh
+
 # TESTS
-# The README's test command: sign-off of the sources and bench, the flow through global placement
-# with its own check, and the early sign-off of the placed database.
+# The README's test command: sign-off of the sources and bench, the four-state reset check, the
+# flow through global placement with its own check, and the early sign-off of the placed database.
 .PHONY: test
 test:
 	signoff run signoff/prse.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
 
