@@ -1,9 +1,13 @@
 # ROUTING
-# Global routing repairs slew, setup and hold once more on its own parasitics,
-# then antennas; detailed routing follows only when the global route is clean.
+# Global routing repairs slew, setup and hold once more on its own parasitics.
+# Detailed routing follows only when the global route is clean.
 export SKIP_INCREMENTAL_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# antenna repair has nothing to do. Its check of the global route alone took over
+# 20 minutes at this size. Sign-off still checks the final wires.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINAL
