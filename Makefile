@@ -149,6 +149,18 @@ placement-png: $(CHECK_ODB)
 	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/checks/dump_placement.tcl
 	python3 flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
 
+# CLOCK TREE CHECK
+# One session a corner, because several loaded corners mix their views.
+CLOCK_SPEF ?=
+.PHONY: clock-check
+clock-check: $(CHECK_ODB)
+	@mkdir -p $(LOGS)
+	@status=0; for corner in ss tt ff; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CHECK_ODB) CLOCK_SDC=flow/prse_func.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
+	    timeout 1800 $(OPENROAD) flow/checks/clock_tree.tcl > $(LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_tree:' $(LOGS)/clock_tree_$$corner.log; \
+	done; exit $$status
+
 # SIMULATION CHECKS
 .PHONY: scan-shift four-state
 NETLIST ?= $(RESULTS)/6_final.v
