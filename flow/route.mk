@@ -10,6 +10,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# The stock metrics report took several minutes a stage at this size. Routed
+# timing is read from sign-off instead.
+export SKIP_REPORT_METRICS = 1
+
 # FINAL
 # The kit gives M8 and M9 no resistance, which stops the flow's own drop analysis.
 export PRE_FINAL_REPORT_TCL = $(PRSE_FLOW)/hooks/pre_final_report.tcl
