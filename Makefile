@@ -56,7 +56,7 @@ endef
 $(eval $(call key_rule,synth,$(SYNTH_INPUTS),$(RTL) | $(SYNTH_DONT_USE) | $(FLOW_HOME)))
 $(eval $(call key_rule,floorplan,$(FLOORPLAN_INPUTS),$(PDN_SCRIPT)))
 $(eval $(call key_rule,place,$(PLACE_INPUTS),))
-$(eval $(call key_rule,cts,$(CTS_INPUTS),))
+$(eval $(call key_rule,cts,$(CTS_INPUTS),$(PRSE_CLOCK_TREE)))
 $(eval $(call key_rule,route,$(ROUTE_INPUTS),))
 $(eval $(call key_rule,final,$(FINAL_INPUTS),))
 
@@ -83,6 +83,7 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# PRSE_CLOCK_TREE=designed builds the planned trunk and H-tree (flow/cts.mk).
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-cts

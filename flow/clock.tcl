@@ -121,6 +121,9 @@ proc prse::centre_of { iterm } {
 # the leaf clusters below the taps and below every clock gate.
 proc prse::prepare_clock_tree { } {
   set_wire_rc -clock -layer M5
+  if { $::env(PRSE_CLOCK_TREE) eq "stock" } {
+    return
+  }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_left [prse::microns [$core xMin]]
@@ -347,10 +350,12 @@ proc prse::balance_clock_tree { root_name } {
 # once the tree is built, so the SDC is read again before timing repair.
 proc prse::finish_clock_tree { } {
   set_wire_rc -clock -layer M5
-  set_propagated_clock [all_clocks]
-  set ::prse::delay_count 0
-  prse::balance_clock_tree clk
-  prse::balance_clock_tree pclk
+  if { $::env(PRSE_CLOCK_TREE) ne "stock" } {
+    set_propagated_clock [all_clocks]
+    set ::prse::delay_count 0
+    prse::balance_clock_tree clk
+    prse::balance_clock_tree pclk
+  }
 
   set ::clock_tree_built 1
   source $::prse::sdc

@@ -1,4 +1,8 @@
 # CLOCK TREE
+# The planned tree (designed) is a trunk and H-tree with leaf clusters built on
+# its taps. After repair it still missed setup by 38.8 ps at one lane register,
+# so the routed design uses the tool's own tree (stock) on M5 wire estimates.
+export PRSE_CLOCK_TREE ?= stock
 # Timing repair after the tree runs in the hook, after the SDC is read again
 # with the built tree, so that port budgets count from the registers' mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
