@@ -262,12 +262,16 @@ foreach bterm [$block getBTerms] {
       set layer [$shape getTechLayer]
       set x [expr { ([$shape xMin] + [$shape xMax]) / 2.0 }]
       set y [expr { ([$shape yMin] + [$shape yMax]) / 2.0 }]
+      # The pin placer keeps each pin's shape, not its centre, inside its region.
       switch $edge {
-        left  { set on_edge [expr { [$shape xMin] - [$die xMin] <= $edge_dbu }]; set along [expr { $y / $die_height }] }
-        right { set on_edge [expr { [$die xMax] - [$shape xMax] <= $edge_dbu }]; set along [expr { $y / $die_height }] }
-        top   { set on_edge [expr { [$die yMax] - [$shape yMax] <= $edge_dbu }]; set along [expr { $x / $die_width }] }
+        left  { set on_edge [expr { [$shape xMin] - [$die xMin] <= $edge_dbu }]
+                set low [expr { [$shape yMin] / $die_height }]; set high [expr { [$shape yMax] / $die_height }] }
+        right { set on_edge [expr { [$die xMax] - [$shape xMax] <= $edge_dbu }]
+                set low [expr { [$shape yMin] / $die_height }]; set high [expr { [$shape yMax] / $die_height }] }
+        top   { set on_edge [expr { [$die yMax] - [$shape yMax] <= $edge_dbu }]
+                set low [expr { [$shape xMin] / $die_width }]; set high [expr { [$shape xMax] / $die_width }] }
       }
-      if { !$on_edge || $along < $from || $along > $to } {
+      if { !$on_edge || $high < $from || $low > $to } {
         lappend misplaced [format "%s at %.1f %.1f" $name [expr { $x / $dbu }] [expr { $y / $dbu }]]
       }
       if { [$layer getRoutingLevel] > $top_layer } {
