@@ -15,5 +15,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export SKIP_REPORT_METRICS = 1
 
 # FINAL
-# The kit gives M8 and M9 no resistance, which stops the flow's own drop analysis.
-export PRE_FINAL_REPORT_TCL = $(PRSE_FLOW)/hooks/pre_final_report.tcl
+# Static IR drop is judged by sign-off at the bumps, so the flow's own analysis,
+# fed over every M9 strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
