@@ -11,6 +11,7 @@ WORK_PATH := $(abspath $(WORK))
 RESULTS := $(WORK_PATH)/results/asap7/prse/base
 LOGS := $(WORK_PATH)/logs/asap7/prse/base
 KEYS := $(WORK_PATH)/keys
+FINAL_ODB := $(RESULTS)/6_final.odb
 
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 PDN_STANDIN ?=
@@ -137,7 +138,10 @@ ir-maps:
 	  --output $(WORK_PATH)/ir_maps build/signoff/prse/ir/VDD.voltage.csv build/signoff/prse/ir/VSS.voltage.csv
 
 # OWN CHECKS AND PICTURES
-.PHONY: vt-share placement-png utilization
+.PHONY: vt-share placement-png utilization layout-png
+layout-png: $(FINAL_ODB)
+	klayout -zz -r flow/checks/layout_png.py -rd def=$(RESULTS)/6_final.def -rd png=$(WORK_PATH)/layout.png -rd size=900
+
 # The specification's outline is 1.2 times as tall as wide.
 utilization: $(CHECK_ODB)
 	UTILIZATION_DATABASE=$(CHECK_ODB) PRSE_UTILIZATION=$(call floorplan_setting,PRSE_UTILIZATION) PRSE_ASPECT=1.2 \
@@ -180,6 +184,23 @@ test:
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# SIGN-OFF
+# Everything from the RTL to GDS, then the sign-off command and the project's own
+# checks on the final database. Every step runs, and the target fails if any did.
+.PHONY: signoff
+signoff: $(FINAL_ODB)
+	@status=0; \
+	signoff run signoff/prse.toml || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory layout-png || status=1; \
+	$(MAKE) --no-print-directory clock-check CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # The Liberty views are written one corner a session, from the constraints

@@ -78,3 +78,53 @@ tree the clocks are ideal.
      - n/a
      - n/a
      - ``bench.rst``
+   * - first routing pass, stock tree
+     - ``2e7c62f``
+     - global routing, stopped in the antenna check
+     - +0.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - not run
+     - 52.96% of the core after the tree
+     - ``route_first.rst``
+   * - stock tree, packed counters
+     - ``93b5fe2``
+     - clock tree and repair
+     - -0.1
+     - -0.1
+     - +9.7
+     - not routed
+     - not run
+     - 4,848 hold buffers
+     - ``cts.rst``
+   * - planned tree, packed counters
+     - ``acda29b``
+     - clock tree and repair
+     - -39.4
+     - -40.1
+     - +9.7
+     - not routed
+     - not run
+     - 4,250 hold buffers
+     - ``cts.rst``
+   * - stock tree, global route
+     - ``93b5fe2`` with the route settings of ``acda29b``
+     - global routing and repair
+     - +0.0
+     - 0
+     - +10.0
+     - 0 (13.17% of the resources)
+     - not run
+     - 419 more hold buffers
+     - ``route.rst``
+   * - planned tree, global route
+     - ``acda29b``
+     - global routing and repair
+     - -18.9 (one endpoint)
+     - -18.9
+     - +10.0
+     - 0 (13.08% of the resources)
+     - not run
+     - 548 more hold buffers
+     - ``route.rst``
