@@ -166,6 +166,19 @@ clock-check: $(CHECK_ODB)
 	  grep '^clock_tree:' $(LOGS)/clock_tree_$$corner.log; \
 	done; exit $$status
 
+# STREAM PORTS AGAINST THE NEIGHBOURS' CLOCK
+# SS runs first, since TT and FF scale the neighbours' latency by its mean arrival.
+STREAM_SPEF ?=
+.PHONY: stream-ports
+stream-ports: $(CHECK_ODB)
+	@mkdir -p $(LOGS)
+	@status=0; for corner in ss tt ff; do \
+	  STREAM_CORNER=$$corner STREAM_DATABASE=$(CHECK_ODB) STREAM_SDC=flow/prse_func.sdc STREAM_SPEF=$(STREAM_SPEF) \
+	    STREAM_MEAN_FILE=$(LOGS)/stream_ports_ss_mean.txt \
+	    timeout 1800 $(OPENROAD) flow/checks/stream_ports.tcl > $(LOGS)/stream_ports_$$corner.log 2>&1 || status=1; \
+	  grep '^stream_ports:' $(LOGS)/stream_ports_$$corner.log; \
+	done; exit $$status
+
 # SIMULATION CHECKS
 .PHONY: scan-shift four-state
 NETLIST ?= $(RESULTS)/6_final.v
@@ -195,6 +208,7 @@ signoff: $(FINAL_ODB)
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory layout-png || status=1; \
 	$(MAKE) --no-print-directory clock-check CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory stream-ports CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \

@@ -1,8 +1,9 @@
 # CLOCK TREE
 # The planned tree (designed) is a trunk and H-tree with leaf clusters built on
-# its taps. After repair it still missed setup by 38.8 ps at one lane register,
-# so the routed design uses the tool's own tree (stock) on M5 wire estimates.
-export PRSE_CLOCK_TREE ?= stock
+# its taps, and it meets the insertion and skew limits at every corner. The
+# tool's own tree (stock, on M5 wire estimates) closed setup more easily but
+# misses insertion at SS.
+export PRSE_CLOCK_TREE ?= designed
 # Timing repair after the tree runs in the hook, after the SDC is read again
 # with the built tree, so that port budgets count from the registers' mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -11,45 +11,15 @@ proc fail { message } {
   exit 1
 }
 
-# LIBRARIES
+# DESIGN AT ONE CORNER
 foreach name {CLOCK_CORNER CLOCK_DATABASE CLOCK_SDC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } { fail "$name is not set" }
 }
 set corner [string toupper $::env(CLOCK_CORNER)]
-if { $corner ni {SS TT FF} } { fail "corner $::env(CLOCK_CORNER) is none of ss, tt, ff" }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-  }
-}
-# The SRAM views are typical only, and the SDC derates them.
-foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
-  lappend libraries $lib_dir/$macro.lib
-}
-foreach library $libraries {
-  if { ![file readable $library] } { fail "cannot read $library" }
-  if { [catch { read_liberty $library } message] } { fail "read_liberty $library: $message" }
-}
-
-# DESIGN AND CONSTRAINTS
-if { [catch { read_db $::env(CLOCK_DATABASE) } message] } { fail "read_db: $message" }
-if { [ord::get_db_block] eq "NULL" } { fail "no block in $::env(CLOCK_DATABASE)" }
-set ::clock_tree_built 1
-if { [catch { source $::env(CLOCK_SDC) } message] } { fail "SDC $::env(CLOCK_SDC): $message" }
-set_propagated_clock [all_clocks]
-
-# PARASITICS
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
-  if { [catch { read_spef $::env(CLOCK_SPEF) } message] } { fail "read_spef: $message" }
-  set parasitics "SPEF $::env(CLOCK_SPEF)"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+set database $::env(CLOCK_DATABASE)
+set sdc $::env(CLOCK_SDC)
+set spef [expr { [info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "" }]
+source [file join [file dirname [info script]] corner.tcl]
 
 # SINKS
 # A pin's arrival is taken midway between its early and late arrival, so that the
