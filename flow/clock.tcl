@@ -89,8 +89,9 @@ proc prse::clear_of_macros { x y centre_x } {
 proc prse::tree_buffer { name input_net x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::prse::tree_buffer]
+  # A Verilog module can't give a net and an instance the same name.
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
@@ -292,11 +293,11 @@ proc prse::delay_loads { net iterms } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::prse::delay_buffer]
   set name clock_delay_[incr ::prse::delay_count]
-  while { [$block findInst $name] ne "NULL" } {
+  while { [$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL" } {
     set name clock_delay_[incr ::prse::delay_count]
   }
   set inst [odb::dbInst_create $block $master $name]
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
   $delayed setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $delayed
