@@ -59,12 +59,12 @@ Where a check is still to be written or run, the row says so.
      - With the bumps at (25 + 50i, 25 + 50j) the die's corners were 85 to 92 um from the nearest bump of a rail, and the estimate and profile macros sat in those corners at the ends of the straps. A resistive model gave 3.4 to 3.9% drop at the workload's power, against 2.4%.
      - high
      - The bump array is centred on the die. M8 and M9 straps of each net run every 25 um or closer near the maximum width (12.5 um as built), with edge straps. The estimate and profile macros move inward under bumps. The base grid is sized from an early analysis at 1.25 times the power before it is frozen.
-     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir in each full run: not yet made.
+     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir on a routed database: not yet made, because detailed routing had not finished.
    * - R9
      - Sign-off adds the macro estimates to each macro's Liberty power, and the kit's views carry 1.345 pJ per clock edge, so macros clocked every cycle count 6.4, 5.4 and 3.9 mW, 62 mW in all instead of 28.
      - medium
      - Each macro's clock is gated by its access enable in its wrapper, and the grid is sized for Liberty power plus the estimates.
-     - The power report of the first full run, split into macro and other power, recorded in runs/ against the specification's estimate. Not yet made, because no full run exists.
+     - The power report of the first full run, split into macro and other power, recorded in runs/ against the specification's estimate. Not yet made, because detailed routing had not finished (runs/route.rst).
    * - S1
      - The FFT engine pauses ``re_tvalid`` in the last observation (3,000 cycles after tone 299). The reader reaches tone 300 of the second macro about 2,400 cycles after it started, before ingress has written it.
      - high
@@ -74,7 +74,7 @@ Where a check is still to be written or run, the row says so.
      - The stream ports were timed from the block's own mean clock arrival, while the neighbours' trees are 350 ps. With a 270 ps tree the ingress path loses 80 ps, and an estimate output that changes 60 ps after our edge fails hold at the transform engine.
      - high
      - The tree is balanced close to 350 ps without exceeding it (stream-port registers at 320 to 350 ps at SS). The project's own port timing script times the stream ports against an external clock with the neighbours' latency at each corner.
-     - The port timing script on the routed database at SS, TT and FF. Still to be written, and not yet run: no clock tree has been built. Open.
+     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the planned tree's global route (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. Not yet run on a routed database with extracted parasitics, so it stays open.
    * - S3
      - One missing ``re_tlast`` paired every later occasion with the wrong configuration, because ingress dropped through the next occasion's first observation.
      - medium

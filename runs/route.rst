@@ -41,3 +41,31 @@ In the planned tree the one failing endpoint is the lane register of ``cts.rst``
 ``g_lane[0].u_lane/u_unit_a/stage_sum1[21]``. Its clock comes from the north-west tap about
 97 ps before the launching register's from the north-east tap, and repair stopped there with
 ``RSZ-0062``.
+
+Detailed routing
+----------------
+
+Both databases started detailed routing with 8 threads at about 05:20 and 05:25.
+The stock tree's run was killed by the kernel's out-of-memory handler 44 minutes in, during the
+first optimization iteration:
+
+::
+
+   Out of memory: Killed process 28089 (openroad.bin) total-vm:30198068kB, anon-rss:29448168kB
+   Command terminated by signal 9
+   Elapsed time: 44:20.72[h:]min:sec. ... Peak memory: 29571440KB.
+
+One detailed route of this design takes about 30 GB, and the machine has 47 GB, so two cannot run
+side by side. The planned tree's run went on alone, at 25 GB after 23 minutes.
+
+The scan shift simulation of the planned tree's global-route netlist found all 16 chains
+(730 or 731 ``clk`` flops, 1,149 ``pclk`` flops) and then stopped in Icarus:
+
+::
+
+   netlist.v:111314: error: 'clk_htree' has already been declared in this scope.
+
+Each buffer that ``flow/clock.tcl`` placed drove a net of its own name, which a Verilog module
+can't hold, so every netlist simulation of this database (sign-off's gatesim included) would fail.
+The script now names those nets with the suffix ``_out`` (``8722c10``). The database in detailed
+routing still carries the old names.
