@@ -238,10 +238,6 @@ module prse_dispatch
   logic [1:0][5:0]    small_x;
   logic [1:0][5:0]    small_y;
   logic               small_square;
-  logic signed [5:0]  xr;
-  logic signed [5:0]  xi;
-  logic signed [5:0]  yr;
-  logic signed [5:0]  yi;
   logic [10:0]        small_re;
   logic [10:0]        small_im;
   logic signed [11:0] operand_re;
@@ -270,12 +266,9 @@ module prse_dispatch
     small_square <= step[3] | step[7] | step[8];
   end
 
-  assign xr = signed'(small_x[0]);
-  assign xi = signed'(small_x[1]);
-  assign yr = signed'(small_y[0]);
-  assign yi = signed'(small_y[1]);
-  assign small_re = 11'(xr * yr) + 11'(xi * yi);
-  assign small_im = 11'(xi * yr) - 11'(xr * yi);
+  // The operands are read from the registers directly, so that synthesis keeps the registers' names.
+  assign small_re = 11'(signed'(small_x[0]) * signed'(small_y[0])) + 11'(signed'(small_x[1]) * signed'(small_y[1]));
+  assign small_im = 11'(signed'(small_x[1]) * signed'(small_y[0])) - 11'(signed'(small_x[0]) * signed'(small_y[1]));
 
   // A square is unsigned, a column product signed.
   always_ff @(posedge clk) begin
