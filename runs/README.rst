@@ -128,3 +128,23 @@ tree the clocks are ideal.
      - not run
      - 548 more hold buffers
      - ``route.rst``
+   * - planned tree, detailed route
+     - ``acda29b``
+     - detailed routing, first optimization iteration at the stop
+     - not read
+     - not read
+     - not read
+     - 0
+     - 30,437 router violations after the 0th iteration (62.5 min, 34 GB)
+     - 
+     - ``route.rst``
+   * - rtl check on a synthesis of the named operands
+     - ``f454bc5``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rtl check: 100 random-run differences in dispatch
+     - ``route.rst``

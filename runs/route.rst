@@ -56,7 +56,10 @@ first optimization iteration:
    Elapsed time: 44:20.72[h:]min:sec. ... Peak memory: 29571440KB.
 
 One detailed route of this design takes about 30 GB, and the machine has 47 GB, so two cannot run
-side by side. The planned tree's run went on alone, at 25 GB after 23 minutes.
+side by side. The planned tree's run went on alone. Its 0th iteration ended with 30,437
+violations after 62.5 minutes, at a peak of 34 GB, and the first optimization iteration was at
+10% eight minutes later. The run was still in that iteration when the session had to stop, so no
+routed database was written.
 
 The scan shift simulation of the planned tree's global-route netlist found all 16 chains
 (730 or 731 ``clk`` flops, 1,149 ``pclk`` flops) and then stopped in Icarus:
@@ -69,3 +72,34 @@ Each buffer that ``flow/clock.tcl`` placed drove a net of its own name, which a 
 can't hold, so every netlist simulation of this database (sign-off's gatesim included) would fail.
 The script now names those nets with the suffix ``_out`` (``8722c10``). The database in detailed
 routing still carries the old names.
+
+Logic checks on the stock tree's global route
+---------------------------------------------
+
+``signoff run --only structure,rtl,equiv,crossings`` on the stock tree's globally routed netlist
+passed structure, equiv and crossings. The packed counters now pair, and the rtl check's register
+proof passed, but its random runs failed:
+
+::
+
+   fail random: 101 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
+   note: not a full proof: 38 of 37668 compare points rest on 20000 random cycles (u_dispatch.operand_re[0], ...)
+
+Synthesis had named the registers ``small_x`` and ``small_y`` after the sign-cast wires ``xr``,
+``xi``, ``yr`` and ``yi`` that read them, so the check found no partner for them.
+Dispatch now reads the registers directly (``f454bc5``), and a synthesis of that RTL keeps the
+names (``small_x[0]$_DFF_P_``). The rtl check on that synthesized netlist still fails the same way:
+
+::
+
+   fail random: 100 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
+   note: not a full proof: 40 of 37668 compare points rest on 20000 random cycles (u_front.u_grid.ecc_corrected, ...)
+
+The registers now pair, and ``operand_re`` differs already in the first cycle from a random start,
+so the next-state logic of the small products itself differs between the check's reading of the
+RTL and the synthesized netlist.
+The bench on the RTL and the gate-level simulation of every bench run on the first pass's netlist
+are bit-exact against the model, so the difference shows only for operand values that the bench
+never drives. We suspect the width of the size casts around the signed 6-bit products, which one
+reading may take at 6 bits and the other at 11. The cause is not yet found, and the rtl check
+stays open.

@@ -36,10 +36,14 @@ a sign-off run on a routed database have not been made, so nothing here is signe
 
 ## Status
 
-RTL freeze: the RTL is frozen at `93b5fe2`, the last RTL change, which packed the event counters
-after the rtl check of the first routing pass. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit. Coverage (90% of lines and branches) runs in CI
-with the mutants.
+RTL freeze: the RTL is frozen at `f454bc5`. The last two RTL changes came from the rtl check:
+`93b5fe2` packed the event counters, and `f454bc5` lets synthesis keep the names of dispatch's
+small-operand registers. Neither changes what the block computes, and the bench passes on both.
+The rtl check still fails on dispatch (below), and its fix will be an RTL change with that report
+as its reason.
+The flow figures below were made on the RTL of `93b5fe2`. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit. Coverage (90% of lines and branches)
+runs in CI with the mutants.
 
 Closed:
 
@@ -52,8 +56,9 @@ Closed:
   the centred bump array, scan swap and 16 stitched chains, and the planned clock tree (trunk,
   H-tree on M5 to M7 with double width and spacing, leaf clusters, gates on their own feeds),
   which meets the insertion and skew limits at every corner with placement parasitics.
-- The flow through global routing with no overflow. Crossings, structure, equivalence and
-  gate-level simulation pass on the globally routed netlist (`runs/route_first.rst`).
+- The flow through global routing with no overflow. Crossings, structure and equivalence pass on
+  the globally routed netlist, and gate-level simulation of every bench run on the placed one
+  (`runs/route_first.rst`, `runs/route.rst`).
 - Own checks: floorplan and scan (`make check-placed`, in CI), utilization and outline, SLVT share,
   clock insertion and skew, stream ports against the neighbours' clock, scan shift, and the
   four-state reset simulation (in CI). The hand-off targets and `make signoff` are written; the
@@ -62,7 +67,13 @@ Closed:
 Open (listed in `signoff/pending`):
 
 - Detailed routing, fill, GDS, the hand-off views and a sign-off run on a routed database. A
-  detailed route takes about 30 GB, so two at once ran out of memory (`runs/route.rst`).
+  detailed route takes about 30 GB, so two at once ran out of memory. The planned tree's route
+  ended its 0th iteration with 30,437 violations after 62.5 minutes and was stopped in the next
+  (`runs/route.rst`). Its database also has nets named like their buffers, which the clock-tree
+  script no longer writes (`8722c10`), so the next pass starts again from synthesis.
+- The rtl check's random runs fail on dispatch's small-operand products from the first cycle, on
+  the second pass's netlist and on a synthesis of `f454bc5`, although the bench and gate-level
+  simulation are bit-exact (`runs/route.rst`). The cause is not yet found.
 - Setup: with the planned tree one lane endpoint is 18.9 ps short at global route.
 - Size: each lane came out at about 25,000 cells against the plan's 11,500 and dispatch at 18,000
   against 300, so the block is about twice the planned 52,000 cells even at two lanes. `LANES` = 2
