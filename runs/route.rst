@@ -100,6 +100,6 @@ so the next-state logic of the small products itself differs between the check's
 RTL and the synthesized netlist.
 The bench on the RTL and the gate-level simulation of every bench run on the first pass's netlist
 are bit-exact against the model, so the difference shows only for operand values that the bench
-never drives. We suspect the width of the size casts around the signed 6-bit products, which one
-reading may take at 6 bits and the other at 11. The cause is not yet found, and the rtl check
-stays open.
+never drives. The size cast around each signed 6-bit product is not the cause: Yosys's
+``read_slang`` and Verilator both give -1024 for 32 times 32 in a module of that line alone.
+The cause is not yet found, and the rtl check stays open.
