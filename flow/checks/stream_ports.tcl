@@ -34,7 +34,7 @@ source [file join [file dirname [info script]] corner.tcl]
 # The neighbours' trees reach their registers at most 350 ps after the clock
 # reaches our clk pin, at SS. At TT and FF we take their latency to shrink as
 # our own mean arrival does, so the SS run writes its mean for the others. The
-# SDC has already read the sign-off helpers that give the mean.
+# SDC has already read the sign-off procedures that give the mean.
 set own_mean [mean_clock_arrival clk]
 set mean_file $::env(STREAM_MEAN_FILE)
 if { $corner eq "SS" } {
