@@ -14,7 +14,8 @@ a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB contro
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives;
 the flow's figures are those of the second routing pass (planned clock tree, `acda29b`, the same
-flow as this commit's default), which had reached global routing. Detailed routing, GDS and
+flow as this commit's default but for the clock nets' names of `8722c10`), which had reached global
+routing. Detailed routing, GDS and
 a sign-off run on a routed database have not been made, so nothing here is signed off.
 
 | target | specification | measured | run |
