@@ -45,7 +45,7 @@ PLACE_INPUTS = flow/place.mk flow/setup.tcl flow/scan.tcl flow/eco.tcl \
 CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/prse_func.sdc \
   flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
-FINAL_INPUTS = flow/route.mk
+FINAL_INPUTS = flow/route.mk flow/hooks/pre_final_report.tcl
 
 define key_rule
 $(KEYS)/$(1).key: FORCE

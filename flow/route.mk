@@ -19,3 +19,4 @@ export SKIP_REPORT_METRICS = 1
 # fed over every M9 strap, is left out.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(PRSE_FLOW)/hooks/pre_final_report.tcl
