@@ -188,6 +188,16 @@ scan-shift:
 four-state:
 	BUILD=$(WORK_PATH)/four_state tests/four_state/run.sh
 
+# Stands in for the rtl check's random item on dispatch's small-product operands (see the
+# script). The same cones with one gate inverted must fail.
+LIBERTY_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_*.lib*
+.PHONY: dispatch-products
+dispatch-products:
+	python3 flow/checks/dispatch_products.py $(NETLIST) --liberty '$(LIBERTY_TT)'
+	@if python3 flow/checks/dispatch_products.py $(NETLIST) --liberty '$(LIBERTY_TT)' --trials 200 --mutate; then \
+	  echo "dispatch_products: FAIL: the mutated netlist passed"; exit 1; \
+	else echo "dispatch_products: the mutated netlist fails, as it must"; fi
+
 # TESTS
 # The README's test command: sign-off of the sources and bench, the four-state reset check, the
 # flow through global placement with its own check, and the early sign-off of the placed database.
@@ -213,6 +223,7 @@ signoff: $(FINAL_ODB)
 	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory dispatch-products NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
