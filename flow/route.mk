@@ -8,6 +8,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 20 minutes at this size. Sign-off still checks the final wires.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(PRSE_FLOW)/hooks/post_detail_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # The stock metrics report took several minutes a stage at this size. Routed
