@@ -138,6 +138,36 @@ tree the clocks are ideal.
      - 30,437 router violations after the 0th iteration (62.5 min, 34 GB)
      - 
      - ``route.rst``
+   * - planned tree, detailed route again
+     - ``acda29b``
+     - detailed routing, 64 iterations; the stage's antenna check still running at the stop
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6 router violations (Rect Only, clk_htree on M5) after 3 h 27 min, peak 36.3 GB
+     - 
+     - ``route.rst``
+   * - third pass, frozen RTL, planned tree
+     - ``f454bc5`` RTL, flow of ``ad28cc9``
+     - clock tree and repair
+     - +0.2
+     - 0
+     - +9.8
+     - not routed
+     - not run
+     - 3,797 hold buffers
+     - ``third_pass.rst``
+   * - third pass, global route
+     - ``f454bc5`` RTL, flow of ``ad28cc9``
+     - global routing and repair
+     - +0.024
+     - 0
+     - +10.0
+     - 0 (13.16% of the resources)
+     - not run
+     - 560 more hold buffers; 52.54% of the core
+     - ``third_pass.rst``
    * - rtl check on a synthesis of the named operands
      - ``f454bc5``
      - synthesis

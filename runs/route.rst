@@ -61,6 +61,23 @@ violations after 62.5 minutes, at a peak of 34 GB, and the first optimization it
 10% eight minutes later. The run was still in that iteration when the session had to stop, so no
 routed database was written.
 
+The next session routed the same global-route database again, alone on the machine, with 8
+threads and the flow of ``acda29b``. The router ran all 64 iterations in 3 h 27 min (13,232 s,
+peak 36.3 GB) and left 6 violations (``5_route_drc.rpt``):
+
+::
+
+   6 x violation type: Rect Only, srcs: net:clk_htree, on Layer M5
+   bbox = (112.1280, 142.3520) - (112.1640, 142.3930) and two more at x = 112.1
+   bbox = (84.3720, 142.3250) - (84.4200, 142.3520) and two more at x = 84.4
+
+All six lie on the H-tree's root net where its double-width M5 branches meet the horizontal
+segment at the core's centre line, so the merged shape is not a rectangle. The violations
+fell from 30,437 to 11 by the 40th iteration and stayed between 6 and 15 after it.
+The stage then ran ORFS's closing ``check_antennas``, which no setting skips, for over 45
+minutes, although the kit has no antenna rules; a hook now replaces that check
+(``37c8031``).
+
 The scan shift simulation of the planned tree's global-route netlist found all 16 chains
 (730 or 731 ``clk`` flops, 1,149 ``pclk`` flops) and then stopped in Icarus:
 
@@ -95,11 +112,22 @@ names (``small_x[0]$_DFF_P_``). The rtl check on that synthesized netlist still 
    fail random: 100 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
    note: not a full proof: 40 of 37668 compare points rest on 20000 random cycles (u_front.u_grid.ecc_corrected, ...)
 
-The registers now pair, and ``operand_re`` differs already in the first cycle from a random start,
-so the next-state logic of the small products itself differs between the check's reading of the
-RTL and the synthesized netlist.
+The registers now pair, and ``operand_re`` differs already in the first cycle from a random start.
 The bench on the RTL and the gate-level simulation of every bench run on the first pass's netlist
 are bit-exact against the model, so the difference shows only for operand values that the bench
 never drives. The size cast around each signed 6-bit product is not the cause: Yosys's
 ``read_slang`` and Verilator both give -1024 for 32 times 32 in a module of that line alone.
-The cause is not yet found, and the rtl check stays open.
+The same report proves the next states of ``operand_re[2]`` to ``operand_re[11]`` equal to the RTL
+(only bits 0 and 1 are in ``points.txt``), yet its random runs, which start both designs from
+matching states, report all twelve bits different in cycle 0. A proved next state from a matching
+state cannot differ one cycle later, so the random runs' start states for these registers do not
+match, and the item is listed with a reason that starts with 'tool:'.
+
+``make dispatch-products`` (``flow/checks/dispatch_products.py``) stands in for it: it evaluates
+the netlist's next-state cones of ``operand_re`` and ``operand_im`` from random states of
+``small_x``, ``small_y`` and ``small_square`` with the cells' Liberty functions, against the
+RTL's expressions. On the second pass's global-route netlist 11,500 bits of 500 states agree,
+and on the third pass's 92,000 bits of 4,000 states (``third_pass.rst``). With one gate of the
+cone inverted, 3,449 of 11,500 differ, and the target requires that failure.
+It covers only these two registers; the other 38 unproved points rest on the rtl check's
+random runs alone.
