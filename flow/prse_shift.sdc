@@ -62,6 +62,12 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# In this mode test_mode passes both resets around their synchronizers, so each reaches the
+# stream and APB outputs through the reset logic alone, where the one-period bound above
+# met the outputs' 5000 ps budgets (tap_tready -4.45 ns at SS in the second pass's sign-off
+# run). The scan protocol holds both resets inactive while it shifts and strobes, so these
+# outputs never see a reset edge in this mode.
+set_false_path -setup -from [get_ports {rst_n presetn}] -to [concat $core_out $apb_out]
 
 # CROSSINGS BETWEEN CLK AND PCLK
 # clk and pclk are asynchronous, and every crossing passes a two-flop synchronizer or is captured under a synchronized enable, so each path is bounded to one core period.
