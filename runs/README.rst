@@ -178,3 +178,13 @@ tree the clocks are ideal.
      - n/a
      - rtl check: 100 random-run differences in dispatch
      - ``route.rst``
+   * - first sign-off run, second pass routed
+     - ``acda29b`` to detailed route, final stage ``7cc543e``, run from ``7894525``
+     - final database and GDS; sign-off incomplete at the landing
+     - +1.0 (func, SS, extracted)
+     - n/a
+     - +0.9 (func, FF)
+     - 0
+     - 6 router violations; sign-off drc not reported
+     - 52.67% of the core
+     - ``signoff.rst``

@@ -10,18 +10,19 @@ a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB contro
 
 ![Placement at two lanes, cells coloured by unit](runs/place/placement.png)
 
+![Routed layout of the second pass](runs/route/layout.png)
+
 ## Targets
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
-The flow's figures are those of the third pass (`runs/third_pass.rst`): the frozen RTL of `f454bc5`
-through the planned clock tree to global routing, with the flow of `ad28cc9`, which equals this
-commit's for those stages. The second pass (`acda29b`, RTL of `93b5fe2`) was routed in detail
-(`runs/route.rst`), but its database was not yet written when this commit was made. No sign-off
-run on a routed database exists, so nothing here is signed off.
+Routed figures come from the second pass (placement to detailed route at `acda29b`, RTL of
+`93b5fe2`, final stage at `7cc543e`) and the first sign-off run on it (`runs/signoff.rst`), which had
+not reported all its groups when this commit was made. The third pass (`runs/third_pass.rst`) took
+the frozen RTL of `f454bc5` to global routing with the flow of `ad28cc9`. Nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | third pass at global route: WNS +0.024 ps, hold +10.0 ps (flow report, placement-style parasitics); no extracted figure yet | `runs/third_pass.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, second pass, functional mode: setup +1.0 ps at SS, hold +0.9 ps at FF, extracted; shift mode fails on reset-to-output paths (constraint fixed since, not re-run) | `runs/signoff.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
 | size | about 52,000 placed cells | 97,574 cells after synthesis, 99,612 at global route, at `LANES` = 2 | `runs/third_pass.rst` |
 | utilization | 54% | 52.54% at global route (`make utilization`) | `runs/third_pass.rst` |
@@ -30,9 +31,9 @@ run on a routed database exists, so nothing here is signed off.
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | 340.3 and 65.4 ps at SS, 280.1 and 64.4 at TT, 248.7 and 67.0 at FF, placement parasitics | `make clock-check`, `runs/third_pass.rst` |
 | stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 21.9 ps, placement parasitics | `make stream-ports`, `runs/third_pass.rst` |
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.91% VDD, 1.04% VSS, early estimate at floorplan | `runs/early_ir.rst` |
-| routing, DRC, LVS | clean | third pass: global route without overflow; second pass: detailed route with 6 router violations (Rect Only, clock H-tree on M5); DRC and LVS not run | `runs/route.rst` |
+| routing, DRC, LVS | clean | second pass: 6 router violations (Rect Only, clock H-tree on M5); sign-off lvs passes (traced, no device deck); drc and routing groups had not reported | `runs/route.rst`, `runs/signoff.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the third pass's global-route netlist | `make scan-shift`, `runs/third_pass.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the second pass's final netlist and the third pass's global-route netlist | `make scan-shift`, `runs/signoff.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 
@@ -57,7 +58,8 @@ Closed:
 - The frozen RTL through global routing (third pass): setup +0.024 ps and hold +10.0 ps in the
   flow's report, no overflow, and the clock tree within its insertion and skew limits at every
   corner with placement parasitics.
-- Crossings, structure and equivalence pass on a globally routed netlist, and gate-level
+- Crossings, structure, equivalence, placement, grid, parasitics, lvs and corners pass on the
+  second pass's routed database (`runs/signoff.rst`), and gate-level
   simulation of every bench run on a placed one (`runs/route_first.rst`, `runs/route.rst`).
 - Own checks: floorplan and scan (`make check-placed`, in CI), utilization and outline, SLVT share,
   clock insertion and skew, stream ports against the neighbours' clock, scan shift, the
@@ -67,12 +69,20 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- Detailed routing, fill, GDS, the hand-off views and a sign-off run on a routed database. The
-  second pass's detailed route ran alone for 3 h 27 min (peak 36.3 GB) and left 6 router
-  violations, all Rect Only on the clock H-tree's root net on M5 where its double-width branches
-  meet at the core's centre line. The stage's closing antenna check then ran for over 45 minutes
-  with a kit that has no antenna rules, so the routed database had not been written at this
-  commit; a hook now skips that check (`37c8031`). The third pass waits for its detailed route.
+- A complete sign-off run on a routed database. The second pass was routed in detail (3 h 27 min,
+  6 router violations, all Rect Only on the clock H-tree's root net on M5 where its double-width
+  branches meet at the core's centre line), finished and given to `signoff run`. Lock, size,
+  design, placement, structure, bench, coverage, equiv, grid, crossings, parasitics, lvs and
+  corners passed; drc, routing, rtl, gatesim, mutants, macros, power, ir and the rest had not
+  reported when this commit was made (`runs/signoff.rst`).
+- Electrical: `scan_en` drives 12,161 scan-flop SE pins unbuffered (680 ns of slew at SS), because
+  the flow's constraints hold it at 0 by case analysis and the resizer leaves such a net alone. The
+  next pass needs flow constraints that leave `scan_en` free.
+- Shift-mode setup failed on `rst_n` to four outputs (-4.45 ns at SS); `ea20e61` corrects the shift
+  constraints, and the slack group has not been run since.
+- The hand-off views, clock and stream-port checks with extracted parasitics, the IR maps and the
+  power split (R9) on the routed database are still to be made. The third pass waits for its
+  detailed route.
 - The rtl check's random item fails on dispatch's small-operand registers. The same report proves
   bits 2 to 11 of `u_dispatch.operand_re` equal to the RTL, yet its random runs, which start from
   matching states, report them different in the first cycle, so the item stands as a `tool:` row.
@@ -84,9 +94,8 @@ Open (listed in `signoff/pending`):
   is the count nearest the plan. The solver therefore takes one tone every 12 cycles, and at eight
   observations ingress waits for a third of each occasion.
 - Utilization (52.54%) and the die's aspect (1.1959) miss 54% and 1.2:1.
-- Stream ports, clock insertion and skew, and scan shift are measured with placement parasitics on
-  a global-route database only; the routed figures are still to come.
-- The power split against the estimate (R9) and sign-off IR wait for the routed database.
+- Stream ports and clock insertion and skew are measured with placement parasitics on a
+  global-route database only.
 - The design is not signed off: no `SIGNOFF PASS` exists.
 
 
