@@ -180,11 +180,11 @@ tree the clocks are ideal.
      - ``route.rst``
    * - first sign-off run, second pass routed
      - ``acda29b`` to detailed route, final stage ``7cc543e``, run from ``7894525``
-     - final database and GDS; sign-off incomplete at the landing
+     - final database and GDS; complete sign-off run, 23 groups pass
      - +1.0 (func, SS, extracted)
      - n/a
      - +0.9 (func, FF)
      - 0
-     - 6 router violations; sign-off drc not reported
+     - routing 6 markers, drc 7 markers (H-tree root)
      - 52.67% of the core
      - ``signoff.rst``

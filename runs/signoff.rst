@@ -7,17 +7,18 @@ named like their buffers, the final database and GDS (12 minutes).
 ``signoff run signoff/prse.toml -j 10 --record`` then ran on it from ``7894525`` at 12:50.
 Its [files] are that pass's synthesis netlist, ``6_final.odb`` and ``6_final.gds``.
 
-Groups reported before this record was written
------------------------------------------------
+Result
+------
 
-The run was still in its remaining groups (drc, routing, rtl, gatesim, mutants, macros, power,
-ir, clocks, sdc, constrained, exceptions, levels, goals, faults) when the session had to land, so
-no report.json and no ``runs/signoff.csv`` row exist for it, and the groups below are all that
-this record can quote:
+The run completed in 55 minutes (drc and routing last) and wrote its figures to ``signoff.csv``.
+Every group ran in ``func`` and ``shift`` at SS, TT and FF with extracted parasitics.
+Its lines, with the failing items (long lines cut):
 
 ::
 
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 124 s
    PASS  design       14 of 14 items passed, 126 s
@@ -30,15 +31,51 @@ this record can quote:
    PASS  crossings    7 of 7 items passed, 575 s
    PASS  parasitics   3 of 3 items passed, 690 s
    FAIL  electrical   7 of 13 items passed, 694 s
-         fail slew/func/SS: 12204 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 680 ns (at most 0.32), ...
-         (the same at TT and FF, and in shift mode)
+           fail slew/func/SS: 12204 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 680 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 680 ns (at most 0.32)
+           fail slew/func/TT: 12203 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 699.6 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 699.6 ns (at most 0.32)
+           fail slew/func/FF: 12207 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 744.4 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 744.4 ns (at most 0.32)
+           fail slew/shift/SS: 12204 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 680 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 680 ns (at most 0.32)
+           fail slew/shift/TT: 12203 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 699.6 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 699.6 ns (at most 0.32)
+           fail slew/shift/FF: 12207 pins over; worst u_front/u_reference/next_bank[384]$_DFF_P_/SE 744.4 ns (at most 0.32), u_core_control/pending_seeds[376]$_DFF_P_/SE 744.4 ns (at most 0.32)
    FAIL  slack        39 of 42 items passed, 696 s
-         fail output_setup/shift/SS: -4.4454 ns (at least 0), rst_n to tap_tready; 4 of 183 endpoints miss, by 17.47 ns in all
-         fail output_setup/shift/TT: -4.3658 ns ...
-         fail output_setup/shift/FF: -4.3181 ns ...
+           fail output_setup/shift/SS: -4.4454 ns (at least 0), rst_n to tap_tready; 4 of 183 endpoints miss, by 17.47 ns in all
+           fail output_setup/shift/TT: -4.3658 ns (at least 0), rst_n to tap_tready; 4 of 183 endpoints miss, by 17.17 ns in all
+           fail output_setup/shift/FF: -4.3181 ns (at least 0), rst_n to tap_tready; 4 of 183 endpoints miss, by 17 ns in all
    PASS  lvs          7 of 7 items passed, 707 s
-         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
    PASS  corners      11 of 11 items passed, 707 s
+   PASS  macros       15 of 15 items passed, 1420 s
+   PASS  power        4 of 4 items passed, 1524 s
+   PASS  gatesim      18 of 18 items passed, 1525 s
+   PASS  exceptions   3 of 3 items passed, 1553 s
+   PASS  constrained  19 of 19 items passed, 1554 s
+   PASS  clocks       16 of 16 items passed, 1554 s
+   PASS  sdc          23 of 23 items passed, 1555 s
+   FAIL  rtl          6 of 7 items passed, 1844 s
+           fail random: 101 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, u_dispatch.operand_re[10] in cycle 0, u_dispatch.operand_re[11] in cycle 0,...
+   PASS  ir           2 of 2 items passed, 1963 s
+   FAIL  drc          3 of 6 items passed, 2554 s
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (112.13, 142.38) in prse, (112.15, 142.38) in prse; stock blocks have none
+           fail rule/M5.W.3: 1 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (112.14, 142.31) in prse; stock blocks have none
+           fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (109.71, 142.38) in prse, (109.71, 142.13) in prse, (110.35, 142.38) in prse and 1 m...
+   PASS  mutants      2 of 2 items passed, 2574 s
+   FAIL  routing      5 of 6 items passed, 3276 s
+           fail rules/Rect_Only/M5: 6 in /var/cache/prse-build/signoff/prse/routing/violations.txt: clk_htree_out at 112.134 142.364 um, clk_htree_out at 112.140 142.373 um, clk_htree_out at 112.146 1...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL prse (not signed off): 23 passed; failed: rtl, routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power and IR (R9)
+~~~~~~~~~~~~~~~~~
+
+The power group ran the bench's workload on the final netlist (100% of pins annotated) at TT:
+69.72 mW in all, 34.05 mW of it in the twelve macros (Liberty power and the specification's
+estimates) and 35.67 mW in the other cells (7.29 mW of it clock). The specification's estimate
+(doc/power.rst, Static IR drop) was 75.3 mW: 40.1 mW of macros and 35.1 mW of cells, for three
+lanes. Static drop at that power, fed at the 60 bump points of each net: 1.514% on VDD
+(10.6 mV) and 1.522% on VSS (10.7 mV), against 2.4%, both near the north-east tap's leaf
+buffers. The IR maps of this output were not drawn.
 
 Worst paths by mode and corner
 ------------------------------
@@ -91,6 +128,16 @@ Functional mode meets setup and hold at every corner. The second pass's one endp
 Misses and their causes
 -----------------------
 
+* **Rect Only on M5 (routing) and three drc rules.** The router's 6 markers (``route.rst``) are
+  still there: ``clk_htree_out`` at (112.13, 142.36) um. The deck finds the same spot: 'M5 may not
+  bend' twice and an even-multiple M5 width once at (112.13 to 112.15, 142.31 to 142.38), and an
+  even-multiple M7 width four times at (109.71 to 110.35, 142.13 to 142.38). All lie on the
+  H-tree's root net, whose non-default rule doubles the width on M5 to M7, where it turns at the
+  core's centre line. An even multiple of the minimum width is what that rule asks for, so the
+  next tree needs a width the deck allows (an odd multiple) or single width where the root turns.
+* **rtl random.** 101 differences in ``u_dispatch.operand_re`` in cycle 0, as in ``route.rst``;
+  listed as a 'tool:' row, with ``make dispatch-products`` standing in (passes on this
+  ``6_final.v``).
 * **Slew on scan_en (electrical).** 12,204 pins over the 320 ps limit at every corner and mode,
   all on ``scan_en``: the net drives 12,161 scan-flop SE pins from its port with no buffer.
   The flow times with ``flow/prse_func.sdc``, which holds ``scan_en`` at 0 by case analysis, and
@@ -115,8 +162,7 @@ Own checks on the final database
    outline at 54%: 234.900 x 281.880 um
    vt_share: PASS SLVT 2.46% of 100953 cells
 
-Clock insertion and skew, stream ports and the hand-off views were not run on this database
-with its extracted parasitics, nor the IR maps or the power split (their sign-off groups had not
-reported).
+Clock insertion and skew, stream ports and the hand-off views were not run on this database with
+its extracted parasitics.
 
 The routed layout is ``route/layout.png`` (``flow/checks/layout_png.py`` on ``6_final.def``).

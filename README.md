@@ -16,8 +16,8 @@ a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB contro
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
 Routed figures come from the second pass (placement to detailed route at `acda29b`, RTL of
-`93b5fe2`, final stage at `7cc543e`) and the first sign-off run on it (`runs/signoff.rst`), which had
-not reported all its groups when this commit was made. The third pass (`runs/third_pass.rst`) took
+`93b5fe2`, final stage at `7cc543e`) and the first complete sign-off run on it (`runs/signoff.rst`): 23 groups pass, and rtl, routing,
+drc, slack and electrical fail, each listed in `signoff/pending`. The third pass (`runs/third_pass.rst`) took
 the frozen RTL of `f454bc5` to global routing with the flow of `ad28cc9`. Nothing here is signed off.
 
 | target | specification | measured | run |
@@ -31,7 +31,7 @@ the frozen RTL of `f454bc5` to global routing with the flow of `ad28cc9`. Nothin
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | 340.3 and 65.4 ps at SS, 280.1 and 64.4 at TT, 248.7 and 67.0 at FF, placement parasitics | `make clock-check`, `runs/third_pass.rst` |
 | stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 21.9 ps, placement parasitics | `make stream-ports`, `runs/third_pass.rst` |
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.91% VDD, 1.04% VSS, early estimate at floorplan | `runs/early_ir.rst` |
-| routing, DRC, LVS | clean | second pass: 6 router violations (Rect Only, clock H-tree on M5); sign-off lvs passes (traced, no device deck); drc and routing groups had not reported | `runs/route.rst`, `runs/signoff.rst` |
+| routing, DRC, LVS | clean | second pass: 6 router violations (Rect Only, clock H-tree on M5); sign-off routing fails on those 6 and drc on 7 markers of three rules at the same spot; lvs passes (traced, no device deck) | `runs/route.rst`, `runs/signoff.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
 | scan shift | a pattern through every chain of the final netlist | every chain passes on the second pass's final netlist and the third pass's global-route netlist | `make scan-shift`, `runs/signoff.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
@@ -69,19 +69,18 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- A complete sign-off run on a routed database. The second pass was routed in detail (3 h 27 min,
-  6 router violations, all Rect Only on the clock H-tree's root net on M5 where its double-width
-  branches meet at the core's centre line), finished and given to `signoff run`. Lock, size,
-  design, placement, structure, bench, coverage, equiv, grid, crossings, parasitics, lvs and
-  corners passed; drc, routing, rtl, gatesim, mutants, macros, power, ir and the rest had not
-  reported when this commit was made (`runs/signoff.rst`).
+- Routing and DRC: the second pass's sign-off run fails routing (6 Rect Only markers on M5) and
+  drc (M5 may not bend, and even-multiple widths on M5 and M7, 7 markers), all on the clock
+  H-tree's root net, whose double-width rule turns at the core's centre line (`runs/signoff.rst`).
+  The next tree needs a width that the deck allows there.
 - Electrical: `scan_en` drives 12,161 scan-flop SE pins unbuffered (680 ns of slew at SS), because
   the flow's constraints hold it at 0 by case analysis and the resizer leaves such a net alone. The
   next pass needs flow constraints that leave `scan_en` free.
 - Shift-mode setup failed on `rst_n` to four outputs (-4.45 ns at SS); `ea20e61` corrects the shift
   constraints, and the slack group has not been run since.
-- The hand-off views, clock and stream-port checks with extracted parasitics, the IR maps and the
-  power split (R9) on the routed database are still to be made. The third pass waits for its
+- The hand-off views, clock and stream-port checks with extracted parasitics and the IR maps on the
+  routed database are still to be made. Sign-off power is 69.72 mW (34.05 mW in macros) against the
+  estimate's 75.3 mW, and static drop 1.52% against 2.4% (`runs/signoff.rst`). The third pass waits for its
   detailed route.
 - The rtl check's random item fails on dispatch's small-operand registers. The same report proves
   bits 2 to 11 of `u_dispatch.operand_re` equal to the RTL, yet its random runs, which start from
