@@ -7,6 +7,7 @@ THREADS ?= 8
 WORK ?= build/prse
 
 ROOT := $(CURDIR)
+export PRSE_FLOW := $(ROOT)/flow
 WORK_PATH := $(abspath $(WORK))
 RESULTS := $(WORK_PATH)/results/asap7/prse/base
 LOGS := $(WORK_PATH)/logs/asap7/prse/base
@@ -35,14 +36,15 @@ OPENROAD = openroad -threads $(THREADS) -no_init -exit
 # Each stage has a key file that lists the checksums of its own inputs and the
 # settings given here. The file is rewritten only when that content changes, so
 # a stage is redone when its inputs change and not when a file is only touched.
-SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/prse_func.sdc
+SDC_INPUTS = flow/prse_flow.sdc flow/prse_func.sdc flow/prse_macro_derate.sdc
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk $(SDC_INPUTS)
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/floorplan.tcl flow/scan.tcl \
   flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl flow/hooks/io_constraints.tcl \
   $(PDN_SCRIPT) $(wildcard flow/scripts/*.tcl)
 PLACE_INPUTS = flow/place.mk flow/setup.tcl flow/scan.tcl flow/eco.tcl \
   flow/hooks/post_global_place_skip_io.tcl flow/hooks/post_global_place.tcl \
   flow/hooks/post_resize.tcl flow/hooks/post_detail_place.tcl
-CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl flow/prse_func.sdc \
+CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl $(SDC_INPUTS) \
   flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/route.mk flow/hooks/pre_final_report.tcl

@@ -189,7 +189,9 @@ proc prse::prepare_clock_tree { } {
   }
 
   # NON-DEFAULT RULE
-  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  # Double spacing only. The deck allows no even multiple of the minimum width on M5
+  # and M7, and double width broke M5.W.3, M7.W.3 and M5.AUX.3 where the root turns.
+  create_ndr -name clock_trunk -spacing {M5:M7 *2}
   foreach net $ndr_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

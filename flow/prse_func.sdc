@@ -19,9 +19,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The fakeram views are typical only, so the macros carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# MACRO DERATES
+# The flow reads a copy of this file from its results folder, so the path comes from the flow's settings there.
+set sdc_folder [expr { [info exists ::env(PRSE_FLOW)] ? $::env(PRSE_FLOW) : [file dirname [info script]] }]
+source [file join $sdc_folder prse_macro_derate.sdc]
 
 source /opt/signoff/sdc.tcl
 

@@ -19,9 +19,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The fakeram views are typical only, so the macros carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# MACRO DERATES
+# The flow reads a copy of this file from its results folder, so the path comes from the flow's settings there.
+set sdc_folder [expr { [info exists ::env(PRSE_FLOW)] ? $::env(PRSE_FLOW) : [file dirname [info script]] }]
+source [file join $sdc_folder prse_macro_derate.sdc]
 
 source /opt/signoff/sdc.tcl
 
@@ -58,16 +60,9 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets are asserted asynchronously, and in test mode they bypass their synchronizers, so they are bounded to one core period instead of a port budget.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Asynchronous reset inputs have no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]
-# In this mode test_mode passes both resets around their synchronizers, so each reaches the
-# stream and APB outputs through the reset logic alone, where the one-period bound above
-# met the outputs' 5000 ps budgets (tap_tready -4.45 ns at SS in the second pass's sign-off
-# run). The scan protocol holds both resets inactive while it shifts and strobes, so these
-# outputs never see a reset edge in this mode.
-set_false_path -setup -from [get_ports {rst_n presetn}] -to [concat $core_out $apb_out]
+# The scan protocol holds both resets inactive while it shifts and strobes, so this mode
+# holds them high. Reset assertion and release are timed in functional mode.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # CROSSINGS BETWEEN CLK AND PCLK
 # clk and pclk are asynchronous, and every crossing passes a two-flop synchronizer or is captured under a synchronized enable, so each path is bounded to one core period.

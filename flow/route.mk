@@ -10,6 +10,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(PRSE_FLOW)/hooks/post_detail_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
+# A violation report after every iteration, the first ones included, so that the
+# first iteration's violations can be placed and traced to their cause.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 
 # The stock metrics report took several minutes a stage at this size. Routed
 # timing is read from sign-off instead.

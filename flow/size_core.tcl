@@ -28,20 +28,25 @@ foreach inst [$block getInsts] {
 
 # CORE
 # Routed cell area is the scan netlist grown by the clock tree, buffering and
-# hold repair. The core holds it with the macros at the target utilization,
-# 1.2 times as tall as wide, in whole sites and rows.
+# hold repair. The die holds it with the macros at the target utilization, 1.2
+# times as tall as wide, and so does the core, in whole sites and rows. Pins take
+# eight rows of margin on the west and east and ten on the south and north, since
+# the wider vertical margin keeps both outlines at 1.2.
 set growth $::env(PRSE_GROWTH)
 set target [expr { $::env(PRSE_UTILIZATION) / 100.0 }]
 set routed [expr { ($logic + $scan) * (1 + $growth) }]
 set core_area [expr { ($routed + $macros) / $target }]
-set width [expr { ceil(sqrt($core_area / 1.2) / 0.054) * 0.054 }]
-set height [expr { round(1.2 * $width / 0.27) * 0.27 }]
-set margin 2.16
+set margin_x 2.16
+set margin_y 2.7
+set b [expr { 2 * $margin_y + 2.4 * $margin_x }]
+set die_width [expr { ($b + sqrt($b * $b - 4.8 * (4 * $margin_x * $margin_y - $core_area))) / 2.4 }]
+set width [expr { ceil(($die_width - 2 * $margin_x) / 0.054) * 0.054 }]
+set height [expr { round((1.2 * ($width + 2 * $margin_x) - 2 * $margin_y) / 0.27) * 0.27 }]
 
 puts [format "logic %.0f um2, scan flops %d (+%.0f um2), macros %.0f um2" $logic $flops $scan $macros]
 puts [format "routed cells at %.0f%% growth: %.0f um2" [expr { 100 * $growth }] $routed]
 puts [format "core %.3f x %.3f um (%.4f), %.1f%% utilization" $width $height \
   [expr { $height / $width }] [expr { 100 * ($routed + $macros) / ($width * $height) }]]
-puts [format "export DIE_AREA = 0 0 %.3f %.3f" [expr { $width + 2 * $margin }] [expr { $height + 2 * $margin }]]
-puts [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr { $width + $margin }] \
-  [expr { $height + $margin }]]
+puts [format "export DIE_AREA = 0 0 %.3f %.3f" [expr { $width + 2 * $margin_x }] [expr { $height + 2 * $margin_y }]]
+puts [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin_x $margin_y [expr { $width + $margin_x }] \
+  [expr { $height + $margin_y }]]

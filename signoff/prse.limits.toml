@@ -76,3 +76,8 @@ output_ns = [0.0, 5.0]
 figure = "lane_rate_ratio"      # measured tones per cycle against lanes/24
 value = "bench_tones_per_kcycle * 24 / (1000 * bench_lanes)"
 min = 0.999
+
+[[goal]]
+figure = "die_area_um2"         # 54% utilization at 1.2:1 of the frozen RTL's routed cells and macros: about 234.9 x 281.9 um
+min = 65500
+max = 66900

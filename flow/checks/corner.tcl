@@ -7,7 +7,8 @@ foreach vt {LVT RVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
 }
-# The SRAM views are typical only, and the SDC derates them.
+# The SRAM views are typical only, and the SDC scales them by the corner's role.
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
   lappend libraries $lib_dir/$macro.lib
 }

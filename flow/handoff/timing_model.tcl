@@ -21,7 +21,8 @@ foreach vt {L R SL} {
     read_liberty $file
   }
 }
-# The fakeram views are typical only. The SDC derates them at every corner.
+# The fakeram views are typical only. The SDC scales them by the corner's role.
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
