@@ -203,12 +203,15 @@ dispatch-products:
 # TESTS
 # The README's test command: sign-off of the sources and bench, the four-state reset check, the
 # flow through global placement with its own check, and the early sign-off of the placed database.
-.PHONY: test
+# The source checks run beside synthesis and placement.
+.PHONY: test test-sources
 test:
+	$(MAKE) --no-print-directory -j2 test-sources ci-flow
+	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
+
+test-sources:
 	signoff run signoff/prse.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory ci-flow
-	signoff run signoff/prse.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # SIGN-OFF
 # Everything from the RTL to GDS, then the sign-off command and the project's own

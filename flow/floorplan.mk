@@ -1,10 +1,11 @@
 # FLOORPLAN
 # Die and core both 1.2 times as tall as wide, for 54% utilization counting
 # macros, from the third pass's routed cells (the utilization check's outline
-# on its global-route database). The die adds 2.16 um (eight rows) on the west
-# and east and 2.7 um (ten rows) on the south and north for the pins.
+# on its global-route database). The die adds 2.16 um (eight rows) on the west,
+# east and south for the pins, and 3.24 um (twelve rows) on the north, so that
+# the core's origin stays on the 2.16 um macro grid.
 export DIE_AREA = 0 0 235.062 282.15
-export CORE_AREA = 2.16 2.7 232.902 279.45
+export CORE_AREA = 2.16 2.16 232.902 278.91
 
 export MACRO_PLACEMENT_TCL = $(PRSE_FLOW)/hooks/macro_place.tcl
 export PRSE_MACRO_HALO = 2
