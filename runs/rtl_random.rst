@@ -1,0 +1,153 @@
+The rtl check's random item on dispatch's small operands
+=========================================================
+
+Dispatch forms one complex product of 6-bit Gram terms each cycle and registers it in
+``operand_re`` and ``operand_im`` (``rtl/prse_dispatch.sv``, SMALL PRODUCTS). Both registers
+have no enable, so their next state depends on three registers only: ``small_x``, ``small_y``
+(two 6-bit signed parts each) and ``small_square``.
+
+The sign-off run of the second pass (``signoff run signoff/prse.toml -j 10 --record`` from
+``7894525``, final netlist exported from that pass's ``6_final.odb``, RTL of ``f454bc5``;
+``signoff.rst``) failed the rtl group on its random item alone:
+
+::
+
+   registers  pass  12227 of 12265 registers' next states proved equal to the RTL
+   random     fail  101 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0,
+                    u_dispatch.operand_re[10] in cycle 0, u_dispatch.operand_re[11] in cycle 0, u_dispatch.operand_re[1] in
+                    cycle 0, u_dispatch.operand_re[2] in cycle 0 and 96 more
+   note: not a full proof: 38 of 37668 compare points rest on 20000 random cycles (u_dispatch.operand_re[0], ...)
+
+Only bits 0 and 1 of ``operand_re`` are in the check's ``points.txt``, so bits 2 to 11 were
+proved, and yet the random runs report them different in cycle 0. We set out to read the start
+values of those runs from the check's own files.
+
+What the check leaves
+---------------------
+
+``signoff help logic`` says that rtl compares the final netlist register by register from
+matching start states, and that ``points.txt`` lists what is not proved. The check's output folder
+of that run holds these files, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``points.txt``
+     - 38 undecided registers; lines 1 and 2 are ``operand_re[0]`` and ``operand_re[1]``, and
+       lines 35 to 38 are ``xi[0]``, ``xr[0]``, ``yi[0]`` and ``yr[0]``
+   * - ``abc.aig``
+     - a combinational miter (header ``aig 22294 12937 0 12034 9357``: no latches) with no
+       symbol table
+   * - ``abc.rest.aig``
+     - the same miter after ABC, every one of its 12,034 outputs constant 0
+   * - ``abc.cases``
+     - ``# DONE`` and no counterexample
+   * - ``abc.log``, ``abc.log.cmd``
+     - the ABC command line
+   * - ``read_*/``
+     - the Yosys scripts that read the RTL; the JSON that they write is not kept
+
+The random runs themselves leave nothing. The run's ``simulator/run.c`` (18 lines) evaluates an
+AIG on 64-bit words, so the 64 runs are the 64 bit positions of one word, and neither their start
+states nor their traces are written. ``report.json`` gives only the item's text above.
+
+Start values
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - RTL
+     - netlist instance
+     - start value in the check's files
+   * - ``operand_re[11:0]``
+     - ``u_dispatch.operand_re``
+     - ``operand_re[N]$_DFF_P_``, bit 11 ``$_SDFF_PP0_``
+     - not written, either side
+   * - ``operand_im[10:0]``
+     - ``u_dispatch.operand_im``
+     - ``operand_im[N]$_DFF_P_``; bit 11 is merged into bit 10
+     - not written, either side
+   * - ``small_x[0]``, ``small_x[1]``
+     - ``u_dispatch.small_x``
+     - ``xr[5:0]``, ``xi[5:0]``
+     - not written, either side
+   * - ``small_y[0]``, ``small_y[1]``
+     - ``u_dispatch.small_y``
+     - ``yr[5:0]``, ``yi[5:0]``
+     - not written, either side
+   * - ``small_square``
+     - ``u_dispatch.small_square``
+     - ``small_square$_DFF_P_``
+     - not written, either side
+
+The files therefore cannot show whether the start states matched. Two facts in them bear on the
+pairing. The second pass's netlist was synthesized from ``93b5fe2``, before ``f454bc5``, so its
+fan-in registers carry the names ``xr``, ``xi``, ``yr`` and ``yi``, which the RTL that the check
+read no longer has. Each is an ``SDFHx1`` cell, whose Liberty state is ``!D``, so a start state
+that matches the RTL needs the stored bit inverted. Neither fact singles these registers out.
+The earlier rtl run on a synthesis of ``f454bc5`` (``route.rst``), where the registers keep the
+names ``small_x`` and ``small_y``, failed the same way (100 differences, ``operand_re`` in cycle 0),
+and 12,106 of the netlist's 12,114 flip-flops are ``SDFHx1`` cells.
+
+Next states for every start state
+---------------------------------
+
+Because the files hold no start states, we asked whether any matching start state could give a
+difference in the next cycle. The cone has 25 input bits, so we evaluated all 2^25 values:
+
+* The RTL side ran ``rtl/prse_dispatch.sv`` of ``f454bc5`` in Verilator 5, with ``small_x``,
+  ``small_y`` and ``small_square`` set through public access and one clock for each value.
+  The same module read by ``read_slang`` and written back by Yosys gave an identical table, and so
+  did the Python expressions of ``flow/checks/dispatch_products.py``.
+* The netlist side evaluated the cones of the 23 ``operand_re`` and ``operand_im`` flip-flops with
+  the cells' TT Liberty functions, using the netlist and Liberty readers of
+  ``dispatch_products.py``, with ``scan_en`` and ``test_mode`` at 0, as in the check.
+
+These evaluations were one-off runs outside the repository. No make target repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - gates in the cones
+     - next-state bits compared
+     - differing
+   * - second pass, exported by the sign-off run
+     - 1,209
+     - 771,751,936
+     - 0
+   * - synthesis of ``f454bc5`` (``route.rst``)
+     - 1,067
+     - 771,751,936
+     - 0
+   * - second pass, one table entry flipped on purpose
+     - 1,209
+     - 771,751,936
+     - 1 (``operand_re[5]``), as it must
+
+For every start state in which the netlist's fan-in registers hold the RTL's values, the next
+values of ``operand_re`` and ``operand_im`` are equal. A difference in the cycle after a matching
+start therefore cannot come from the RTL or from synthesis. It must come from the way the random
+runs set up or compare the start states, which we cannot see in the check's files.
+
+Conclusion
+----------
+
+* The check's files hold no start values, so the question of matching start states cannot be
+  settled from them on either side. The pending row's phrase "random runs from matching start
+  states" is the help's description of the check, not something that we observed.
+* The exhaustive evaluation finds no difference for any start state, so we see no X, width, sign or
+  tie-off fault in the RTL and no RTL change to make. The item stays a ``tool:`` row.
+* ``make dispatch-products`` stands in for it. It passes on the final netlist of the second pass
+  (92,000 next-state bits in 4,000 random states, and the netlist exported by the sign-off run
+  gives the same figure), and its mutated netlist fails (``signoff.rst``). It passes on the third
+  pass's global-route netlist too (``third_pass.rst``).
+
+Left open: the other 36 points of ``points.txt`` (``product``, ``stage_sum``, ``stage_carry``,
+``rhs_a``, ``s0_gram``, ``s1_gram``, ``xr[0]``, ``xi[0]``, ``yr[0]`` and ``yi[0]``) rest on the
+random runs alone. The report names only the first five of its 101 differences, all in
+``operand_re``, and no file of the run names the other 96.
