@@ -97,9 +97,13 @@ global-route: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 
+# The routed, filled database goes through the post-route ECO (mk/eco.mk), which
+# writes 5_route.odb for the final stage.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+include mk/eco.mk
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key

@@ -318,9 +318,8 @@ proc prse::delay_loads { net iterms } {
 
 # Clock gates on a branch and leaf clusters near their tap come out early. The
 # skew counts from the latest sink, so a delay buffer goes ahead of each group
-# whose earliest sink is more than 35 ps before it, one a round, as long as the
-# group's latest sink stays 25 ps clear of it. At 70 ps, the third pass's taps
-# stood up to 31 ps apart and about 500 hold buffers sat between them.
+# whose earliest sink is more than 70 ps before it, one a round, as long as the
+# group's latest sink stays 25 ps clear of it.
 proc prse::balance_clock_tree { root_name } {
   set root [[ord::get_db_block] findNet $root_name]
   for { set round 0 } { $round < 8 } { incr round } {
@@ -339,7 +338,7 @@ proc prse::balance_clock_tree { root_name } {
     set inserted 0
     foreach group $groups {
       lassign $group net iterms early late
-      if { $early < $latest - 35.0 && $late < $latest - 25.0 } {
+      if { $early < $latest - 70.0 && $late < $latest - 25.0 } {
         prse::delay_loads $net $iterms
         incr inserted
       }

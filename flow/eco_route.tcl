@@ -1,0 +1,304 @@
+namespace eval eco {
+  variable work $::env(ECO_DIR)
+  variable started [clock seconds]
+  variable last [clock seconds]
+  variable failures {}
+  variable modes {func shift}
+}
+
+proc eco::step { name } {
+  variable last
+  variable started
+  set now [clock seconds]
+  set peak 0
+  set status [open /proc/self/status]
+  foreach line [split [read $status] \n] {
+    regexp {^VmHWM:\s+(\d+)} $line -> peak
+  }
+  close $status
+  puts [format "eco_route: step %-22s %6d s  total %6d s  peak %5.1f GB" $name \
+          [expr { $now - $last }] [expr { $now - $started }] [expr { $peak / 1048576.0 }]]
+  set last $now
+}
+
+proc eco::fail { message } {
+  variable failures
+  puts "eco_route: FAIL $message"
+  lappend failures $message
+}
+
+# LIBRARIES
+# Both corners carry the macros' typical views, which the SDC derates.
+proc eco::libraries { corner } {
+  set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend files $directory/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x32} {
+    lappend files $directory/$macro.lib
+  }
+  return $files
+}
+
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+define_corners slow fast
+foreach file [eco::libraries SS] { read_liberty -corner slow $file }
+foreach file [eco::libraries FF] { read_liberty -corner fast $file }
+
+# DESIGN
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set_dont_use $::env(ECO_DONT_USE)
+
+# Nets named like an instance break the SPEF round trip below, since their
+# nodes read as that instance's pins. They are renamed as the final stage does.
+source $::env(PRSE_FLOW)/hooks/pre_final_report.tcl
+eco::step read
+
+# PARASITICS
+# The platform's layer values serve the estimates of changed nets. The
+# technology LEF gives the cuts no resistance, so extraction takes the same via
+# values in ohms, as sign-off does.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# The kit has one rule set, so both corners read the same file.
+proc eco::extract { name } {
+  variable work
+  variable spef $work/$name.spef
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $spef
+}
+
+# CONSTRAINTS
+# One mode is loaded at a time, because the timer keeps exceptions and port
+# budgets from the last SDC read. sta::clear_sta drops the constraints with the
+# parasitics, which are then read again. Nets that a repair has changed are not
+# in the file and keep placement estimates. sdc.tcl keeps a record of the ports
+# that have a reference pin; it is cleared with the delays it describes.
+proc eco::constrain { mode } {
+  variable spef
+  sta::clear_sta
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  if { [namespace exists ::clock_arrival] } {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc $::env(ECO_[string toupper $mode]_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+eco::extract before
+eco::step extract
+
+# MEASURES
+proc eco::timing { stage mode } {
+  variable results
+  foreach {corner sta_corner} {SS slow FF fast} {
+    set row {}
+    foreach {check side} {setup max hold min} {
+      set worst [worst_slack -$side -corner $sta_corner]
+      set total [total_negative_slack -$side -corner $sta_corner]
+      dict set results $stage $mode $corner $check [list $worst $total]
+      append row [format "  %s WNS %9.1f TNS %11.1f" $check $worst $total]
+    }
+    puts [format "eco_route: %-6s %-5s %s%s" $stage $mode $corner $row]
+  }
+}
+
+proc eco::slvt_share { stage } {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [$::block getInsts] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] } {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr { 100.0 * [dict get $counts SL] / $total }]
+  puts [format "eco_route: %-6s SLVT %d of %d cells, %.2f%%" $stage [dict get $counts SL] $total $share]
+  return $share
+}
+
+# Shift goes first, so that the functional constraints stay loaded for the
+# first repair.
+eco::constrain shift
+eco::timing before shift
+eco::constrain func
+eco::timing before func
+set share [eco::slvt_share before]
+eco::step measure
+
+# An ECO round changes a few thousand cells at most, so SLVT is barred once the
+# share is within five points of the specification's 35%.
+if { $share > 30.0 } {
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# CLOCK TREE
+# Clock nets and the buffers, gates and delay cells that drive them stay as
+# built. Flops stay free, because hold repair buffers their outputs, which a
+# held instance refuses (RSZ-3009). Scan flops are on the don't-use list, so
+# sizing seldom reaches a clock pin; where it does, that clock net is rerouted.
+set clock_cells 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+puts "eco_route: $clock_cells cells that drive the clock tree are held"
+
+# REPAIR
+proc eco::net_signatures { } {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+remove_fillers
+# The flow's layers and adjustment (floorplan.mk and the platform's fastroute.tcl)
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7 -signal M2-M7
+global_route -start_incremental
+eco::step global_route_start
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [eco::net_signatures]
+
+proc eco::repair { mode } {
+  repair_design -verbose
+  eco::step "repair_design $mode"
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  eco::step "repair_setup $mode"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+  eco::step "repair_hold $mode"
+}
+
+eco::repair func
+eco::constrain shift
+eco::repair shift
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "eco_route: $changed cells are new or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco::step detailed_placement
+
+# ROUTING
+set touched 0
+set after [eco::net_signatures]
+dict for {name terms} $after {
+  if { [dict exists $signatures $name] && [dict get $signatures $name] eq $terms } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco_route: $touched nets are new or changed and are routed again"
+global_route -end_incremental
+eco::step global_route_end
+
+detailed_route -output_drc $eco::work/drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route: detailed route leaves $violations violations"
+if { $violations > 0 } {
+  eco::fail "$violations routing violations, in $eco::work/drc.rpt"
+}
+if { ![design_is_routed -verbose] } {
+  eco::fail "unrouted nets"
+}
+write_db $eco::work/routed.odb
+eco::step detailed_route
+
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
+global_connect
+eco::step fill
+
+# RESULT
+eco::extract after
+eco::step extract_after
+foreach mode $eco::modes {
+  eco::constrain $mode
+  eco::timing after $mode
+}
+eco::step measure_after
+if { [eco::slvt_share after] > 35.0 } {
+  eco::fail "SLVT share over the specification's 35%"
+}
+
+# A figure is worse when a miss grows or a met check starts to miss. Slack
+# that stays above zero may move either way.
+puts [format "eco_route: %-6s %-6s %-5s %10s %12s %10s %12s" mode corner check "WNS before" "TNS before" "WNS after" "TNS after"]
+foreach mode $eco::modes {
+  foreach corner {SS FF} {
+    foreach check {setup hold} {
+      lassign [dict get $eco::results before $mode $corner $check] worst_before total_before
+      lassign [dict get $eco::results after $mode $corner $check] worst_after total_after
+      puts [format "eco_route: %-6s %-6s %-5s %10.1f %12.1f %10.1f %12.1f" $mode $corner $check \
+              $worst_before $total_before $worst_after $total_after]
+      if { min($worst_after, 0) < min($worst_before, 0) - 0.1 || $total_after < $total_before - 0.1 } {
+        eco::fail "$mode $corner $check is worse"
+      }
+    }
+  }
+}
+eco::step report
+
+if { [llength $eco::failures] > 0 } {
+  set output [file rootname $::env(ECO_OUTPUT)]-failed.odb
+  write_db $output
+  puts "eco_route: FAILED, [llength $eco::failures] failures; database written to $output"
+  exit 1
+}
+write_db $::env(ECO_OUTPUT)
+puts "eco_route: PASS, written to $::env(ECO_OUTPUT)"

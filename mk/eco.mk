@@ -1,0 +1,21 @@
+# POST-ROUTE ECO
+# Included after the Makefile's own settings, since it uses key_rule, DONT_USE and OPENROAD.
+ECO_DIR := $(WORK_PATH)/eco
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
+ECO_ROUTE_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' flow/route.mk)
+# The platform's fill list for the three flavours (FILL_CELLS)
+ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_INPUTS = mk/eco.mk flow/eco_route.tcl flow/prse_func.sdc flow/prse_shift.sdc flow/hooks/pre_final_report.tcl
+
+$(eval $(call key_rule,eco,$(ECO_INPUTS),$(DONT_USE)))
+
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(KEYS)/eco.key
+	@mkdir -p $(ECO_DIR) $(LOGS)
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) PRSE_FLOW=$(ROOT)/flow \
+	  ECO_FUNC_SDC=$(ROOT)/flow/prse_func.sdc ECO_SHIFT_SDC=$(ROOT)/flow/prse_shift.sdc \
+	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DONT_USE="$(DONT_USE)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; exit $${PIPESTATUS[0]}

@@ -1,0 +1,149 @@
+Post-route ECO, development run
+===============================
+
+``flow/eco_route.tcl`` repairs the routed and filled database in both modes with extracted
+parasitics and routes again only what it changed. ``make eco`` (``mk/eco.mk``) runs it from
+``5_3_fillcell.odb`` to ``5_route.odb``. We developed it on a copy of the second pass's routed
+database (``5_route.odb`` of the planned-tree pass, byte for byte the same as its
+``5_3_fillcell.odb``), with the script and make fragment of the working tree on top of
+``eac8adb``, not yet committed.
+
+How it works
+------------
+
+* Both corners are loaded as the flow loads them: SS and FF NLDM libraries of the three Vt
+  flavours with the fakeram views, and the Makefile's ``DONT_USE`` list.
+* Parasitics come from ``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and
+  the platform's via resistances, written to SPEF and read once for each corner. Nets named like
+  an instance are renamed first by the final stage's own hook, because their SPEF nodes read as
+  pins of that instance.
+* Only one mode is loaded at a time. ``sta::clear_sta`` drops constraints and parasitics, which
+  are then read again for the next mode. Nets changed by a repair keep placement estimates until
+  the routed database is extracted again.
+* Repair runs in ``func``, then in ``shift``: ``repair_design``, ``repair_timing -setup``, and
+  ``repair_timing -hold`` with the flow's 10 ps hold margin. Clock nets and the cells that drive
+  them are held (dont_touch). SLVT is barred only when the share is already above 30%.
+* Unchanged cells are locked around ``detailed_placement``. Nets whose pins, masters or places
+  changed lose their wires, then ``global_route -end_incremental``, ``detailed_route``, fill and
+  ``global_connect`` follow. The script exits with 1 on any routing violation, an unrouted net,
+  an SLVT share over 35%, or a miss that grew in any mode, corner and check.
+
+Run
+---
+
+The script was run by ``openroad -threads 4`` with the environment that ``make -n eco`` prints,
+through a wrapper in the build folder that held ``detailed_route`` back until 30 GB of memory
+were free and refused it after 17:25 UTC. ``ECO_ROUTE_ITERATIONS`` was 10 instead of the flow's
+64, to fit the time left for the route.
+
+Before the ECO (this run's extraction, both modes loaded in turn), against the sign-off run of
+``runs/signoff.rst`` on the same pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - sign-off setup
+     - sign-off hold
+   * - func SS
+     - +1.0 ps
+     - +24.3 ps
+     - +1.0 ps
+     - +23.1 ps
+   * - func FF
+     - +162.9 ps
+     - +1.8 ps
+     - +162.1 ps
+     - +0.9 ps
+   * - func TT
+     - +112.8 ps
+     - +8.3 ps
+     - +112.7 ps
+     - +8.2 ps
+   * - shift SS
+     - +598.7 ps
+     - +24.3 ps
+     - (see below)
+     - +23.1 ps
+   * - shift TT
+     - +703.4 ps
+     - +9.5 ps
+     - (see below)
+     - +8.2 ps
+   * - shift FF
+     - +755.4 ps
+     - +1.8 ps
+     - (see below)
+     - +0.9 ps
+
+The TT rows come from a separate session with the TT libraries alone, on the same SPEF
+(``measure.tcl`` in the build folder, peak 2.0 GB); both modes there count 12,203 slew misses,
+as sign-off does, all on ``scan_en``, which both SDCs hold by case analysis, so no repair in
+either mode buffers it. TNS was 0 everywhere. Sign-off's shift setup figure (-4,445 ps on ``rst_n``) predates the
+shift constraints of ``ea20e61``, so there is no sign-off figure to compare with. The flow's
+extraction reads hold up to 1.2 ps better than sign-off, so the 10 ps margin covers the gap.
+SLVT stood at 2,484 of 100,953 cells (2.46%).
+
+Repair found one slew miss in ``func`` (one buffer), no setup miss in either mode, and 206 hold
+endpoints under the margin in ``func`` at FF, mended with 199 hold buffers (estimated WNS
++10.0 ps). ``shift`` then found one endpoint and added nothing. 202 cells were new or resized,
+and 401 nets lost their wires for rerouting.
+
+.. list-table:: Steps (seconds, and the session's peak resident memory)
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak
+   * - read libraries and database
+     - 26 s
+     - 1.0 GB
+   * - extraction and SPEF
+     - 55 s
+     - 1.2 GB
+   * - both modes measured (two loads of SPEF and SDC)
+     - 404 s
+     - 3.7 GB
+   * - ``global_route -start_incremental``
+     - 11 s
+     - 4.3 GB
+   * - repair in ``func`` (design, setup, hold)
+     - 69, 53, 19 s
+     - 4.7 GB
+   * - repair in ``shift``, with its load of SPEF and SDC
+     - 232, 44, 4 s
+     - 5.0 GB
+   * - detailed placement
+     - 5 s
+     - 5.1 GB
+   * - ``global_route -end_incremental``
+     - 14 s
+     - 5.4 GB
+
+What failed and what was not checked
+------------------------------------
+
+* The detailed route did not start. From 17:23 to 17:25 other jobs left only 5 to 19 GB free,
+  and the wrapper refused the route at 17:25 as planned. There are therefore no figures after
+  the ECO, no routing time or memory, and the script's closing checks (routing violations,
+  worse timing, SLVT share) have not yet been seen to fail or pass. The full route of this
+  design took 36 GB at 8 threads (``route.rst``).
+* Five earlier attempts stopped before routing, each on a fault now fixed: ``set_dont_use``
+  before the design was read, a namespace error in the extraction step, the port-budget record
+  of ``sdc.tcl`` before any SDC was read, a crash in OpenSTA's
+  ``sta::max_fanout_violation_count`` (it also crashes on a fresh session with one SDC, so the
+  electrical counts were dropped), and ``RSZ-3009`` when hold repair buffered the output of a
+  flop that had been held with the clock tree. Flops are now left free. Scan flops are on the
+  don't-use list, so sizing seldom reaches one, but a flop that is resized has its clock net
+  rerouted.
+* Loading both SDCs into two modes of one session (``read_sdc -mode``) was tried first and
+  dropped: the functional scenes lost every path once the shift mode was defined.
+* Two clock nets of the cloned gates in ``u_core_control`` (``clonenet_1_u_core_control/...``)
+  stay unannotated after the SPEF round trip, because their names hold an unescaped slash.
+* The second pass carries the 6 Rect Only markers on ``clk_htree_out`` (``route.rst``). An ECO
+  on that database must fail its routing check, since the router cannot remove them.
+* TT is not timed by the script, only measured separately before the ECO. The shift-mode hold
+  at TT reads 1.3 ps better here than in sign-off's run, which used the shift SDC from before
+  ``ea20e61``; it was not looked into.
