@@ -276,6 +276,8 @@ $(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(RESULTS)/6_final.odb $(HANDOFF_S
 	HANDOFF_CORNER=$* HANDOFF_DATABASE=$< HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  $(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log; exit $${PIPESTATUS[0]}
 
+include mk/handoff.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(WORK_PATH)

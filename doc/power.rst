@@ -151,6 +151,70 @@ The drop in the package, the bumps and the modem's grid above the pads is outsid
 At floorplan we aim for 1.6% at the workload's power (11.2 mV), which is 2.0% at 1.25 times.
 The remaining 0.8% is left for the difference between the estimated and the measured power and its placement, and for the hot spots that the clock tree and dense datapath bring, which are cleared with local straps and vias.
 
+Workload
+--------
+
+The power and IR figures come from the bench's workload run (``+test=workload``), which stands in for the specification's power virus.
+It runs five occasions of eight observations with all four cells enabled, random weights and uniform full-scale random words on ingress.
+``est_tready`` stays high, the taps return with random data and no gaps, and APB reads the profile about every 20 ``pclk`` cycles while taps arrive.
+The run takes 40,790 cycles, under the 50,000 that the specification allows.
+Sign-off's power group takes the activity between the end of occasion 1's estimates and the end of occasion 4's (``steady_from_ns`` 17,598 to ``steady_to_ns`` 34,942, 18,432 cycles, three occasion periods).
+
+At two lanes the solver takes a tone every 12 cycles, so the reader needs 512 x 12 = 6,144 cycles for an occasion that ingress fills in 4,096.
+Ingress therefore cannot take a word in every cycle.
+In steady state it waits 2,048 cycles of every occasion period for a free half, and it takes words in at most two cycles of three.
+The workload run counts 5,887 stalled cycles (run record "Bench, coverage and mutants on the RTL", and ``bench_ingress_stall_cycles`` of the first sign-off run).
+That agrees with the schedule to within a cycle: the first wait is 2,048 - 256 = 1,792 cycles, because the reader starts on a half when ingress enters its second macro in the last observation, and the next two waits are 2,048 cycles each.
+
+The specification's virus drives every lane with full-scale random data, accepts ingress every cycle and keeps every macro at its highest functional access rate.
+The workload differs from it in these ways:
+
+* The lanes run at their full rate of one tone every 24 cycles each (lane rate ratio 1.000) on full-scale random data, as the virus asks.
+* Ingress takes words in at most two cycles of three, because the two lanes set the pace. No input can make it accept more.
+* In the power window ingress takes words in only 41% of the cycles. The vector generator sizes the run at five occasions to stay under 50,000 cycles, and the window runs on through the last occasion's solve, so the last fill ends about 8,800 cycles before the window closes.
+* Every macro access other than the grid writes runs at its highest functional rate at two lanes, as the table below shows.
+
+We read the SRAM wrappers, the grid, the grid reader, the estimate store, egress and the profile unit for the rates, and counted the accesses in the power window.
+The counts come from a Verilator build of the bench at ``efdaf3c`` (the frozen RTL of ``f454bc5``), run with ``+test=workload``, with a counter bound to each SRAM wrapper's enable and write and to the ingress handshake, outside the repository.
+That build reproduced the run's figures (83.333 tones per kcycle, 40,790 cycles, 5,887 stalled cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - in the window (18,432 cycles)
+     - highest functional rate at two lanes
+     - at that rate
+   * - grid write (ingress)
+     - 7,621, 0.41 a cycle
+     - one a cycle while a half is free, two cycles of three in steady state
+     - no
+   * - grid read (reader)
+     - 11,907, 0.65 a cycle
+     - eight words every 12 cycles (0.67), set by the lanes
+     - yes
+   * - estimate store write (collect)
+     - 1,494
+     - one tone every 12 cycles
+     - yes
+   * - estimate store read (egress)
+     - 1,536, 512 in consecutive cycles for each occasion
+     - one a cycle while a half is sent
+     - yes
+   * - profile read and write (taps)
+     - 3,072 taps, each read and written, and 62 readouts
+     - one tap every other cycle while taps arrive, 1,024 taps an occasion
+     - yes
+
+Each macro is clocked only when accessed, so only the Liberty clock and input energy follow these counts.
+The specification's macro estimates (28 mW for the 12 macros) are added as a fixed figure for each macro, whatever its activity.
+In the first sign-off run the grid macros drew 3.55 mW of Liberty power at 1.06 accesses a cycle.
+Ingress at two cycles of three would add about 0.7 mW there and 0.15 mW in ingress, about 1.3% of the 69.72 mW, and the static drop scales with it (1.52% would read about 1.54%, against 2.4%).
+These are estimates from the run's power of each instance, not a run.
+
+The IR figures therefore rest on this workload and on the specification's macro estimates, which make up 28 of the 69.72 mW.
+Both are estimates, and so are the fakeram views' clock and input energy.
+
 Early analysis
 --------------
 

@@ -6,10 +6,11 @@ For each tone of an occasion it solves the regularized least-squares system (G +
 G = SᴴS is the 4x4 Gram matrix of the cells' QPSK reference symbols over the occasion's observations, z = Sᴴy is the matched-filter output of the received resource elements y, and Λ holds one regularization weight for each cell.
 
 The block is flat, in ASAP7, and runs at 1.0625 GHz (0.941 ns).
-We plan about 52,000 placed cells and 12 SRAM macros.
+It has about 100,000 placed cells at two solver lanes, and 12 SRAM macros.
 An occasion is 512 tones by up to eight observations.
 Ingress fills one half of the occasion grid while the solver reads the other half, so at eight observations a half turns over every 4,096 cycles.
-Three solver lanes each accept a tone every 24 cycles, which gives one tone every 8 cycles and keeps pace with the fill.
+Each solver lane accepts a tone every 24 cycles.
+The two lanes take one tone every 12 cycles, so at eight observations the solver, not the fill, sets the pace (see Throughput).
 
 What is seen at the ports and registers, with every outcome, is given in the interface note (Castlegar-PRSE interface).
 This note gives the structure, the schedule and the budgets behind it.
@@ -68,7 +69,7 @@ One module is one file, and the file carries the module's name.
 
    * - unit
      - function
-     - planned cells
+     - cells estimated before synthesis
    * - ``prse_ingress``
      - AXI4-Stream slave, (39,32) SEC-DED encoder, grid write addressing, framing on ``re_tuser`` and ``re_tlast``
      - 800
@@ -100,24 +101,27 @@ One module is one file, and the file carries the module's name.
      - ``prse_sram_*``, ``prse_clock_gate``, ``prse_sync``, ``prse_reset_sync``
      - 500
 
-At three lanes this comes to about 50,000 cells after synthesis.
-Timing repair, scan and the clock tree bring it to about 52,000 placed cells.
-Trial synthesis counts the cells, and ``LANES`` is then set to the value that comes nearest to 52,000 placed cells.
+At three lanes these estimates came to about 50,000 cells after synthesis, and with timing repair,
+scan and the clock tree to about 52,000 placed cells.
+They were made before any synthesis.
+The rule was that trial synthesis counts the cells and ``LANES`` is then set to the count that comes
+nearest to 52,000 placed cells.
 
 Measured sizes
 ~~~~~~~~~~~~~~
 
-The trial synthesis at three lanes gave 144,959 cells, about three times the plan, and ``LANES`` is
-therefore 2.
-After the dispatch and lane rework the flow's synthesis of the RTL at two lanes gives the sizes
-below (Yosys at SS, cells of each unit with its submodules).
+The trial synthesis at three lanes (``make synth`` at ``4644868``, run record "Trial synthesis and the lane count") gave
+144,959 cells, about three times the estimate, so ``LANES`` is 2, the count nearest to it.
+After the dispatch and lane rework the flow's synthesis of the RTL at two lanes gave the sizes
+below (``make place`` on a clean checkout of ``11830c2``, run record "Placement at two lanes"; Yosys
+at SS, cells of each unit with its submodules, macros included).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells at ``LANES`` = 2
-     - planned
+     - estimate
    * - ``prse_lane`` (each of two)
      - 25,095 and 24,975
      - 11,500
@@ -152,13 +156,47 @@ below (Yosys at SS, cells of each unit with its submodules).
      - 97,586
      - about 50,000 at three lanes
 
-The lane holds five 18x18 multipliers of two stages each, and registers for up to three tones in
-flight, which the plan underestimated.
-Dispatch computes column 0 of every tone (nine products with r_0 and the right-hand side) on three
-time-shared multipliers.
+The estimate of 52,000 cells was low because of the lane's and dispatch's structure.
+The lane holds five 18x18 multipliers of two stages each (Booth recoding and a carry-save tree), and
+registers for up to three tones in flight, so each lane is about twice its estimate.
+Dispatch computes column 0 of every tone (r_0 and nine products with r_0 and the right-hand side)
+on three time-shared multipliers and its own reciprocal unit, against an estimate of 300 cells.
+The reference unit and the correlator also came out at about twice their estimates.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is therefore the measured one: about 97,600 cells after synthesis and about
+100,000 placed, at ``LANES`` = 2.
+Nothing was added to reach this size and nothing was removed to meet the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - run
+   * - synthesis, RTL of ``11830c2``
+     - 97,586 with the 12 macros
+     - ``make place``, "Placement at two lanes"
+   * - synthesis, RTL of ``93b5fe2`` (second pass)
+     - 96,989 standard cells
+     - sign-off's size check (``synth_cells``), "First sign-off run on a routed database"
+   * - synthesis, frozen RTL of ``f454bc5`` (third pass)
+     - 96,616 with the 12 macros
+     - the third pass's ``make synth`` (``synth_stat.txt``)
+   * - global route, frozen RTL (third pass)
+     - 99,612
+     - ``make vt-share`` on ``5_1_grt.odb``, "Third pass: frozen RTL to global route"
+   * - final database, second pass
+     - 100,953
+     - ``make vt-share`` on ``6_final.odb``, "First sign-off run on a routed database"
+
+The core was sized again for two lanes by ``make core-size`` (die 238.194 by 284.85 um, "Placement at
+two lanes"), so the floorplan's derivation below from 52,000 cells no longer gives the die.
+The final pass's floorplan takes die and core to 1.2:1 at 54% of the third pass's routed cells and macros (die 235.062 by 282.15 um at ``fd8b330``).
 At two lanes the solver takes one tone every 12 cycles, so the reader paces tones at
 P = max(N_obs, 12), and at eight observations ingress waits for a third of each occasion.
-The placed size is well above the plan's 52,000 cells, and this stays an open item.
 
 The formats are set by the symbols.
 Unnormalized QPSK has \|s\|² = 2, so the diagonal of G is 2·N_obs for an enabled cell and each off-diagonal term lies in [-16, 16].
@@ -531,6 +569,11 @@ The grid and its analysis are described in the power grid note.
 
 The limit is 3% of 0.7 V (21 mV) on VDD and on VSS, at 1.25 times the power of the workload run, at TT.
 Static drop is linear in the load current, so the limit equals 21 / 1.25 = 16.8 mV, or 2.4%, at the workload's own power, which is the figure that sign-off measures.
+
+The workload run stands in for the power virus, and at two lanes it cannot be the virus that the requirements describe.
+The lanes take one tone every 12 cycles, so ingress can take a word in at most two cycles of three (the run counts 5,887 stalled cycles), and the grid writes are the one macro access below its highest functional rate.
+The lanes, the grid reads, the estimate store and the profile run at their highest rates on full-scale random data.
+The IR figures rest on this workload and on the specification's macro estimates below, and the power grid note (Workload) gives the access counts and what the missing ingress cycles are worth.
 We size the base grid at floorplan from an early analysis with the bumps as sources, aiming at 1.6% (11.2 mV) or less at the workload's power.
 The remaining 0.8% is kept for hot spots, which are cleared by local straps and vias and by spreading clock buffers.
 The base grid does not change after floorplan, because it matches the neighbours' grids at abutment.
@@ -591,14 +634,14 @@ The second carries the registered word to the correct stage at the channel exit,
 
    * - stage 1: macro clock pin to output register
      - ps at SS
-   * - macro clock-to-output, 218 ps typical plus 10% for a typical-only view (estimate)
-     - 240
+   * - macro clock-to-output, 218 ps typical scaled to SS (see Macro derates, estimate)
+     - 342
    * - read pin to the register in the channel
      - 15
    * - setup, derate
      - 45
    * - total, against 916
-     - 300
+     - 402
 
 The skew between the macro's gated clock pin and the output register counts against the remaining 600 ps.
 
@@ -618,10 +661,85 @@ The skew between the macro's gated clock pin and the output register counts agai
    * - total logic, against about 765
      - 410
 
-The macro's setup and hold (50 ps typical, 55 ps after the typical-only derate) bind the address and write-data inputs.
+The macro's setup and hold (50 ps typical, 94 ps of setup at SS after the derates below) bind the address and write-data inputs.
 The hold need is about the same at every corner, so each input pin has room for about five hold buffers in its channel.
 The address pins are at the far end of the channel from the read pins, so the reader's address runs the length of the channel (about 150 um), which fits a stage with room to spare.
 The macro figures in both tables rest on the fakeram typical-only views and are estimates.
+
+Macro derates
+~~~~~~~~~~~~~
+
+The fakeram views have one typical corner, so we scale their delays and setup checks to each corner by how the kit's own standard cells move between corners.
+``flow/scripts/macro_derate.py`` reads the LVT Liberty files at SS, TT and FF and takes the middle entry of each table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (LVT)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - SS/TT
+     - FF/TT
+   * - DFFHQNx1 clock to QN, rise
+     - 92.63
+     - 65.12
+     - 48.09
+     - 1.422
+     - 0.738
+   * - DFFHQNx1 clock to QN, fall
+     - 90.19
+     - 63.02
+     - 46.63
+     - 1.431
+     - 0.740
+   * - DFFHQNx1 setup, D rise
+     - 11.41
+     - 6.68
+     - 4.45
+     - 1.708
+     - 0.667
+   * - BUFx2 delay, rise
+     - 54.65
+     - 38.52
+     - 28.51
+     - 1.419
+     - 0.740
+   * - BUFx2 delay, fall
+     - 52.62
+     - 39.16
+     - 30.14
+     - 1.344
+     - 0.770
+
+The setup of a falling D is 0.00 ps at TT, which gives no ratio, so it is left out.
+The slowest delay ratio (1.431) and the slowest setup ratio (1.708) scale the late values at SS, and the fastest delay ratio (0.738) the early delays at FF.
+The typical-only 10% comes on top of each factor, and the side that a corner does not scale keeps the plain 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell delay, early
+     - cell delay, late
+     - setup check, late
+   * - SS
+     - 0.90
+     - 1.57
+     - 1.88
+   * - TT
+     - 0.90
+     - 1.10
+     - 1.10
+   * - FF
+     - 0.66
+     - 1.10
+     - 1.10
+
+``flow/prse_macro_derate.sdc`` applies them by the corner role that sign-off sets (``SIGNOFF_ROLE``), and the project's own one-corner scripts set the same variable.
+The flow loads SS and FF in one session, so it takes the SS late and the FF early factors together.
+Hold checks keep their typical 50 ps at every corner, since no hold factor was derived.
+Every figure that rests on a macro path remains an estimate, because the factors describe the kit's flip-flops and buffers, not an SRAM.
 
 Risks
 -----
