@@ -18,6 +18,7 @@ RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 PDN_STANDIN ?=
 PDN_SCRIPT := $(firstword $(wildcard flow/pdn.tcl) $(PDN_STANDIN))
 
+# The flow's own steps run one at a time (-j1), also when the test runs beside them.
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin. Synthesis maps to LVT alone: with all three Vts,
 # ABC took SLVT for 36% of the cells, over the specification's 35%, and RVT
@@ -25,7 +26,7 @@ PDN_SCRIPT := $(firstword $(wildcard flow/pdn.tcl) $(PDN_STANDIN))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_PATH) PRSE_ROOT=$(ROOT) \
   VERILOG_FILES="$(abspath $(RTL))" PDN_TCL=$(abspath $(PDN_SCRIPT)) \
   DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS)
