@@ -278,6 +278,7 @@ $(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(RESULTS)/6_final.odb $(HANDOFF_S
 	  $(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log; exit $${PIPESTATUS[0]}
 
 include mk/handoff.mk
+include mk/ir_eco.mk
 
 .PHONY: clean
 clean:

@@ -1,0 +1,261 @@
+IR hot-spot ECO on the second pass
+==================================
+
+The second pass's final database (placement to detailed route at ``acda29b``, final stage at
+``7cc543e``, ``signoff.rst``) read a static drop of 1.514% on VDD (10.60 mV) and 1.522% on VSS
+(10.65 mV) at the workload's power, against the limit of 2.4%.
+The worst pins of both rails sit at the row ends of the channel between estimate macros 0 and 1,
+where the north-east tap's clock tree places its largest buffers.
+The ECO ties and bridges the rails there with supply metal on M2 and M3 and vias on V2 to V4,
+and leaves the base grid, the cells and the signal wiring as they are.
+It ran on a copy of that database with the scripts of this change, on top of ``efdaf3c``.
+
+Cause
+-----
+
+The estimate macros stand 12.2 um apart, with 2 um halos, so each channel holds rows 8.15 um wide
+(x = 149.202 to 157.356 um in the western channel).
+Only one M5 pair of the grid crosses these rows (VDD at 153.6 um, VSS at 153.79 um).
+The next straps of each net (148.2 and 159.0 um for VDD) run over the halos, where there is no
+rail, so a row end hangs on 3.5 to 4.7 um of M1 and M2 rail.
+At sign-off's sheet resistances the two 18 nm rails together are about 28 ohm per um.
+Along the rail at y = 214.11 um the drop falls from 10.60 mV at the row end to 6.13 mV at the strap.
+
+The clock tree stage placed the tap's root and level-4 buffers (BUFx24, about 25 uW each) at
+these row ends, which made it worse.
+In the window of the worst VDD pin, 10 clock cells draw 184 uW of the 332 uW there.
+
+Fix
+---
+
+``eco/ir/hot_spots.tcl`` reads sign-off's ``VDD.voltage.csv`` and ``VSS.voltage.csv``, opens a
+12 um window around the worst pin that no earlier window covers, ten times, and lists what each
+window holds: macros within 5 um, cells by lane, and clock cells with their power from sign-off's
+``power/instances.tsv``.
+``eco/ir/straps.tcl`` then works on every rail end inside those windows that lies more than 1 um
+from its nearest joined strap:
+
+* A tie carries the M2 rail on to the nearest M5 strap of its net past the end (within 3 um) and
+  joins it there with the grid's own stack (``VIA23_1_3_36_36``, the M3 patch, ``VIA34_1_2_58_52``,
+  ``VIA45_1_2_58_58``), copied from an existing crossing.
+* Where the tie is blocked, a bridge joins the rail on M3 to the same end of the nearest tied rail
+  of its net, up to four row pairs away, with the kit's single ``VIA23`` at both rails.
+
+Every new shape keeps twice the layer's spacing from every shape of another net inside the windows
+(routed wires, supply wires, macros), and stays off cells that draw metal on M2 (the flops) on M2 and
+the two layers above.
+Nothing is placed where that fails, so no signal wire is moved and no routing is needed.
+The base grid is found by query (follow-pin rails on M2, stripes on M5), so the script needs no
+coordinates.
+
+Results of the ECO script (``straps.log`` lists every end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row ends
+     - net
+     - in the windows
+     - tied
+     - bridged
+     - left open
+   * - western channel, west (x = 149.202)
+     - VDD / VSS
+     - 91 / 89
+     - 56 / 52
+     - 19 / 21
+     - 16 / 16
+   * - western channel, east (x = 157.356)
+     - VDD / VSS
+     - 45 / 45
+     - 23 / 27
+     - 15 / 11
+     - 7 / 7
+   * - eastern channel, west (x = 198.882)
+     - VDD / VSS
+     - 64 / 64
+     - 0 / 17
+     - 0 / 11
+     - 64 / 36
+   * - eastern channel, east (x = 207.036)
+     - VDD / VSS
+     - 23 / 22
+     - 13 / 15
+     - 7 / 5
+     - 3 / 2
+
+::
+
+   straps: 203 rail ends tied, 89 bridged to a tied rail, 151 left open
+
+Sign-off
+--------
+
+What ran, from the project's root with the second pass's files as start::
+
+   make -f Makefile -f mk/ir_eco.mk ir-eco WORK=<dev> IR_ECO_START=<second pass>/6_final.odb \
+     IR_ECO_MAP=<sign-off of the second pass>/ir THREADS=4
+   make -f Makefile -f mk/ir_eco.mk ir-eco-signoff WORK=<dev> IR_ECO_START=<second pass>/6_final.odb \
+     IR_ECO_MAP=<sign-off of the second pass>/ir IR_ECO_SYNTH=<second pass>/1_2_yosys.v \
+     IR_ECO_ONLY=lock,frozen,placement,grid,routing,ir,drc,lvs,goals THREADS=4
+
+``signoff run signoff/prse_ir_eco.toml --only lock,frozen,grid,ir,goals``, run on the start
+database itself, read 1.522% again (the frozen item errs there, since start and final are the
+same file).
+On the ECO's database:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 223 s
+   PASS  frozen       19 of 19 items passed, 519 s
+   PASS  lvs          7 of 7 items passed, 640 s
+   PASS  ir           2 of 2 items passed, 2483 s
+   FAIL  routing      5 of 6 items passed, 3438 s
+           fail rules/Rect_Only/M5: 6 in .../routing/violations.txt: clk_htree_out at 112.134 142.364 um, ...
+
+The routing failure is the six markers of the H-tree root that the start database already has
+(``signoff.rst``). The trace found no open or short.
+drc ran alone afterwards on the ECO's GDS (``--only drc``) and found the same seven markers of
+that root and nothing else:
+
+::
+
+   FAIL  drc          3 of 6 items passed, 2619 s
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (112.13, 142.38) in prse, (112.15, 142.38) in prse; ...
+           fail rule/M5.W.3: 1 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (112.14, 142.31) ...
+           fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (109.71, 142.38) ...
+           note: the deck ran on 140 of the die's 696 windows; --seed draws others
+
+The deck samples windows. A probe of the windows' M3 found 132 of the 203 ties and 77 of the 89
+bridges inside windows that the deck checked, so the rest were not checked by the deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - what sits there
+     - VDD before
+     - VDD after
+     - VSS before
+     - VSS after
+   * - 0 (144.1 to 156.1, 237.5 to 249.5)
+     - western channel west ends, lane 1, 10 clock cells (161 uW)
+     - 10.49 mV
+     - 7.31 mV
+     - 10.65 mV
+     - 6.84 mV
+   * - 1 (144.1 to 156.1, 208.1 to 220.1)
+     - western channel west ends, lane 1, the tap's root and 9 more clock cells (184 uW)
+     - 10.60
+     - 7.52
+     - 9.04
+     - 8.51
+   * - 2 (150.5 to 162.5, 257.5 to 269.5)
+     - western channel east ends, lane 1, 5 clock cells
+     - 7.28
+     - 5.63
+     - 8.21
+     - 7.11
+   * - 3 (193.8 to 205.8, 181.9 to 193.9)
+     - eastern channel west ends, lane 1 and the back end, 3 clock cells
+     - 7.73
+     - 7.72
+     - 7.97
+     - 7.97
+   * - 4 (144.8 to 156.8, 223.8 to 235.8)
+     - western channel west ends, lane 1, 2 clock cells
+     - 7.47
+     - 5.73
+     - 6.73
+     - 4.91
+   * - 5 (199.6 to 211.6, 242.1 to 254.1)
+     - eastern channel east ends, lane 1 and the collector, 5 clock cells
+     - 7.21
+     - 6.99
+     - 6.60
+     - 4.66
+   * - 6 (193.6 to 205.6, 204.1 to 216.1)
+     - eastern channel west ends
+     - 5.99
+     - 5.99
+     - 7.13
+     - 7.09
+   * - 7 (172.6 to 184.6, 173.3 to 185.3)
+     - below estimate macros 1 and 2, 1 clock cell
+     - 5.34
+     - 5.34
+     - 6.67
+     - 6.67
+   * - 8 (165.9 to 177.9, 151.1 to 163.1)
+     - open rows, no macro
+     - 4.11
+     - 4.11
+     - 6.55
+     - 6.55
+   * - 9 (143.9 to 155.9, 193.0 to 205.0)
+     - western channel west ends, lane 1, 2 clock cells
+     - 6.45
+     - 5.76
+     - 5.56
+     - 5.23
+   * - whole block
+     -
+     - 10.60 (1.514%)
+     - 7.83 (1.118%)
+     - 10.65 (1.522%)
+     - 8.51 (1.216%)
+
+Sign-off's power was 69.7 mW in both runs.
+Over all 277,386 cell pins the worst change for the worse was 0.05 mV on VDD and 0.33 mV on VSS,
+and about 1,400 pins of each rail gained more than 0.5 mV.
+The worst VDD pin is now the tap's root buffer ``clk_tap_north_east`` at the east row end of the
+western channel (8.62 mV before), and the worst VSS pin ``clkbuf_4_11__f_clk_tap_north_east`` on a
+VSS rail whose west end could be neither tied nor bridged.
+The ECO's own target, ``ir_drop_pct`` at most 1.25%, is met with 1.216%.
+The maps are ``maps_before`` and ``maps_after`` in the ECO's build folder
+(``flow/scripts/ir_map.py``).
+
+Failed attempts
+---------------
+
+* The first database, with M3 bridges allowed over any cell, failed the placement check:
+  ``check_placement: blocked layers (23)``, every one a flop (their masters draw M2).
+  Cells that draw metal on the tie layers now block that layer and the two above.
+* Its frozen run failed ``layer/M5: 2 changes: VDD (VIA45_1_2_58_58 new at 148.26 193.05)``,
+  because the check counts the top of a new V4 via as an M5 change.
+  M5 is no longer in the frozen layers; the ECO adds no M5 wire.
+* Short M5 straps inside the rows, fed from the M6 straps by new V5 vias, reached 8 of the open
+  row ends with one or two stacks each. They were dropped, since the new V5 vias would have taken
+  M6 out of the frozen layers too.
+
+Own checks
+----------
+
+``hot_spots.tcl`` fails on an unreadable row and on a missing file, and ``straps.tcl`` fails when
+no rail end in the windows can be tied:
+
+::
+
+   Error: hot_spots.tcl, 29 hot_spots: bad/VDD.voltage.csv line 1001 is not a voltage row: clkbuf_x,VDD,M1,150.1,214.1,nan-ish
+   Error: hot_spots.tcl, 29 hot_spots: cannot read missing/VDD.voltage.csv
+   Error: straps.tcl, 396 straps: no rail end in the hot windows could be tied
+
+Open
+----
+
+* The west row ends of the eastern channel keep their drop (window 3, 7.73 and 7.97 mV).
+  The only VDD strap within reach there (196.8 um) lies on the edge of estimate macro 2, so no
+  stack fits, and bridges need a tied rail. A strap inside those rows needs M5 and V5, which this
+  ECO leaves frozen. A wider halo or an M5 pair inside each channel at the floorplan would clear it.
+* The clock buffers were not spread. Moving them needs their nets routed again, and no detailed
+  route can run on this evening's final database. The next clock-tree stage should keep the tree's
+  large buffers off the channel row ends.
+* The ``ir-eco-signoff`` run was stopped before its drc group ended, because its sign-off process
+  held 6.5 GB, so the target ended with ``Error 1``. drc was then run alone on the same GDS
+  (above). 71 ties and 12 bridges lie outside the windows that its deck sampled.
+* Only the groups listed above ran on the ECO's database: no timing, equivalence, macro or
+  bench groups, and no full ``signoff run signoff/prse_ir_eco.toml``.
+* Timing was not run again. The ECO adds supply shapes only and moves no signal wire, but the
+  coupling of nearby signal wires changes slightly.
