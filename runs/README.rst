@@ -188,3 +188,53 @@ tree the clocks are ideal.
      - routing 6 markers, drc 7 markers (H-tree root)
      - 52.67% of the core
      - ``signoff.rst``
+   * - sign-off slack group, second pass, per-corner macro derates and shift resets by case analysis
+     - ``fd8b330`` constraints on the second pass's final database
+     - slack, sdc, constrained, exceptions
+     - +1.0 (func, SS); shift +521.2
+     - n/a
+     - +0.9 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff.rst``
+   * - hold buffers of the third pass
+     - ``fd8b330`` with ``flow/checks/hold_buffers.tcl``
+     - clock tree (read only)
+     - n/a
+     - n/a
+     - 3,532 of 3,797 buffers on scan-in pins
+     - n/a
+     - n/a
+     - n/a
+     - ``hold_buffers.rst``
+   * - IR ECO on the second pass
+     - ``7113842`` scripts on the second pass's final database
+     - ECO database; sign-off ir, frozen, grid, lvs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routing and drc: the start database's 13 H-tree markers only
+     - unchanged
+     - ``ir_eco.rst``
+   * - fourth pass, balance 35 ps
+     - ``43f36ed`` to placement, ``40888a0`` clock tree
+     - clock tree; SS insertion 372.6 ps, dropped
+     - -1.0
+     - -1.3
+     - +7.7, 5,005 hold buffers
+     - not routed
+     - not run
+     - n/a
+     - ``fourth_pass.rst``
+   * - fourth pass, balance 70 ps
+     - ``43f36ed`` to placement, ``487c208`` clock tree and global route
+     - global route; SS insertion 353.7 ps (placement parasitics)
+     - +0.007
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 54.01% of the core, die 1.2003
+     - ``fourth_pass.rst``

@@ -166,3 +166,31 @@ Clock insertion and skew, stream ports and the hand-off views were not run on th
 its extracted parasitics.
 
 The routed layout is ``route/layout.png`` (``flow/checks/layout_png.py`` on ``6_final.def``).
+
+Slack again, with the new constraints
+-------------------------------------
+
+At ``fd8b330`` the SRAM views are derated per corner and shift mode holds both resets high by
+case analysis. ``signoff run signoff/prse.toml --only sdc,constrained,exceptions,slack -j 4`` with
+its own output folder, on the same database, gave:
+
+::
+
+   FAIL  slack        39 of 40 items passed, 636 s
+           fail pending/output_setup/shift/*: nothing fails under the pending row prse:slack:output_setup/shift/*: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +1.0 / +112.7 / +162.1
+     - +23.1 / +8.2 / +0.9
+   * - shift
+     - +521.2 / +645.4 / +709.3
+     - +23.1 / +8.2 / +0.9
+
+The worst figures are the same as before the macro factors changed, so no worst path runs through a macro. The
+row was removed. sdc, constrained and exceptions passed.

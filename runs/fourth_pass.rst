@@ -1,0 +1,118 @@
+Fourth pass: frozen RTL on the 1.2:1 die
+========================================
+
+The fourth pass takes the frozen RTL (``f454bc5``) from synthesis to a routed database with
+every fix that the first sign-off run asked for:
+
+* the die itself is 1.2:1 (235.062 x 282.15 um, core 230.742 x 276.75 um), sized from the third
+  pass's routed cells at 54% (``fd8b330``, ``43f36ed``);
+* the flow's constraints (``flow/prse_flow.sdc``) leave ``scan_en`` free, so that it gets a buffer
+  tree and the shift paths get hold repair;
+* the SRAM views are derated per corner from the kit's own flip-flop and buffer tables
+  (``flow/prse_macro_derate.sdc``, derived in the specification);
+* shift mode holds both resets high by case analysis in place of the false path;
+* the H-tree root keeps double spacing at single width, which the deck allows on M5 and M7;
+* detailed routing writes its violations after every iteration.
+
+Synthesis, floorplan and placement ran at ``43f36ed`` (8 threads), the clock tree and global
+routing at ``40888a0`` with the balance threshold of ``487c208`` (70 ps), and detailed routing at
+``fc23ebc`` (12 threads, pinned to cores 0 to 11, alone).
+
+Clock tree: two attempts
+------------------------
+
+The hold-buffer study of the third pass (``hold_buffers.rst``) found about 500 buffers between
+taps up to 31 ps apart, so the first attempt lowered the balance threshold from 70 to 35 ps. Both
+attempts started from the same placed database, and before balancing the latest sink stood at
+383.2 ps in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - delay buffers
+     - latest sink after balance
+     - setup before / after repair
+     - hold after repair
+     - hold buffers
+     - SS insertion, skew (``make clock-check``)
+   * - threshold 35 ps
+     - 652
+     - 399.1 ps
+     - -136.8 / -1.0 ps
+     - +7.7 ps
+     - 5,005
+     - 372.6 ps, 81.8 ps (FAIL)
+   * - threshold 70 ps (kept)
+     - 121
+     - 377.9 ps
+     - -73.9 / -0.6 ps
+     - +9.4 ps
+     - 4,362
+     - 353.7 ps, 66.0 ps (FAIL by 3.7 ps)
+
+At 35 ps a delay buffer's own delay often exceeded the 25 ps that a group had to stay clear of the
+latest sink, so the latest sink crept up round after round. The kept attempt is still 3.7 ps over
+the 350 ps limit at SS with placement parasitics. The latest sinks are the registers behind
+``u_front/u_reference``'s current-bank clock gate. The check is judged again with extracted
+parasitics on the routed database (the second pass's routed tree measured 324.7 ps at SS that
+way, by ``flow/checks/clock_tree.tcl`` with sign-off's SPEF).
+
+Clock check of the kept attempt on ``4_cts.odb``, placement parasitics:
+
+::
+
+   clk    registers  10973     287.7     353.7     315.9      66.0
+   clk    macros        12     293.1     299.8     296.0       6.7
+   clock_tree: FAIL clk SS insertion 353.7 ps (limit 350), skew 66.0 ps (limit 80)
+   clock_tree: PASS pclk SS insertion 251.2 ps (limit 350), skew 48.7 ps (limit 80)
+   clock_tree: PASS clk TT insertion 290.6 ps (limit 350), skew 62.8 ps (limit 80)
+   clock_tree: PASS clk FF insertion 256.8 ps (limit 350), skew 65.5 ps (limit 80)
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - global placement
+     - 10.2 min
+     - n/a
+     - n/a
+     - n/a
+   * - placement repair and detailed placement
+     - 5.1 min
+     - -62.5 before, -7.6 after
+     - -8.2 (ideal clocks)
+     - n/a
+   * - clock tree and repair
+     - 23.1 min
+     - -73.9 before, -0.6 after
+     - +9.4, 4,362 hold buffers
+     - n/a
+   * - global route and repair
+     - 27.5 min
+     - +0.007
+     - +10.0, 471 hold buffers
+     - 100,049
+
+Global routing has no overflow: 13.44% of the resources, at most 27.81% on M3, 755,353 um of wire.
+The scan enable now drives its 12,160 SE pins through 273 buffers, at most 66 loads a net
+(placed database). ``test_mode``, ``rst_n`` and ``presetn`` each drive only their synchronizers'
+few cells from the port through one input buffer (at most 8 loads), and the synchronized resets are
+ordinary nets that repair buffers as any other.
+
+Own checks on the global-route database
+---------------------------------------
+
+::
+
+   utilization: PASS utilisation_pct  54.0129 (54 +- 1.0000)
+   utilization: PASS core_aspect      1.1994 (1.2 +- 0.0012)
+   utilization: PASS die_aspect       1.2003 (1.2 +- 0.0012)
+   vt_share: PASS SLVT 1.83% of 100049 cells
