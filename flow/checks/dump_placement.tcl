@@ -10,4 +10,33 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $out "[$inst getName],[[$inst getMaster] getName],[expr {[$box xMin] / $scale}],[expr {[$box yMin] / $scale}],[expr {[$box xMax] / $scale}],[expr {[$box yMax] / $scale}]"
 }
+
+# CLOCK TREE
+# One line from each clock net's driver to every buffer, inverter or clock gate it drives,
+# so that the tree above the registers can be drawn.
+proc centre { inst scale } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver eq "" } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] == 0 } continue
+    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set from [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+  } else {
+    set from [centre $driver $scale]
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set inst [$iterm getInst]
+    if { ![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] } continue
+    puts $out "clock,[$net getName],[join $from ,],[join [centre $inst $scale] ,]"
+  }
+}
 close $out

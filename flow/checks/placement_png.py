@@ -1,4 +1,4 @@
-"""Draws a placement from dump_placement.tcl's CSV: macros, and cells coloured by unit."""
+"""Draws a placement from dump_placement.tcl's CSV: macros, cells coloured by unit and the clock tree."""
 import argparse
 import csv
 import sys
@@ -51,10 +51,14 @@ def main():
 
     # CELLS AND MACROS
     seen = {}
+    clock_edges = []
     for row in rows[1:]:
         if len(row) != 6:
             sys.exit(f"placement_png: bad line {row}")
         name, master = row[0], row[1]
+        if name == "clock":
+            clock_edges.append([float(value) for value in row[2:6]])
+            continue
         x0, y0, x1, y1 = (float(value) for value in row[2:6])
         if any(word in master for word in SKIPPED):
             continue
@@ -65,9 +69,17 @@ def main():
         axes.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, facecolor=color, edgecolor="none"))
         seen[label] = color
 
+    # CLOCK TREE
+    for x0, y0, x1, y1 in clock_edges:
+        axes.plot([x0, x1], [y0, y1], color="black", linewidth=0.3, alpha=0.7)
+
     handles = [Rectangle((0, 0), 1, 1, facecolor=color) for color in seen.values()]
     handles.append(Rectangle((0, 0), 1, 1, facecolor="#444444"))
-    axes.legend(handles, list(seen) + ["SRAM macros"], fontsize=5, loc="upper left", bbox_to_anchor=(1.01, 1.0))
+    labels = list(seen) + ["SRAM macros"]
+    if clock_edges:
+        handles.append(plt.Line2D([0], [0], color="black", linewidth=0.6))
+        labels.append("clock tree, driver to buffer")
+    axes.legend(handles, labels, fontsize=5, loc="upper left", bbox_to_anchor=(1.01, 1.0))
     axes.set_xlim(die[0], die[2])
     axes.set_ylim(die[1], die[3])
     axes.set_aspect("equal")
