@@ -116,3 +116,16 @@ Own checks on the global-route database
    utilization: PASS core_aspect      1.1994 (1.2 +- 0.0012)
    utilization: PASS die_aspect       1.2003 (1.2 +- 0.0012)
    vt_share: PASS SLVT 1.83% of 100049 cells
+
+Stream ports against the neighbours' clock (``flow/checks/stream_ports.tcl``, placement
+parasitics), least slack of each class:
+
+::
+
+   stream_ports: corner SS, placement estimate, own mean arrival 315.9 ps, neighbours' latency 350.0 ps
+   stream_ports: PASS stream_in   setup slack    34.6 ps at u_back/u_egress.skid_data[89]$_DFFE_PP_/D
+   stream_ports: PASS stream_out  setup slack    37.4 ps at tap_tready
+   stream_ports: corner FF, placement estimate, own mean arrival 225.2 ps, neighbours' latency 249.5 ps
+   stream_ports: PASS stream_out  hold  slack    24.7 ps at est_tdata[13]
+
+Every class passes at SS, TT and FF.

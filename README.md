@@ -8,42 +8,41 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Placement at two lanes, cells coloured by unit](runs/place/placement.png)
-
-![Routed layout of the second pass](runs/route/layout.png)
+![Fourth pass at global route: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/placement.png)
 
 ## Targets
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
-Routed figures come from the second pass (placement to detailed route at `acda29b`, RTL of
-`93b5fe2`, final stage at `7cc543e`) and the first complete sign-off run on it (`runs/signoff.rst`): 23 groups pass, and rtl, routing,
-drc, slack and electrical fail, each listed in `signoff/pending`. The third pass (`runs/third_pass.rst`) took
-the frozen RTL of `f454bc5` to global routing with the flow of `ad28cc9`. Nothing here is signed off.
+The fourth pass (`runs/fourth_pass.rst`) takes the frozen RTL of `f454bc5` on the 1.2:1 die;
+its figures below are from global routing (flow of `487c208`) and its detailed route is running.
+Routed and sign-off figures still come from the second pass (RTL of `93b5fe2`, routed at `acda29b`,
+final stage at `7cc543e`) and its sign-off run (`runs/signoff.rst`). Nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, second pass, functional mode: setup +1.0 ps at SS, hold +0.9 ps at FF, extracted; shift mode fails on reset-to-output paths (constraint fixed since, not re-run) | `runs/signoff.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | fourth pass at global route: setup +0.007 ps, hold +10.0 ps (flow's estimate); second pass signed: setup +1.0 ps at SS, hold +0.9 ps at FF in func, shift passes (+521.2 and +0.9), extracted, with the per-corner macro derates | `runs/fourth_pass.rst`, `runs/signoff.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
-| size | about 52,000 placed cells | 97,574 cells after synthesis, 99,612 at global route, at `LANES` = 2 | `runs/third_pass.rst` |
-| utilization | 54% | 52.54% at global route (`make utilization`) | `runs/third_pass.rst` |
-| aspect | 1.2:1 tall | core 1.1995, die 1.1959 | `make utilization` |
-| SLVT share | at most 35% of cells | 2.02% at global route | `make vt-share`, `runs/third_pass.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | 340.3 and 65.4 ps at SS, 280.1 and 64.4 at TT, 248.7 and 67.0 at FF, placement parasitics | `make clock-check`, `runs/third_pass.rst` |
-| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 21.9 ps, placement parasitics | `make stream-ports`, `runs/third_pass.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.91% VDD, 1.04% VSS, early estimate at floorplan | `runs/early_ir.rst` |
-| routing, DRC, LVS | clean | second pass: 6 router violations (Rect Only, clock H-tree on M5); sign-off routing fails on those 6 and drc on 7 markers of three rules at the same spot; lvs passes (traced, no device deck) | `runs/route.rst`, `runs/signoff.rst` |
+| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,049 cells at global route | `runs/fourth_pass.rst` |
+| utilization | 54% | 54.01% at global route (`make utilization`) | `runs/fourth_pass.rst` |
+| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `make utilization`, `runs/fourth_pass.rst` |
+| SLVT share | at most 35% of cells | 1.83% at global route | `make vt-share`, `runs/fourth_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | fourth pass, placement parasitics: 353.7 and 66.0 ps at SS (insertion 3.7 ps over), 290.6 and 62.8 at TT, 256.8 and 65.5 at FF | `make clock-check`, `runs/fourth_pass.rst` |
+| stream ports against the neighbours' 350 ps | no violation | fourth pass at global route, placement parasitics: every stream port passes at SS, TT and FF, least slack 24.7 ps (est_tdata hold at FF) | `make stream-ports`, `runs/fourth_pass.rst` |
+| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | second pass: 1.514% VDD, 1.522% VSS; 1.118% and 1.216% after the IR ECO | `runs/signoff.rst`, `runs/ir_eco.rst` |
+| routing, DRC, LVS | clean | second pass: 13 markers on the double-width H-tree root; the fourth pass's root has single width | `runs/signoff.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
 | scan shift | a pattern through every chain of the final netlist | every chain passes on the second pass's final netlist and the third pass's global-route netlist | `make scan-shift`, `runs/signoff.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
+The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
+against 11,500 (five two-stage 18x18 multipliers and three tones in flight) and dispatch at about
+18,000 against 300 (three multipliers and its own reciprocal), so `LANES` = 2 is the count nearest
+the estimate and the specification now plans about 100,000 placed cells. Nothing was padded or cut.
 
 ## Status
 
-RTL freeze: the RTL is frozen at `f454bc5`. The last two RTL changes came from the rtl check:
-`93b5fe2` packed the event counters, and `f454bc5` lets synthesis keep the names of dispatch's
-small-operand registers. Neither changes what the block computes, and the bench passes on both.
-Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
-Coverage (90% of lines and branches) runs in CI with the mutants.
+RTL freeze: the RTL is frozen at `f454bc5`. Later RTL changes need a reason from a report, a review
+or a failing test, named in the commit.
 
 Closed:
 
@@ -52,51 +51,37 @@ Closed:
 - Bit-exact reference model in `model/` and vectors generated from it in `tests/cases/`.
 - RTL of every unit at full size with the twelve macro wrappers. The top-level bench passes all
   nine runs bit-exact against the model, with coverage and mutants above their bars.
-- Constraints for the `func` and `shift` modes, the designed floorplan, the power grid to M9 with
-  the centred bump array, scan swap and 16 stitched chains, and the planned clock tree (trunk,
-  H-tree on M5 to M7 with double width and spacing, leaf clusters, gates on their own feeds).
-- The frozen RTL through global routing (third pass): setup +0.024 ps and hold +10.0 ps in the
-  flow's report, no overflow, and the clock tree within its insertion and skew limits at every
-  corner with placement parasitics.
-- Crossings, structure, equivalence, placement, grid, parasitics, lvs and corners pass on the
-  second pass's routed database (`runs/signoff.rst`), and gate-level
-  simulation of every bench run on a placed one (`runs/route_first.rst`, `runs/route.rst`).
+- Constraints for the `func` and `shift` modes, and the flow's own constraints with `scan_en`
+  free, which give it a tree of 273 buffers. The SRAM views are derated per corner from the kit's
+  flip-flop and buffer tables (specification, Macro derates).
+- The designed floorplan on a 1.2:1 die at 54%, the power grid to M9 with the centred bump array,
+  scan swap and 16 stitched chains, and the planned clock tree (trunk, H-tree on M5 to M7 with
+  double spacing, leaf clusters, gates on their own feeds).
+- The fourth pass through global routing with no overflow.
+- On the second pass's routed database: crossings, structure, equivalence, placement, grid,
+  parasitics, lvs, corners, power, ir and both modes' slack pass (`runs/signoff.rst`).
 - Own checks: floorplan and scan (`make check-placed`, in CI), utilization and outline, SLVT share,
-  clock insertion and skew, stream ports against the neighbours' clock, scan shift, the
-  four-state reset simulation (in CI), and `make dispatch-products` (below). The hand-off targets
-  and `make signoff` are written; the views were built once from a clock-tree database standing in
-  for the final one.
+  clock insertion and skew, stream ports against the neighbours' clock, scan shift, the four-state
+  reset simulation (in CI), `make dispatch-products`, and `make handoff-check` for the Liberty models.
+- Scripted ECO stages: `make eco` (post-route timing repair in both modes) and `make ir-eco` (rail
+  ties at the IR map's hot spots, with its own sign-off configuration `signoff/prse_ir_eco.toml`).
 
 Open (listed in `signoff/pending`):
 
-- Routing and DRC: the second pass's sign-off run fails routing (6 Rect Only markers on M5) and
-  drc (M5 may not bend, and even-multiple widths on M5 and M7, 7 markers), all on the clock
-  H-tree's root net, whose double-width rule turns at the core's centre line (`runs/signoff.rst`).
-  The next tree needs a width that the deck allows there.
-- Electrical: `scan_en` drives 12,161 scan-flop SE pins unbuffered (680 ns of slew at SS), because
-  the flow's constraints hold it at 0 by case analysis and the resizer leaves such a net alone. The
-  next pass needs flow constraints that leave `scan_en` free.
-- Shift-mode setup failed on `rst_n` to four outputs (-4.45 ns at SS); `ea20e61` corrects the shift
-  constraints, and the slack group has not been run since.
-- The hand-off views, clock and stream-port checks with extracted parasitics and the IR maps on the
-  routed database are still to be made. Sign-off power is 69.72 mW (34.05 mW in macros) against the
-  estimate's 75.3 mW, and static drop 1.52% against 2.4% (`runs/signoff.rst`). The third pass waits for its
-  detailed route.
-- The rtl check's random item fails on dispatch's small-operand registers. The same report proves
-  bits 2 to 11 of `u_dispatch.operand_re` equal to the RTL, yet its random runs, which start from
-  matching states, report them different in the first cycle, so the item stands as a `tool:` row.
-  `make dispatch-products` stands in for it on those registers: it evaluates the netlist's
-  next-state cones with the cells' Liberty functions against the RTL's expressions, passes on the
-  second and third passes' netlists, and fails with one gate inverted (`runs/route.rst`).
-- Size: each lane came out at about 25,000 cells against the plan's 11,500 and dispatch at 18,000
-  against 300, so the block is about twice the planned 52,000 cells even at two lanes. `LANES` = 2
-  is the count nearest the plan. The solver therefore takes one tone every 12 cycles, and at eight
-  observations ingress waits for a third of each occasion.
-- Utilization (52.54%) and the die's aspect (1.1959) miss 54% and 1.2:1.
-- Stream ports and clock insertion and skew are measured with placement parasitics on a
-  global-route database only.
+- The fourth pass's detailed route, post-route ECO, final stage and sign-off run.
+- Clock insertion at SS reads 353.7 ps with placement parasitics, 3.7 ps over the limit; the
+  latest sinks sit behind `u_front/u_reference`'s current-bank clock gate. A tighter balance (35 ps)
+  made it worse (372.6 ps).
+- The Liberty models' output arcs: `make handoff-check` finds them up to 14.7 ps later than the
+  netlist and, since each output has one arc, up to 222.6 ps later than its earliest change at SS
+  (second pass's views).
+- The IR ECO leaves the eastern channel's west row ends at about 7.7 mV, and it spreads no clock
+  buffers.
+- The rtl check's random item fails on dispatch's small-operand registers, and its files keep no
+  start states. Every start state of the registers that feed them gives equal next states on both
+  netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row and `make dispatch-products`
+  stands in.
 - The design is not signed off: no `SIGNOFF PASS` exists.
-
 
 ## Use
 
@@ -104,12 +89,15 @@ The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts (`F
 with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and Matplotlib, and the
 ASAP7 platform of OpenROAD-flow-scripts.
 
-    make test                 # what CI runs (about 30 minutes): sign-off of the RTL and bench, the four-state reset check,
-                              # the flow through global placement with its own check, and the early sign-off
+    make test                 # what CI runs: sign-off of the RTL and bench and the four-state reset check, beside
+                              # the flow through global placement with its own check; then the early sign-off
     make place                # synthesis, floorplan, power grid, scan and placement under build/prse
     make cts                  # clock tree and repair (PRSE_CLOCK_TREE=designed for the planned trunk and H-tree)
     make global-route         # global routing and repair; read overflow and timing before going on
-    make route final          # detailed routing, fill cells, final database and GDS
+    make route final          # detailed routing, fill cells, the post-route ECO, final database and GDS
+    make eco                  # the post-route ECO alone, from the routed and filled database
+    make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output)
+    make handoff-check        # the Liberty models' port arcs against the full netlist
     make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
     make signoff              # everything from a clean checkout to GDS, then signoff and the own checks
     make check-placed         # the placed design against the floorplan and scan targets
