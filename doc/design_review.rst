@@ -74,7 +74,7 @@ Where a check is still to be written or run, the row says so.
      - The stream ports were timed from the block's own mean clock arrival, while the neighbours' trees are 350 ps. With a 270 ps tree the ingress path loses 80 ps, and an estimate output that changes 60 ps after our edge fails hold at the transform engine.
      - high
      - The tree is balanced close to 350 ps without exceeding it (stream-port registers at 320 to 350 ps at SS). The project's own port timing script times the stream ports against an external clock with the neighbours' latency at each corner.
-     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. Not yet run on a routed database with extracted parasitics, so it stays open.
+     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. On the fourth pass's final database with sign-off's extracted parasitics (runs/fourth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.4 ps at SS and the least slack 11.5 ps (``est_tdata`` hold at FF), and the tree's insertion is 328.3 ps at SS.
    * - S3
      - One missing ``re_tlast`` paired every later occasion with the wrong configuration, because ingress dropped through the next occasion's first observation.
      - medium

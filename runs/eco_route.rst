@@ -147,3 +147,13 @@ What failed and what was not checked
 * TT is not timed by the script, only measured separately before the ECO. The shift-mode hold
   at TT reads 1.3 ps better here than in sign-off's run, which used the shift SDC from before
   ``ea20e61``; it was not looked into.
+
+First run on the fourth pass
+----------------------------
+
+``make route`` at ``fc23ebc`` went on into this stage on the fourth pass's filled database
+(``fourth_pass.rst``). Measurement, repair in both modes and the placement of 319 new or resized
+cells took 13 minutes and 5.5 GB. Its detailed route of the 642 changed nets then loaded the whole
+design and grew to 38 GB while a sign-off run shared the machine, and the kernel stopped it (exit
+137). The stage needs the machine to itself, as the full detailed route does, and has not yet
+completed on a real database.

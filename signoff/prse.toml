@@ -3,10 +3,14 @@ design = "design.json"
 # The flat design takes several times the default tool time-outs.
 patience = 4
 
+# The flow's work folder (make's WORK); -D work=FOLDER judges another one.
+[vars]
+work = "build/prse"
+
 [files]
-synth = "build/prse/results/asap7/prse/base/1_2_yosys.v"
-odb = "build/prse/results/asap7/prse/base/6_final.odb"
-gds = "build/prse/results/asap7/prse/base/6_final.gds"
+synth = "$work/results/asap7/prse/base/1_2_yosys.v"
+odb = "$work/results/asap7/prse/base/6_final.odb"
+gds = "$work/results/asap7/prse/base/6_final.gds"
 
 # MODES
 [[mode]]
