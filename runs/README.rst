@@ -238,3 +238,23 @@ tree the clocks are ideal.
      - not run
      - 54.01% of the core, die 1.2003
      - ``fourth_pass.rst``
+   * - fourth pass, detailed route and final stage
+     - ``fc23ebc`` detailed route, final stage without the post-route ECO
+     - final database and GDS
+     - -2.7 (func, SS, extracted)
+     - -2.7
+     - -10.9 (func and shift, FF)
+     - 0
+     - router 0 violations after 7 iterations
+     - 54.01% of the core, die 1.2003
+     - ``fourth_pass.rst``
+   * - sign-off run, fourth pass
+     - ``be7175a`` configuration on the fourth pass's final database
+     - complete sign-off run, 21 groups pass; ir passes again with the new bump file
+     - -2.7 (func, SS)
+     - -2.7
+     - -10.9 (func, FF)
+     - 0
+     - routing and drc clean
+     - 54.01% of the core
+     - ``signoff.rst``

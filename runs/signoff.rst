@@ -194,3 +194,59 @@ its own output folder, on the same database, gave:
 
 The worst figures are the same as before the macro factors changed, so no worst path runs through a macro. The
 row was removed. sdc, constrained and exceptions passed.
+
+Fourth pass
+-----------
+
+``signoff run signoff/prse.toml -D work=build/prse4c -j 8`` with its own output folder ran from
+``be7175a``'s configuration on the fourth pass's final database, which is the routed one before the
+post-route ECO (``fourth_pass.rst``). It took 57 minutes and was not a ``--record`` run.
+
+::
+
+   PASS  size, placement, structure, design, bench, coverage, equiv, parasitics, corners, grid,
+         crossings, lvs, power, exceptions, constrained, sdc, macros, gatesim, mutants, goals
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 21 pins over; worst g_lane[1].u_lane/_11513_/A2 0.3381 ns (at most 0.32)
+   FAIL  slack        34 of 39 items passed
+           fail setup/func/SS: -0.002683 ns, g_lane[1].u_lane/u30[7]$_DFFE_PP_/QN to g_lane[1].u_lane/u_unit_b/stage_sum1[29]$_DFF_P_/D; 1 of 25142 endpoints miss
+           fail hold/func/FF: -0.010927 ns, scan_in[11] to g_lane[0].u_lane/cycle[23]$_SDFF_PN0_/SI; 2 of 24072 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 89.401 ps (at most 60), u_apb_reset_sync.stage2$_DFF_PN0_/CLK; 14 of 12114 pins over
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/Rect_Only/M5: nothing fails under the pending row prse:routing:rules/Rect_Only/M5: remove the row
+   FAIL  drc          3 of 6 items passed
+           fail pending/rule/M5.AUX.3: nothing fails under the pending row prse:drc:rule/M5.AUX.3: remove the row
+   ERROR ir           0 of 2 items passed
+           error drop/VDD: power.sources: ['M9', 24.047, 22.375] lies on no wire of VDD
+   FAIL  record       18 of 23 items passed
+   OPEN  rtl          6 of 7 items passed
+   SIGNOFF FAIL prse (not signed off): 21 passed; failed: routing, ir, drc, slack, clocks, record; open: rtl, electrical
+
+Routing and DRC are clean: the only failures there are the second pass's pending rows, which were
+removed. The H-tree root at single width with double spacing left no marker.
+
+The ir group read the committed bump file, which still held the second pass's die. The file was
+written again for the new die (``make bumps``, ``flow/scripts/write_bumps.tcl``), and
+``signoff run --only ir`` with the new file (a copy of the configuration that includes it, own
+output folder) gave ``PASS ir 2 of 2``: 7.011 mV, 1.00% of VDD, against 2.4%.
+
+The record group compares with ``signoff.csv``, which holds the second pass's figures, so the new
+die (66,323 um2 against 67,850), setup slack and the exception counts show as changes. The CSV was
+not recorded again, since this database is not the one that make builds (it lacks the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - -2.7 / +159.0 / +218.3
+     - +8.0 / -2.8 / -10.9
+   * - shift
+     - +522.8 / +643.5 / +703.4
+     - +8.0 / -2.8 / -10.9
+
+Power is 69.43 mW at TT (34.05 mW in the macros, 7.41 mW of clock), and clock latency 299.4 ps
+at SS with 67.3 ps of skew.

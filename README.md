@@ -8,30 +8,30 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Fourth pass at global route: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/placement.png)
+![Fourth pass, final database: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/layout.png)
 
 ## Targets
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
-The fourth pass (`runs/fourth_pass.rst`) takes the frozen RTL of `f454bc5` on the 1.2:1 die;
-its figures below are from global routing (flow of `487c208`) and its detailed route is running.
-Routed and sign-off figures still come from the second pass (RTL of `93b5fe2`, routed at `acda29b`,
-final stage at `7cc543e`) and its sign-off run (`runs/signoff.rst`). Nothing here is signed off.
+The fourth pass (`runs/fourth_pass.rst`) took the frozen RTL of `f454bc5` on the 1.2:1 die to a
+routed final database (placement at `43f36ed`, clock tree and global route at `487c208`, detailed
+route at `fc23ebc`, final stage without the post-route ECO), and sign-off ran on it from `be7175a`
+(`runs/signoff.rst`). Nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | fourth pass at global route: setup +0.007 ps, hold +10.0 ps (flow's estimate); second pass signed: setup +1.0 ps at SS, hold +0.9 ps at FF in func, shift passes (+521.2 and +0.9), extracted, with the per-corner macro derates | `runs/fourth_pass.rst`, `runs/signoff.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: func setup -2.7 ps at SS (1 endpoint), hold -10.9 ps at FF (2 endpoints on `scan_in[11]`); the post-route ECO that repairs them did not complete | `runs/signoff.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
-| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,049 cells at global route | `runs/fourth_pass.rst` |
-| utilization | 54% | 54.01% at global route (`make utilization`) | `runs/fourth_pass.rst` |
-| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `make utilization`, `runs/fourth_pass.rst` |
-| SLVT share | at most 35% of cells | 1.83% at global route | `make vt-share`, `runs/fourth_pass.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | fourth pass, placement parasitics: 353.7 and 66.0 ps at SS (insertion 3.7 ps over), 290.6 and 62.8 at TT, 256.8 and 65.5 at FF | `make clock-check`, `runs/fourth_pass.rst` |
-| stream ports against the neighbours' 350 ps | no violation | fourth pass at global route, placement parasitics: every stream port passes at SS, TT and FF, least slack 24.7 ps (est_tdata hold at FF) | `make stream-ports`, `runs/fourth_pass.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | second pass: 1.514% VDD, 1.522% VSS; 1.118% and 1.216% after the IR ECO | `runs/signoff.rst`, `runs/ir_eco.rst` |
-| routing, DRC, LVS | clean | second pass: 13 markers on the double-width H-tree root; the fourth pass's root has single width | `runs/signoff.rst` |
+| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,049 cells | `runs/fourth_pass.rst` |
+| utilization | 54% | 54.01% (`make utilization`, final database) | `runs/fourth_pass.rst` |
+| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/fourth_pass.rst` |
+| SLVT share | at most 35% of cells | 1.83% | `make vt-share`, `runs/fourth_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | 328.3 and 59.9 ps at SS, 270.4 and 55.4 at TT, 241.3 and 56.8 at FF, extracted | `make clock-check`, `runs/fourth_pass.rst` |
+| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.5 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fourth_pass.rst` |
+| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.00% (7.0 mV), sign-off ir with the bumps written for the new die | `runs/signoff.rst` |
+| routing, DRC, LVS | clean | routing and drc clean (no marker), lvs passes (traced, no device deck) | `runs/signoff.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the second pass's final netlist and the third pass's global-route netlist | `make scan-shift`, `runs/signoff.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the fourth pass's final netlist | `make scan-shift`, `runs/fourth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
@@ -57,26 +57,32 @@ Closed:
 - The designed floorplan on a 1.2:1 die at 54%, the power grid to M9 with the centred bump array,
   scan swap and 16 stitched chains, and the planned clock tree (trunk, H-tree on M5 to M7 with
   double spacing, leaf clusters, gates on their own feeds).
-- The fourth pass through global routing with no overflow.
-- On the second pass's routed database: crossings, structure, equivalence, placement, grid,
-  parasitics, lvs, corners, power, ir and both modes' slack pass (`runs/signoff.rst`).
-- Own checks: floorplan and scan (`make check-placed`, in CI), utilization and outline, SLVT share,
-  clock insertion and skew, stream ports against the neighbours' clock, scan shift, the four-state
-  reset simulation (in CI), `make dispatch-products`, and `make handoff-check` for the Liberty models.
+- The fourth pass routed with no violation in seven iterations. Sign-off on its final database
+  passes 21 groups, routing and drc among them, and ir passes with the new bump file.
+- Own checks on that database: utilization and outline, SLVT share, clock insertion and skew and
+  the stream ports against the neighbours' clock with extracted parasitics, scan shift through
+  every chain, and `make dispatch-products`. `make check-placed` and the four-state reset
+  simulation run in CI.
 - Scripted ECO stages: `make eco` (post-route timing repair in both modes) and `make ir-eco` (rail
-  ties at the IR map's hot spots, with its own sign-off configuration `signoff/prse_ir_eco.toml`).
+  ties at the IR map's hot spots, with its own sign-off configuration `signoff/prse_ir_eco.toml`,
+  developed on the second pass, 1.52% to 1.22%).
 
 Open (listed in `signoff/pending`):
 
-- The fourth pass's detailed route, post-route ECO, final stage and sign-off run.
-- Clock insertion at SS reads 353.7 ps with placement parasitics, 3.7 ps over the limit; the
-  latest sinks sit behind `u_front/u_reference`'s current-bank clock gate. A tighter balance (35 ps)
-  made it worse (372.6 ps).
+- Slack on the fourth pass: setup -2.7 ps at SS on one lane endpoint and hold -10.9 ps at FF on
+  two scan-in endpoints, in both modes. The post-route ECO measured and repaired these, but its
+  detailed route needs the whole machine (38 GB) and its first run was stopped for memory, so the
+  final database lacks it.
+- Electrical: 21 lane-logic pins at up to 347 ps of slew against 320, which the ECO's
+  `repair_design` covers.
+- Clocks: 14 `pclk` register clock pins around `u_apb_reset_sync` at 89.4 ps of slew at TT
+  against 60, on one long leaf.
 - The Liberty models' output arcs: `make handoff-check` finds them up to 14.7 ps later than the
   netlist and, since each output has one arc, up to 222.6 ps later than its earliest change at SS
   (second pass's views).
-- The IR ECO leaves the eastern channel's west row ends at about 7.7 mV, and it spreads no clock
-  buffers.
+- The IR ECO has not been run on the fourth pass; on the second pass it left the eastern channel's
+  west row ends at about 7.7 mV and spread no clock buffers. The hand-off views and
+  `make handoff-check` have not been run on the fourth pass.
 - The rtl check's random item fails on dispatch's small-operand registers, and its files keep no
   start states. Every start state of the registers that feed them gives equal next states on both
   netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row and `make dispatch-products`
