@@ -28,7 +28,9 @@ proc eco::fail { message } {
 }
 
 # LIBRARIES
-# Both corners carry the macros' typical views, which the SDC derates.
+# Sign-off's three corners are loaded, so that typical hold and the clock-pin slew,
+# which sign-off judges at typical, are seen too. Every corner carries the macros'
+# typical views, which the SDC derates.
 proc eco::libraries { corner } {
   set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set files {}
@@ -44,8 +46,9 @@ proc eco::libraries { corner } {
 }
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-define_corners slow fast
+define_corners slow typical fast
 foreach file [eco::libraries SS] { read_liberty -corner slow $file }
+foreach file [eco::libraries TT] { read_liberty -corner typical $file }
 foreach file [eco::libraries FF] { read_liberty -corner fast $file }
 
 # DESIGN
@@ -68,7 +71,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 
-# The kit has one rule set, so both corners read the same file.
+# The kit has one rule set, so every corner reads the same file.
 proc eco::extract { name } {
   variable work
   variable spef $work/$name.spef
@@ -86,7 +89,7 @@ proc eco::constrain { mode } {
   variable spef
   sta::clear_sta
   estimate_parasitics -placement
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
@@ -103,7 +106,7 @@ eco::step extract
 # MEASURES
 proc eco::timing { stage mode } {
   variable results
-  foreach {corner sta_corner} {SS slow FF fast} {
+  foreach {corner sta_corner} {SS slow TT typical FF fast} {
     set row {}
     foreach {check side} {setup max hold min} {
       set worst [worst_slack -$side -corner $sta_corner]
@@ -145,6 +148,161 @@ eco::step measure
 if { $share > 30.0 } {
   set_dont_use *_ASAP7_75t_SL
 }
+
+# CLOCK-PIN SLEW
+# Sign-off holds the slew at every clock pin to 60 ps at typical (ASAP7). The ECO
+# keeps its own bound 5 ps lower, since its extraction is not sign-off's. Where
+# registers or macros on one clock net exceed the bound, they are moved to one
+# more leaf buffer of the tree's own type, placed at their centre and driven by
+# the same net; the placement below legalises it, and the repairs that follow time
+# the new arrivals. Pins of the tree's own buffers, delay cells and gates are
+# counted but not moved, since a buffer there would delay a whole branch.
+set eco::clock_slew_limit $::env(ECO_CLOCK_SLEW_LIMIT_PS)
+set eco::clock_slew_bound [expr { $eco::clock_slew_limit - 5.0 }]
+
+proc eco::pin_slew { pin_name scene } {
+  set worst 0.0
+  foreach vertex [[sta::find_pin $pin_name] vertices] {
+    foreach rf {rise fall} {
+      set slew [sta::Vertex_slew_scenes_string $vertex $rf [list [sta::find_scene $scene]] max 0 3]
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  return $worst
+}
+
+proc eco::drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock-net load pins at typical. Returns the worst slew, the number of pins, the
+# number over the bound and over the limit, and a dict of net name to the
+# register and macro pins over the bound.
+proc eco::clock_slews { } {
+  variable clock_slew_bound
+  variable clock_slew_limit
+  set movable [dict create]
+  set worst 0.0
+  set pins 0
+  set over_bound 0
+  set over_limit 0
+  foreach net [$::block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set slew [eco::pin_slew [$inst getName]/[[$iterm getMTerm] getName] typical]
+      incr pins
+      set worst [expr { max($worst, $slew) }]
+      if { $slew > $clock_slew_limit } {
+        incr over_limit
+      }
+      if { $slew > $clock_slew_bound } {
+        incr over_bound
+        if { ![eco::drives_clock $inst] } {
+          dict lappend movable [$net getName] $iterm
+        }
+      }
+    }
+  }
+  return [list $worst $pins $over_bound $over_limit $movable]
+}
+
+proc eco::report_clock_slew { stage } {
+  variable clock_slew_bound
+  variable clock_slew_limit
+  lassign [eco::clock_slews] worst pins over_bound over_limit movable
+  set registers 0
+  dict for {net iterms} $movable {
+    incr registers [llength $iterms]
+  }
+  puts [format "eco_route: %-6s clock pins at typical: worst %.1f ps; of %d, %d over %.0f ps and %d over %.0f ps, %d of them registers or macros on %d nets" \
+          $stage $worst $pins $over_limit $clock_slew_limit $over_bound $clock_slew_bound $registers [dict size $movable]]
+  return [list $over_limit $movable]
+}
+
+# Loads are taken in groups: the one farthest from the driver with every other
+# load over the bound within half the tree's sink-cluster diameter (25 um,
+# flow/clock.tcl) of it, until none is left.
+set eco::clock_group_radius 12.5
+
+proc eco::net_driver_xy { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [lrange [$bterm getFirstPinLocation] 1 2]
+  }
+  return {0 0}
+}
+
+lassign [eco::report_clock_slew before] clock_over_before clock_misses
+set clock_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name iterms} $clock_misses {
+  set net [$block findNet $net_name]
+  lassign [eco::net_driver_xy $net] driver_x driver_y
+  set left {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend left [list $iterm $x $y [expr { hypot($x - $driver_x, $y - $driver_y) }]]
+  }
+  set left [lsort -real -decreasing -index 3 $left]
+  while { [llength $left] > 0 } {
+    lassign [lindex $left 0] far far_x far_y
+    set group {}
+    set rest {}
+    foreach load $left {
+      lassign $load iterm x y
+      if { hypot($x - $far_x, $y - $far_y) <= $eco::clock_group_radius * $dbu } {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set left $rest
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $group]
+    set location [list [expr { $sum_x / $count / double($dbu) }] [expr { $sum_y / $count / double($dbu) }]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net_name] -load_pins $pins \
+      -location $location -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    # The command appends a number to both names, so the new net is found from a moved pin.
+    set new_net [[lindex $group 0 0] getNet]
+    if { $new_net eq "NULL" || $new_net eq $net } {
+      eco::fail "no buffer was inserted on $net_name"
+      continue
+    }
+    $new_net setSigType CLOCK
+    set buffer ""
+    foreach iterm [$new_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [[$iterm getInst] getName]
+      }
+    }
+    puts [format "eco_route: %s on %s takes %d loads at (%.2f, %.2f) um" $buffer $net_name $count {*}$location]
+    incr clock_buffers
+  }
+}
+eco::step clock_slew
 
 # CLOCK TREE
 # Clock nets and the buffers, gates and delay cells that drive them stay as
@@ -246,6 +404,9 @@ dict for {name terms} $after {
 puts "eco_route: $touched nets are new or changed and are routed again"
 global_route -end_incremental
 eco::step global_route_end
+# The timer's parasitics and constraints are dropped before the router starts, to
+# leave it the memory (the full route peaked at 37.9 GB of 47).
+sta::clear_sta
 
 detailed_route -output_drc $eco::work/drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -275,12 +436,17 @@ eco::step measure_after
 if { [eco::slvt_share after] > 35.0 } {
   eco::fail "SLVT share over the specification's 35%"
 }
+eco::constrain func
+lassign [eco::report_clock_slew after] clock_over_after clock_misses_after
+if { $clock_over_after > $clock_over_before } {
+  eco::fail "more clock pins over $eco::clock_slew_limit ps at typical: $clock_over_after, against $clock_over_before before"
+}
 
 # A figure is worse when a miss grows or a met check starts to miss. Slack
 # that stays above zero may move either way.
 puts [format "eco_route: %-6s %-6s %-5s %10s %12s %10s %12s" mode corner check "WNS before" "TNS before" "WNS after" "TNS after"]
 foreach mode $eco::modes {
-  foreach corner {SS FF} {
+  foreach corner {SS TT FF} {
     foreach check {setup hold} {
       lassign [dict get $eco::results before $mode $corner $check] worst_before total_before
       lassign [dict get $eco::results after $mode $corner $check] worst_after total_after

@@ -5,9 +5,12 @@ ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.m
 ECO_ROUTE_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' flow/route.mk)
 # The platform's fill list for the three flavours (FILL_CELLS)
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO_INPUTS = mk/eco.mk flow/eco_route.tcl flow/prse_func.sdc flow/prse_shift.sdc flow/hooks/pre_final_report.tcl
+# The tree's leaf buffer (flow/clock.tcl) and sign-off's clock-pin slew limit at typical (ASAP7)
+ECO_CLOCK_BUFFER := $(shell sed -n 's/^  variable leaf_buffer //p' flow/clock.tcl)
+ECO_CLOCK_SLEW_LIMIT_PS := 60
+ECO_INPUTS = mk/eco.mk flow/eco_route.tcl flow/clock.tcl flow/prse_func.sdc flow/prse_shift.sdc flow/hooks/pre_final_report.tcl
 
-$(eval $(call key_rule,eco,$(ECO_INPUTS),$(DONT_USE)))
+$(eval $(call key_rule,eco,$(ECO_INPUTS),$(DONT_USE) | $(ECO_CLOCK_BUFFER) | $(ECO_CLOCK_SLEW_LIMIT_PS)))
 
 .PHONY: eco
 eco: $(RESULTS)/5_route.odb
@@ -18,4 +21,5 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(KEYS)/eco.key
 	  ECO_FUNC_SDC=$(ROOT)/flow/prse_func.sdc ECO_SHIFT_SDC=$(ROOT)/flow/prse_shift.sdc \
 	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DONT_USE="$(DONT_USE)" \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_LIMIT_PS) \
 	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; exit $${PIPESTATUS[0]}
