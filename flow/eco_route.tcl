@@ -149,6 +149,33 @@ if { $share > 30.0 } {
   set_dont_use *_ASAP7_75t_SL
 }
 
+# CHANGES
+# Masters and the pins of every net are taken before any edit, so that the
+# placement below moves every new or resized cell and every changed net is
+# routed again, the clock buffers' included.
+proc eco::net_signatures { } {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    # Supply nets have only special wires, which the ECO leaves alone.
+    if { [$net isSpecial] } {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [eco::net_signatures]
+
 # CLOCK-PIN SLEW
 # Sign-off holds the slew at every clock pin to 60 ps at typical (ASAP7). The ECO
 # keeps its own bound 5 ps lower, since its extraction is not sign-off's. Where
@@ -326,19 +353,6 @@ foreach net [$block getNets] {
 puts "eco_route: $clock_cells cells that drive the clock tree are held"
 
 # REPAIR
-proc eco::net_signatures { } {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]
-    }
-    dict set signatures [$net getName] [lsort $terms]
-  }
-  return $signatures
-}
-
 remove_fillers
 # The flow's layers and adjustment (floorplan.mk and the platform's fastroute.tcl)
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -346,11 +360,6 @@ set_routing_layers -clock M4-M7 -signal M2-M7
 global_route -start_incremental
 eco::step global_route_start
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set signatures [eco::net_signatures]
 
 proc eco::repair { mode } {
   repair_design -verbose
