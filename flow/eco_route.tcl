@@ -1,4 +1,9 @@
+# The ECO runs in three sessions (mk/eco.mk): ECO_PHASE=repair measures, repairs
+# and places, and writes the placed database without signal wires; flow/eco_reroute.tcl
+# routes it again in full; ECO_PHASE=measure times the routed database against the
+# figures that the repair session saved.
 namespace eval eco {
+  variable phase $::env(ECO_PHASE)
   variable work $::env(ECO_DIR)
   variable started [clock seconds]
   variable last [clock seconds]
@@ -100,90 +105,9 @@ proc eco::constrain { mode } {
   set_propagated_clock [all_clocks]
 }
 
-eco::extract before
-eco::step extract
-
-# MEASURES
-proc eco::timing { stage mode } {
-  variable results
-  foreach {corner sta_corner} {SS slow TT typical FF fast} {
-    set row {}
-    foreach {check side} {setup max hold min} {
-      set worst [worst_slack -$side -corner $sta_corner]
-      set total [total_negative_slack -$side -corner $sta_corner]
-      dict set results $stage $mode $corner $check [list $worst $total]
-      append row [format "  %s WNS %9.1f TNS %11.1f" $check $worst $total]
-    }
-    puts [format "eco_route: %-6s %-5s %s%s" $stage $mode $corner $row]
-  }
-}
-
-proc eco::slvt_share { stage } {
-  set counts [dict create L 0 R 0 SL 0]
-  foreach inst [$::block getInsts] {
-    if { [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]] } {
-      continue
-    }
-    if { [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] } {
-      dict incr counts $flavour
-    }
-  }
-  set total [tcl::mathop::+ {*}[dict values $counts]]
-  set share [expr { 100.0 * [dict get $counts SL] / $total }]
-  puts [format "eco_route: %-6s SLVT %d of %d cells, %.2f%%" $stage [dict get $counts SL] $total $share]
-  return $share
-}
-
-# Shift goes first, so that the functional constraints stay loaded for the
-# first repair.
-eco::constrain shift
-eco::timing before shift
-eco::constrain func
-eco::timing before func
-set share [eco::slvt_share before]
-eco::step measure
-
-# An ECO round changes a few thousand cells at most, so SLVT is barred once the
-# share is within five points of the specification's 35%.
-if { $share > 30.0 } {
-  set_dont_use *_ASAP7_75t_SL
-}
-
-# CHANGES
-# Masters and the pins of every net are taken before any edit, so that the
-# placement below moves every new or resized cell and every changed net is
-# routed again, the clock buffers' included.
-proc eco::net_signatures { } {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    # Supply nets have only special wires, which the ECO leaves alone.
-    if { [$net isSpecial] } {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]
-    }
-    dict set signatures [$net getName] [lsort $terms]
-  }
-  return $signatures
-}
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set signatures [eco::net_signatures]
-
 # CLOCK-PIN SLEW
 # Sign-off holds the slew at every clock pin to 60 ps at typical (ASAP7). The ECO
-# keeps its own bound 5 ps lower, since its extraction is not sign-off's. Where
-# registers or macros on one clock net exceed the bound, they are moved to one
-# more leaf buffer of the tree's own type, placed at their centre and driven by
-# the same net; the placement below legalises it, and the repairs that follow time
-# the new arrivals. Pins of the tree's own buffers, delay cells and gates are
-# counted but not moved, since a buffer there would delay a whole branch.
+# keeps its own bound 5 ps lower, since its extraction is not sign-off's.
 set eco::clock_slew_limit $::env(ECO_CLOCK_SLEW_LIMIT_PS)
 set eco::clock_slew_bound [expr { $eco::clock_slew_limit - 5.0 }]
 
@@ -257,6 +181,71 @@ proc eco::report_clock_slew { stage } {
   return [list $over_limit $movable]
 }
 
+# MEASURES
+proc eco::timing { stage mode } {
+  variable results
+  foreach {corner sta_corner} {SS slow TT typical FF fast} {
+    set row {}
+    foreach {check side} {setup max hold min} {
+      set worst [worst_slack -$side -corner $sta_corner]
+      set total [total_negative_slack -$side -corner $sta_corner]
+      dict set results $stage $mode $corner $check [list $worst $total]
+      append row [format "  %s WNS %9.1f TNS %11.1f" $check $worst $total]
+    }
+    puts [format "eco_route: %-6s %-5s %s%s" $stage $mode $corner $row]
+  }
+}
+
+proc eco::slvt_share { stage } {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [$::block getInsts] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] } {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr { 100.0 * [dict get $counts SL] / $total }]
+  puts [format "eco_route: %-6s SLVT %d of %d cells, %.2f%%" $stage [dict get $counts SL] $total $share]
+  return $share
+}
+
+if { $eco::phase eq "repair" } {
+eco::extract before
+eco::step extract
+
+
+# Shift goes first, so that the functional constraints stay loaded for the
+# first repair.
+eco::constrain shift
+eco::timing before shift
+eco::constrain func
+eco::timing before func
+set share [eco::slvt_share before]
+eco::step measure
+
+# An ECO round changes a few thousand cells at most, so SLVT is barred once the
+# share is within five points of the specification's 35%.
+if { $share > 30.0 } {
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# CHANGES
+# Masters are taken before any edit, so that the placement below moves every new
+# or resized cell, the clock buffers included.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK-PIN SLEW REPAIR
+# Where registers or macros on one clock net exceed the bound, they are moved to one
+# more leaf buffer of the tree's own type, placed at their centre and driven by
+# the same net; the placement below legalises it, and the repairs that follow time
+# the new arrivals. Pins of the tree's own buffers, delay cells and gates are
+# counted but not moved, since a buffer there would delay a whole branch.
 # Loads are taken in groups: the one farthest from the driver with every other
 # load over the bound within half the tree's sink-cluster diameter (25 um,
 # flow/clock.tcl) of it, until none is left.
@@ -354,11 +343,6 @@ puts "eco_route: $clock_cells cells that drive the clock tree are held"
 
 # REPAIR
 remove_fillers
-# The flow's layers and adjustment (floorplan.mk and the platform's fastroute.tcl)
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -clock M4-M7 -signal M2-M7
-global_route -start_incremental
-eco::step global_route_start
 
 
 proc eco::repair { mode } {
@@ -397,46 +381,40 @@ foreach inst $locked {
 check_placement -verbose
 eco::step detailed_placement
 
-# ROUTING
-set touched 0
-set after [eco::net_signatures]
-dict for {name terms} $after {
-  if { [dict exists $signatures $name] && [dict get $signatures $name] eq $terms } {
-    continue
-  }
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
+# HAND-OVER TO THE ROUTE
+# An incremental route of the changed nets on this database failed: the global
+# router's guides missed the pins of some 14,000 nets, and the detailed router
+# stopped on a broken net (test_mode) at 46 GB. Every signal wire is therefore
+# removed and the design is routed again in full in a session of its own, as the
+# flow routes it. The figures before the repair are kept for the last session.
+set unwired 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
-  incr touched
 }
-puts "eco_route: $touched nets are new or changed and are routed again"
-global_route -end_incremental
-eco::step global_route_end
-# The timer's parasitics and constraints are dropped before the router starts, to
-# leave it the memory (the full route peaked at 37.9 GB of 47).
-sta::clear_sta
+puts "eco_route: $unwired signal nets lose their wires and are routed again in full"
+write_db $::env(ECO_PLACED)
+set handle [open $eco::work/before.tcl w]
+puts $handle [list set eco::results $eco::results]
+puts $handle [list set clock_over_before $clock_over_before]
+close $handle
+eco::step write_placed
+if { [llength $eco::failures] > 0 } {
+  exit 1
+}
+exit 0
+}
 
-detailed_route -output_drc $eco::work/drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco_route: detailed route leaves $violations violations"
-if { $violations > 0 } {
-  eco::fail "$violations routing violations, in $eco::work/drc.rpt"
-}
-if { ![design_is_routed -verbose] } {
-  eco::fail "unrouted nets"
-}
-write_db $eco::work/routed.odb
-eco::step detailed_route
-
-filler_placement $::env(ECO_FILL_CELLS)
-check_placement
-global_connect
-eco::step fill
+# MEASURE PHASE
+# The routed, filled database of flow/eco_reroute.tcl, with the figures from before
+# the repair.
+source $eco::work/before.tcl
+eco::extract after_route
+eco::step extract_routed
 
 # RESULT
-eco::extract after
-eco::step extract_after
 foreach mode $eco::modes {
   eco::constrain $mode
   eco::timing after $mode

@@ -8,18 +8,28 @@ ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DE
 # The tree's leaf buffer (flow/clock.tcl) and sign-off's clock-pin slew limit at typical (ASAP7)
 ECO_CLOCK_BUFFER := $(shell sed -n 's/^  variable leaf_buffer //p' flow/clock.tcl)
 ECO_CLOCK_SLEW_LIMIT_PS := 60
-ECO_INPUTS = mk/eco.mk flow/eco_route.tcl flow/clock.tcl flow/prse_func.sdc flow/prse_shift.sdc flow/hooks/pre_final_report.tcl
+ECO_ROUTE_ARGS := $(shell sed -n 's/^export DETAILED_ROUTE_ARGS = //p' flow/route.mk | sed 's/$$(DETAILED_ROUTE_END_ITERATION)/$(ECO_ROUTE_ITERATIONS)/')
+ECO_INPUTS = mk/eco.mk flow/eco_route.tcl flow/eco_reroute.tcl flow/clock.tcl flow/cts.mk flow/route.mk flow/prse_func.sdc flow/prse_shift.sdc flow/hooks/pre_final_report.tcl
 
 $(eval $(call key_rule,eco,$(ECO_INPUTS),$(DONT_USE) | $(ECO_CLOCK_BUFFER) | $(ECO_CLOCK_SLEW_LIMIT_PS)))
 
 .PHONY: eco
 eco: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(KEYS)/eco.key
-	@mkdir -p $(ECO_DIR) $(LOGS)
-	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) PRSE_FLOW=$(ROOT)/flow \
+# Three sessions: repair and placement, a full route of the placed database, and the
+# measurement of the routed one (flow/eco_route.tcl explains why).
+ECO_ENV = ECO_DIR=$(ECO_DIR) PRSE_FLOW=$(ROOT)/flow \
 	  ECO_FUNC_SDC=$(ROOT)/flow/prse_func.sdc ECO_SHIFT_SDC=$(ROOT)/flow/prse_shift.sdc \
 	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DONT_USE="$(DONT_USE)" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_LIMIT_PS) \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; exit $${PIPESTATUS[0]}
+	  ECO_PLACED=$(ECO_DIR)/placed.odb ECO_ROUTED=$(ECO_DIR)/routed.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(KEYS)/eco.key
+	@mkdir -p $(ECO_DIR) $(LOGS)
+	$(ECO_ENV) ECO_PHASE=repair ECO_INPUT=$< ECO_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_eco_repair.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(LOGS)/5_5_eco_route.log; exit $${PIPESTATUS[0]}
+	$(ECO_ENV) ECO_PHASE=measure ECO_INPUT=$(ECO_DIR)/routed.odb ECO_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_6_eco_measure.log; exit $${PIPESTATUS[0]}
