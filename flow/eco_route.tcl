@@ -348,7 +348,10 @@ remove_fillers
 proc eco::repair { mode } {
   repair_design -verbose
   eco::step "repair_design $mode"
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+  # The full route that follows moves every wire, which moved setup by about 3 ps
+  # between global and detailed route on the fourth pass, so setup is repaired to a
+  # margin as hold is.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   eco::step "repair_setup $mode"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
   eco::step "repair_hold $mode"

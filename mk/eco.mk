@@ -2,6 +2,8 @@
 # Included after the Makefile's own settings, since it uses key_rule, DONT_USE and OPENROAD.
 ECO_DIR := $(WORK_PATH)/eco
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
+# Setup is repaired to the same margin, since the ECO's full route moves every wire.
+ECO_SETUP_MARGIN := $(ECO_HOLD_MARGIN)
 ECO_ROUTE_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' flow/route.mk)
 # The platform's fill list for the three flavours (FILL_CELLS)
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
@@ -21,7 +23,7 @@ eco: $(RESULTS)/5_route.odb
 ECO_ENV = ECO_DIR=$(ECO_DIR) PRSE_FLOW=$(ROOT)/flow \
 	  ECO_FUNC_SDC=$(ROOT)/flow/prse_func.sdc ECO_SHIFT_SDC=$(ROOT)/flow/prse_shift.sdc \
 	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DONT_USE="$(DONT_USE)" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_LIMIT_PS) \
 	  ECO_PLACED=$(ECO_DIR)/placed.odb ECO_ROUTED=$(ECO_DIR)/routed.odb
 

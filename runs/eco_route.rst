@@ -1,18 +1,27 @@
-Post-route ECO, development run
-===============================
+Post-route ECO
+==============
 
-``flow/eco_route.tcl`` repairs the routed and filled database in both modes with extracted
-parasitics and routes again only what it changed. ``make eco`` (``mk/eco.mk``) runs it from
-``5_3_fillcell.odb`` to ``5_route.odb``. We developed it on a copy of the second pass's routed
-database (``5_route.odb`` of the planned-tree pass, byte for byte the same as its
-``5_3_fillcell.odb``), with the script and make fragment of the working tree on top of
-``eac8adb``, not yet committed.
+``make eco`` (``mk/eco.mk``) takes the routed and filled database (``5_3_fillcell.odb``) to
+``5_route.odb`` in three OpenROAD sessions:
+
+1. ``flow/eco_route.tcl`` with ``ECO_PHASE=repair`` measures, repairs and places, and writes the
+   placed database without signal wires, with its figures from before the repair;
+2. ``flow/eco_reroute.tcl`` routes that database again in full, as the flow routes (pin access,
+   global route with the flow's layers, adjustment and arguments, detailed route with the flow's
+   arguments), and fills it;
+3. ``flow/eco_route.tcl`` with ``ECO_PHASE=measure`` extracts and times the routed database and
+   compares it with the saved figures.
+
+The first sections below describe the script as it stands; the development run on the second
+pass used an earlier form (two corners, an incremental route of the changed nets in the same
+session), and the runs on the rebuilt fourth pass (``fifth_pass.rst``) led to the present one.
 
 How it works
 ------------
 
-* Both corners are loaded as the flow loads them: SS and FF NLDM libraries of the three Vt
-  flavours with the fakeram views, and the Makefile's ``DONT_USE`` list.
+* Sign-off's three corners are loaded: SS, TT and FF NLDM libraries of the three Vt flavours with
+  the fakeram views, and the Makefile's ``DONT_USE`` list. TT was added because sign-off judges
+  clock-pin slew at typical and typical hold missed on the fourth pass.
 * Parasitics come from ``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and
   the platform's via resistances, written to SPEF and read once for each corner. Nets named like
   an instance are renamed first by the final stage's own hook, because their SPEF nodes read as
@@ -20,16 +29,30 @@ How it works
 * Only one mode is loaded at a time. ``sta::clear_sta`` drops constraints and parasitics, which
   are then read again for the next mode. Nets changed by a repair keep placement estimates until
   the routed database is extracted again.
+* Clock-pin slew: every load pin of a clock net is read at typical. Registers and macros above
+  55 ps (sign-off's 60 ps less 5 ps for the difference between the two extractions) are grouped,
+  the one farthest from the net's driver with all others over the bound within 12.5 um of it
+  (half the tree's 25 um sink-cluster diameter), and each group is moved to one more ``BUFx12``
+  leaf buffer (the tree's own leaf type) at its centre, driven by the same net. Pins of the tree's
+  own buffers, delay cells and gates are counted but not moved, since a buffer there would delay a
+  whole branch. The session fails if more clock pins are over 60 ps after the ECO than before.
 * Repair runs in ``func``, then in ``shift``: ``repair_design``, ``repair_timing -setup``, and
   ``repair_timing -hold`` with the flow's 10 ps hold margin. Clock nets and the cells that drive
   them are held (dont_touch). SLVT is barred only when the share is already above 30%.
-* Unchanged cells are locked around ``detailed_placement``. Nets whose pins, masters or places
-  changed lose their wires, then ``global_route -end_incremental``, ``detailed_route``, fill and
-  ``global_connect`` follow. The script exits with 1 on any routing violation, an unrouted net,
-  an SLVT share over 35%, or a miss that grew in any mode, corner and check.
+* Unchanged cells are locked around ``detailed_placement``, so that only new and resized cells
+  move; the masters are taken before any edit, the clock buffers' included.
+* Every signal wire is removed before the placed database is written, and the route session
+  routes the design in full. An incremental route of the changed nets failed on this design
+  (below). The route session exits with 1 on any routing violation or unrouted net; the measuring
+  session on an SLVT share over 35%, a miss that grew in any mode, corner and check, or more clock
+  pins over 60 ps.
 
-Run
----
+Development run on the second pass
+----------------------------------
+
+The script was developed on a copy of the second pass's routed database (``5_route.odb`` of the
+planned-tree pass, byte for byte the same as its ``5_3_fillcell.odb``), with the script and make
+fragment of the working tree on top of ``eac8adb``, two corners and an incremental route.
 
 The script was run by ``openroad -threads 4`` with the environment that ``make -n eco`` prints,
 through a wrapper in the build folder that held ``detailed_route`` back until 30 GB of memory
@@ -157,3 +180,22 @@ cells took 13 minutes and 5.5 GB. Its detailed route of the 642 changed nets the
 design and grew to 38 GB while a sign-off run shared the machine, and the kernel stopped it (exit
 137). The stage needs the machine to itself, as the full detailed route does, and has not yet
 completed on a real database.
+
+Runs on the rebuilt fourth pass
+-------------------------------
+
+The fourth pass was rebuilt from an empty build folder (``fifth_pass.rst``), and ``make final``
+ran the ECO on its filled database, alone on the machine with 12 threads.
+
+* At ``3495fb1`` (three corners, clock-pin slew step, incremental route): the measurement matched
+  the fourth pass's to the tenth of a picosecond in SS and FF. The eight new clock buffers had been
+  taken into the list of unchanged cells after their insertion, so they were locked with them, and
+  ``check_placement`` stopped on their site alignment (``DPL-0033``).
+* At ``9350fc5`` (masters taken before any edit): repair added 1 slew buffer, resized 4 cells and
+  inserted 228 hold buffers in ``func`` and 19 in ``shift``; 407 cells were new or resized and 812
+  nets lost their wires. ``global_route -end_incremental`` then gave guides that missed pins of
+  many nets (14,327 "pin not visited" messages, on nets that had not changed, such as
+  ``tone_cfg[10]``), and the detailed router grew to 46 GB and stopped with "checkConnectivity
+  break, net test_mode" (exit 139) in its first iteration.
+* From ``797fce6`` the ECO removes every signal wire after placement and routes the design again
+  in full in a session of its own.
