@@ -258,3 +258,33 @@ tree the clocks are ideal.
      - routing and drc clean
      - 54.01% of the core
      - ``signoff.rst``
+   * - fifth pass, rebuild to detailed route
+     - ``95c9c84`` to global route, ``3495fb1`` detailed route, empty build folder
+     - routed and filled database; every figure equals the fourth pass's
+     - -2.7 (func, SS, ECO extraction)
+     - -2.7
+     - -10.4 (func, FF)
+     - 0
+     - router 0 violations after 7 iterations, 47 min
+     - 54.01% of the core
+     - ``fifth_pass.rst``
+   * - post-route ECO, full route
+     - ``11543cf``
+     - ECO repair, full route of its own, measurement: fails its own check (setup worse)
+     - -13.0 (func, SS)
+     - -36.7
+     - -0.1 (func, FF)
+     - 0
+     - router 0 violations after 5 iterations
+     - 54.06% of the core, 100,458 cells
+     - ``eco_route.rst``
+   * - sign-off run, fifth pass
+     - ``11543cf`` configuration on the ECO's database, final stage by hand
+     - complete sign-off run, 19 groups pass; electrical and clock slew met
+     - -13.0 (func, SS)
+     - -36.7
+     - -0.1 (func and shift, FF)
+     - 0
+     - routing and drc fail by thousands of markers, 19 M2 shapes missing from the GDS
+     - 54.06% of the core
+     - ``fifth_pass.rst``

@@ -198,4 +198,65 @@ ran the ECO on its filled database, alone on the machine with 12 threads.
   ``tone_cfg[10]``), and the detailed router grew to 46 GB and stopped with "checkConnectivity
   break, net test_mode" (exit 139) in its first iteration.
 * From ``797fce6`` the ECO removes every signal wire after placement and routes the design again
-  in full in a session of its own.
+  in full in a session of its own; at ``11543cf`` setup is repaired to a 10 ps margin as hold is.
+  That run (``make final`` from the filled database, 12 threads) is the one below.
+
+Full-route run at ``11543cf``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair session measured the same figures as the fourth pass's ECO, found 22 register clock
+pins over 55 ps at typical on four ``pclk`` nets (71 load pins of all kinds over 60 ps, worst
+182.8 ps on the tree's own nets), and gave them eight leaf buffers. Repair then added 1 slew
+buffer, 140 Vt swaps and 6 upsizes on 31 setup endpoints under the 10 ps margin, 228 hold
+buffers in ``func`` and 19 in ``shift``; 551 cells were new or resized (590 s, 5.8 GB).
+The route session's global route took 162 s and its detailed route ended with no violation after
+five iterations (29,351 / 3,897 / 2,607 / 63 / 0) in 47 minutes (2,823 s in all). The measuring
+session:
+
+::
+
+   eco_route: after  SLVT 1982 of 100458 cells, 1.97%
+   eco_route: after  clock pins at typical: worst 184.8 ps; of 13182, 52 over 60 ps and 55 over 55 ps, 0 of them registers or macros on 0 nets
+   eco_route: mode   corner check WNS before   TNS before  WNS after    TNS after
+   eco_route: func   SS     setup       -2.7         -2.7      -13.0        -36.7
+   eco_route: FAIL func SS setup is worse
+   eco_route: func   SS     hold         7.8          0.0       20.9          0.0
+   eco_route: func   TT     setup      158.4          0.0      160.4          0.0
+   eco_route: func   TT     hold        -1.9         -1.9        8.0          0.0
+   eco_route: func   FF     setup      218.6          0.0      220.1          0.0
+   eco_route: func   FF     hold       -10.4        -16.1       -0.1         -0.1
+   eco_route: shift  SS     setup      529.5          0.0      535.0          0.0
+   eco_route: shift  SS     hold         9.4          0.0       24.2          0.0
+   eco_route: shift  TT     setup      646.7          0.0      652.0          0.0
+   eco_route: shift  TT     hold        -3.1         -3.1       10.9          0.0
+   eco_route: shift  FF     setup      711.6          0.0      716.5          0.0
+   eco_route: shift  FF     hold       -13.2        -22.8        2.7          0.0
+   eco_route: FAILED, 1 failures; database written to .../5_route-failed.odb
+
+Hold is mended in both modes at TT and in shift at FF, and functional hold at FF is within
+0.1 ps; no register clock pin is over the bound. Setup at SS, repaired to +10 ps on the old
+wires, came out at -13.0 ps on three endpoints after the full route: the new wires cost up to
+23 ps on those paths, far more than the 3 ps that separated global and detailed route in the
+flow. The 52 load pins over 60 ps are the tree's own buffer, delay-cell and gate inputs (the
+``pclk`` port net, the trunk and H-tree nets), which the ECO counts but does not move. Sign-off's
+clock check of the fourth pass reported only the 14 register pins over 60 ps.
+
+Vt swaps on the routed database (not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth session was tried on the rerouted database (script of the working tree on top of
+``11543cf``): cells on setup paths under 5 ps at SS were to get the next faster Vt, which keeps
+footprint and pins (the kit's L, R and SL views differ only in the implant obstruction), and cells
+on hold paths the next slower one. On the 13 setup paths under 5 ps it found only 2 cells to make
+faster, since the rest were SLVT already or flops; the next round found none. OpenROAD then
+aborted in OpenSTA's path expansion (``Path::prevArc``) while reading the points of the first hold
+path. It mended nothing and was taken out again, so ``make`` runs the three sessions above.
+
+What this leaves
+~~~~~~~~~~~~~~~~
+
+``make final`` stops at the ECO, which fails its own check (setup worse at SS). For the sign-off
+run of ``fifth_pass.rst`` the final stage's command (``make -n final``) was run by hand on the
+ECO's ``5_route-failed.odb``, copied to ``5_route.odb``. Closing setup needs a repair that sees the
+final wires: a second repair round on the rerouted database with its own extraction and an
+incremental route that works, or a full route that keeps the unchanged nets' wires.

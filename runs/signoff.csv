@@ -6,17 +6,17 @@ prse,bench_steady_from_ns,17598
 prse,bench_steady_to_ns,34942
 prse,bench_tones_per_kcycle,83.333
 prse,bench_workload_obs,8
-prse,cell_area_um2,13697.5
-prse,core_area_um2,65608.7
-prse,die_area_um2,67849.6
-prse,excepted_endpoints,8034
-prse,exceptions,18
-prse,hold_slack_ns,0.000869
+prse,cell_area_um2,13674.6
+prse,core_area_um2,63857.8
+prse,die_area_um2,66322.7
+prse,excepted_endpoints,4558
+prse,exceptions,17
+prse,hold_slack_ns,-5.8e-05
 prse,lane_rate_ratio,0.999996
 prse,max_delays_ns,0.941
 prse,period_ns,0.941
-prse,power_mw,69.7237
-prse,setup_slack_ns,-4.44535
-prse,synth_cells,96989
-prse,timed_endpoints,50667
-prse,wire_length_um,590802
+prse,power_mw,69.393
+prse,setup_slack_ns,-0.012993
+prse,synth_cells,96604
+prse,timed_endpoints,50653
+prse,wire_length_um,591795

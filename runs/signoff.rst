@@ -250,3 +250,10 @@ not recorded again, since this database is not the one that make builds (it lack
 
 Power is 69.43 mW at TT (34.05 mW in the macros, 7.41 mW of clock), and clock latency 299.4 ps
 at SS with 67.3 ps of skew.
+
+Fifth pass
+----------
+
+The sign-off run on the fifth pass's database, after the post-route ECO, is recorded in
+``fifth_pass.rst`` (SIGNOFF FAIL, 19 groups pass). ``runs/signoff.csv`` holds its figures
+(``--record``).

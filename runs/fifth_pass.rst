@@ -1,0 +1,190 @@
+Fifth pass: the fourth pass rebuilt from an empty build folder, with the ECO completed
+======================================================================================
+
+The build folder of the fourth pass was gone, so this pass rebuilt the frozen RTL of ``f454bc5``
+from committed files into an empty work folder. Synthesis to global route ran at ``95c9c84`` (the
+fourth pass's committed flow, 8 threads, pinned to cores 0 to 7), detailed route and fill at
+``3495fb1``, and the post-route ECO and the final stage at ``11543cf`` (12 threads, pinned to cores 0
+to 11, alone). The commits between them change only the ECO (``flow/eco_route.tcl``,
+``flow/eco_reroute.tcl``, ``mk/eco.mk``) and records.
+
+Rebuild against the fourth pass
+-------------------------------
+
+Every figure that both passes report came out the same, so the flow repeats at a fixed thread
+count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth pass
+     - this pass
+     - time here
+   * - synthesis
+     - n/a
+     - n/a
+     - 3.3 min (Yosys), 4.2 min with the canonicalisation
+   * - floorplan, macros, taps, grid
+     - n/a
+     - n/a
+     - 1.4 min
+   * - global placement
+     - n/a
+     - n/a
+     - 5.7 min
+   * - placement repair and detailed placement
+     - setup -62.5 before, -7.6 after; hold -8.2
+     - -62.5, -7.6; -8.2
+     - 2.8 min
+   * - clock tree and repair
+     - setup -0.6, hold +9.4, 4,362 hold buffers
+     - -0.6, +9.4, 4,362
+     - 12.2 min
+   * - global route and repair
+     - no overflow, 755,353 um, 471 hold buffers
+     - no overflow, 755,353 um, 471
+     - 14.0 min
+   * - detailed route
+     - 29,627 / 3,753 / 2,356 / 67 / 9 / 9 / 0 violations, 1 h 44 min, 37.9 GB
+     - the same seven counts, 47.4 min, 38.1 GB
+     - 47.4 min
+
+The detailed route took less than half the fourth pass's time at the same 12 threads; that run
+shared the machine with other jobs for part of its time, and this one ran alone.
+
+Post-route ECO
+--------------
+
+``make final`` went on into the ECO on the filled database. Its first two runs stopped on faults of
+the script (a lock of the new clock buffers, then an incremental route that broke), and the third,
+at ``11543cf``, repaired, routed the whole design again with no violation and measured it
+(``eco_route.rst``, "Full-route run"). Against the database before the ECO, with the ECO's own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS before / after (ps)
+     - hold WNS before / after (ps)
+   * - func SS
+     - -2.7 / -13.0 (TNS -36.7)
+     - +7.8 / +20.9
+   * - func TT
+     - +158.4 / +160.4
+     - -1.9 / +8.0
+   * - func FF
+     - +218.6 / +220.1
+     - -10.4 / -0.1
+   * - shift SS
+     - +529.5 / +535.0
+     - +9.4 / +24.2
+   * - shift TT
+     - +646.7 / +652.0
+     - -3.1 / +10.9
+   * - shift FF
+     - +711.6 / +716.5
+     - -13.2 / +2.7
+
+The ECO gave 22 register clock pins of ``pclk`` (``u_apb_reset_sync``, ``u_core_reset_in_pclk``
+and ``u_apb`` read-data flops) eight leaf buffers of their own, and none is over 55 ps at typical
+after it. It failed its own check because setup at SS grew worse: the full route cost up to 23 ps
+on paths from ``g_lane[1].u_lane/u_reciprocal/r_mantissa[5]`` into the multiplier's sum stage,
+which the repair had left at +10 ps on the old wires. A Vt-only repair on the routed database found
+2 cells to swap and then crashed (``eco_route.rst``).
+
+The final stage's command (``make -n final``: ORFS ``do-finish do-gds``) was run by hand on the
+ECO's ``5_route-failed.odb``, copied to ``5_route.odb``, so that sign-off could judge the
+database with the ECO's hold, slew and clock repairs in it. ``make final`` itself stops at the ECO.
+
+Sign-off
+--------
+
+``signoff run signoff/prse.toml -D work=build/prse5 -j 10 --record`` (pinned to cores 0 to 9) took
+28 minutes. Its configuration, constraints and pending list were those of ``11543cf``, so the
+pending rows were still the fourth pass's:
+
+::
+
+   FAIL  grid         6 of 7 items passed
+           fail pins: 16 supply pins are on no net of their kind (global_connect ties cells that were added late): eco_clkbuf_025855/VDD, ...
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS: on M2 at 132.816 49.869 um, ...
+   PASS  power        4 of 4 items passed
+   ERROR ir           0 of 1 items passed
+           error run: the current of eco_clkbuf_025855, eco_clkbuf_125856, eco_clkbuf_225857 and 5 more cannot be counted, since their supply pins are on no supply net
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row prse:electrical:slew/*: remove the row
+   OPEN  slack        36 of 39 items passed
+           fail setup/func/SS: -0.012993 ns (at least 0), g_lane[1].u_lane/u_reciprocal/r_mantissa[5]$_SDFFCE_PP1P_/QN to g_lane[1].u_lane/u_unit_b/stage_sum0[16]$_DFF_P_/D; 6 of 25142 endpoints miss
+           fail hold/func/FF: -5.8e-05 ns (at least 0), u_core_control/pending_seeds[863]$_DFF_P_/QN to u_front/u_reference/current_bank[866]$_DFF_P_/SI; 1 of 24072 endpoints miss
+           fail hold/shift/FF: -5.8e-05 ns (at least 0), (the same endpoint)
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row prse:clocks:slew/*: remove the row
+   OPEN  rtl          6 of 7 items passed
+           fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
+   FAIL  drc          2 of 8 items passed
+           fail rule/M2.S.6: 490 ..., rule/M3.S.6: 2738 ..., rule/V1.M2.EN.2: 40746 ..., rule/V1.S.3: 26 ..., rule/M2.S.2: 3 ..., gds/wires: 19
+   FAIL  routing      5 of 19 items passed
+           fail rules/Min_Area/M2: 29685, rules/Corner_Spacing/M3: 6266, rules/Corner_Spacing/M4: 1142, rules/Min_Area/M3: 1875, rules/Min_Area/M4: 1310, ...
+   SIGNOFF FAIL prse (not signed off): 19 passed; failed: grid, routing, ir, drc, lvs, clocks, electrical; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What the ECO closed, by sign-off's own reading: electrical (no slew miss; its row is removed), clocks
+(no clock pin over 60 ps at typical; its row is removed), hold at TT in both modes and at FF in
+shift but for one endpoint 0.1 ps short, and every shift-mode setup. What it broke: the routed
+database from its own route session fails routing and drc by thousands of markers (min area,
+corner spacing, V1 enclosure by M2), although that detailed route reported none, and 19 of its M2
+shapes are not in the GDS. The fourth pass's database, routed by the flow's own stage with the same
+arguments, had no marker in either group. The cause has not been found; the ECO's route differs
+from the flow's in running in the same session as its global route and after an explicit
+``pin_access``. The eight clock buffers' supply pins are open, which fails grid and stops ir.
+``rtl`` random was tried again and still reports the same cycle-0 differences (``tool:`` row).
+Power at TT: 69.39 mW (the fourth pass: 69.43 mW).
+
+Own checks on this database
+---------------------------
+
+Clock and stream ports with sign-off's SPEF (its SS, TT and FF files are the same bytes, as the kit
+has one rule set):
+
+::
+
+   clock_tree: PASS clk SS insertion 336.2 ps (limit 350), skew 70.1 ps (limit 80)
+   clock_tree: PASS pclk SS insertion 253.8 ps (limit 350), skew 67.5 ps (limit 80)
+   clock_tree: PASS clk TT insertion 271.3 ps (limit 350), skew 57.8 ps (limit 80)
+   clock_tree: PASS pclk TT insertion 202.6 ps (limit 350), skew 61.9 ps (limit 80)
+   clock_tree: PASS clk FF insertion 242.1 ps (limit 350), skew 58.7 ps (limit 80)
+   clock_tree: PASS pclk FF insertion 177.8 ps (limit 350), skew 59.4 ps (limit 80)
+   stream_ports: corner SS, own mean arrival 299.0 ps, neighbours' latency 350.0 ps
+   stream_ports: PASS stream_in   setup slack    30.0 ps at u_back/u_egress.skid_data[120]$_DFFE_PP_/D
+   stream_ports: PASS stream_out  setup slack    90.7 ps at tap_tready
+   stream_ports: corner FF, own mean arrival 214.0 ps, neighbours' latency 250.5 ps
+   stream_ports: PASS stream_out  hold  slack    12.9 ps at est_tdata[45]
+   utilization: PASS utilisation_pct  54.0623 (54 +- 1.0000)
+   utilization: PASS core_aspect      1.1994 (1.2 +- 0.0012)
+   utilization: PASS die_aspect       1.2003 (1.2 +- 0.0012)
+   vt_share: PASS SLVT 1.97% of 100458 cells
+   SCAN PASS (every chain of 6_final.v, 0 of 128 bits wrong)
+   dispatch_products: PASS: 92000 next-state bits in 4000 random states equal the RTL
+   dispatch_products: the mutated netlist fails, as it must
+
+All 24 stream-port classes pass at SS, TT and FF. ``make handoff`` wrote the views from this
+database (GDS, LEF, netlists, SDC, Liberty and SPEF at SS, TT and FF, one corner a session), and
+``make handoff-check`` compared them:
+
+::
+
+   port_arcs: PASS SS setup          236 arcs, largest difference    0.0 ps at apb_paddr[9] rise (model 308.8, netlist 308.8), 0 over 5.0 ps
+   port_arcs: PASS SS hold           264 arcs, largest difference    0.0 ps at re_tdata[19] rise (model 190.0, netlist 190.0), 0 over 5.0 ps
+   port_arcs: FAIL SS output_late    366 arcs, largest difference   14.7 ps at est_tdata[114] rise (model 514.1, netlist 499.4), 366 over 5.0 ps
+   port_arcs: FAIL SS output_early   366 arcs, largest difference  263.4 ps at tap_tready fall (model 714.4, netlist 451.0), 366 over 5.0 ps
+   port_arcs: FAIL FF output_late    366 arcs, largest difference    6.8 ps at scan_out[15] rise (model 239.0, netlist 232.2), 366 over 5.0 ps
+   port_arcs: FAIL FF output_early   366 arcs, largest difference  182.0 ps at tap_tready fall (model 477.2, netlist 295.2), 366 over 5.0 ps
+
+Setup, hold and insertion arcs equal the netlist at every corner (TT and the FF insertion rows
+pass too). Each output has one arc in the model, its latest path, so a top that reads hold from
+the FF model sees ``tap_tready`` change 182 ps later than it can.
+
+Not done on this pass: the IR ECO (ir errors on this database), the IR maps, and a new layout
+picture; the README keeps the fourth pass's.

@@ -8,30 +8,33 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Fourth pass, final database: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/layout.png)
+![Fourth pass, final database (before the ECO): SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/layout.png)
 
 ## Targets
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
-The fourth pass (`runs/fourth_pass.rst`) took the frozen RTL of `f454bc5` on the 1.2:1 die to a
-routed final database (placement at `43f36ed`, clock tree and global route at `487c208`, detailed
-route at `fc23ebc`, final stage without the post-route ECO), and sign-off ran on it from `be7175a`
-(`runs/signoff.rst`). Nothing here is signed off.
+The fifth pass (`runs/fifth_pass.rst`) rebuilt the fourth pass's flow for the frozen RTL of `f454bc5`
+from an empty build folder (the same figures through detailed route), then ran the post-route ECO
+of `11543cf` (repair, a full route of its own, measurement), which fails its own check, and the final
+stage by hand on its output. Sign-off ran on that database with the configuration of `11543cf`.
+The fourth pass (`runs/fourth_pass.rst`, `runs/signoff.rst`) is the last database without the ECO.
+Nothing here is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: func setup -2.7 ps at SS (1 endpoint), hold -10.9 ps at FF (2 endpoints on `scan_in[11]`); the post-route ECO that repairs them did not complete | `runs/signoff.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted, after the ECO: func setup -13.0 ps at SS (6 endpoints), hold -0.1 ps at FF (1 endpoint, both modes), every other mode and corner met; before the ECO (fourth pass) -2.7 ps and -10.9 ps | `runs/fifth_pass.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
-| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,049 cells | `runs/fourth_pass.rst` |
-| utilization | 54% | 54.01% (`make utilization`, final database) | `runs/fourth_pass.rst` |
-| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/fourth_pass.rst` |
-| SLVT share | at most 35% of cells | 1.83% | `make vt-share`, `runs/fourth_pass.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | 328.3 and 59.9 ps at SS, 270.4 and 55.4 at TT, 241.3 and 56.8 at FF, extracted | `make clock-check`, `runs/fourth_pass.rst` |
-| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.5 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fourth_pass.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.00% (7.0 mV), sign-off ir with the bumps written for the new die | `runs/signoff.rst` |
-| routing, DRC, LVS | clean | routing and drc clean (no marker), lvs passes (traced, no device deck) | `runs/signoff.rst` |
+| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,458 cells after the ECO (100,049 before) | `runs/fifth_pass.rst` |
+| utilization | 54% | 54.06% (`make utilization`, final database) | `runs/fifth_pass.rst` |
+| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/fifth_pass.rst` |
+| SLVT share | at most 35% of cells | 1.97% | `make vt-share`, `runs/fifth_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | 336.2 and 70.1 ps at SS, 271.3 and 57.8 at TT, 242.1 and 58.7 at FF, extracted | `make clock-check`, `runs/fifth_pass.rst` |
+| clock-pin slew | at most 60 ps at TT | met after the ECO (sign-off clocks: no pin over); 89.4 ps on 14 `pclk` pins before it | `runs/fifth_pass.rst` |
+| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 12.9 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fifth_pass.rst` |
+| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.00% (7.0 mV) on the fourth pass; ir errors on the fifth (eight ECO clock buffers with open supply pins) | `runs/signoff.rst`, `runs/fifth_pass.rst` |
+| routing, DRC, LVS | clean | clean on the fourth pass; after the ECO's own route thousands of routing and drc markers and 19 M2 shapes missing from the GDS, cause not found | `runs/signoff.rst`, `runs/fifth_pass.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the fourth pass's final netlist | `make scan-shift`, `runs/fourth_pass.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the fifth pass's final netlist | `make scan-shift`, `runs/fifth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
@@ -57,34 +60,38 @@ Closed:
 - The designed floorplan on a 1.2:1 die at 54%, the power grid to M9 with the centred bump array,
   scan swap and 16 stitched chains, and the planned clock tree (trunk, H-tree on M5 to M7 with
   double spacing, leaf clusters, gates on their own feeds).
-- The fourth pass routed with no violation in seven iterations. Sign-off on its final database
-  passes 21 groups, routing and drc among them, and ir passes with the new bump file.
-- Own checks on that database: utilization and outline, SLVT share, clock insertion and skew and
-  the stream ports against the neighbours' clock with extracted parasitics, scan shift through
-  every chain, and `make dispatch-products`. `make check-placed` and the four-state reset
-  simulation run in CI.
-- Scripted ECO stages: `make eco` (post-route timing repair in both modes) and `make ir-eco` (rail
-  ties at the IR map's hot spots, with its own sign-off configuration `signoff/prse_ir_eco.toml`,
-  developed on the second pass, 1.52% to 1.22%).
+- The flow repeats: rebuilt from an empty folder, the fifth pass gave the fourth pass's figures
+  through detailed route (no violation after seven iterations, 47 minutes with 12 threads).
+- The fourth pass's database, without the ECO, passes routing, drc, lvs and ir at sign-off.
+- The post-route ECO's repair: on the fifth pass it closed electrical slew, clock-pin slew (eight
+  leaf buffers for far `pclk` registers), hold at TT and shift hold at FF, as sign-off reads them.
+- Own checks on the fifth pass's final database: utilization and outline, SLVT share, clock
+  insertion and skew and the stream ports with extracted parasitics, scan shift through every
+  chain, and `make dispatch-products`. `make check-placed` and the four-state reset simulation run
+  in CI.
+- Hand-off views from that database (`make handoff`), and `make handoff-check`: setup, hold and
+  insertion arcs equal the full netlist at SS, TT and FF.
 
 Open (listed in `signoff/pending`):
 
-- Slack on the fourth pass: setup -2.7 ps at SS on one lane endpoint and hold -10.9 ps at FF on
-  two scan-in endpoints, in both modes. The post-route ECO measured and repaired these, but its
-  detailed route needs the whole machine (38 GB) and its first run was stopped for memory, so the
-  final database lacks it.
-- Electrical: 21 lane-logic pins at up to 347 ps of slew against 320, which the ECO's
-  `repair_design` covers.
-- Clocks: 14 `pclk` register clock pins around `u_apb_reset_sync` at 89.4 ps of slew at TT
-  against 60, on one long leaf.
-- The Liberty models' output arcs: `make handoff-check` finds them up to 14.7 ps later than the
-  netlist and, since each output has one arc, up to 222.6 ps later than its earliest change at SS
-  (second pass's views).
-- The IR ECO has not been run on the fourth pass; on the second pass it left the eastern channel's
-  west row ends at about 7.7 mV and spread no clock buffers. The hand-off views and
-  `make handoff-check` have not been run on the fourth pass.
-- The rtl check's random item fails on dispatch's small-operand registers, and its files keep no
-  start states. Every start state of the registers that feed them gives equal next states on both
+- Setup at SS, -13.0 ps on six lane-1 multiplier endpoints after the ECO's full route. Three
+  attempts have missed it (repair at global route, the ECO's repair to a 10 ps margin before its
+  full route, Vt swaps on the routed database); the best figure is -2.7 ps on one endpoint before
+  the ECO. A repair has to see the final wires. Functional and shift hold at FF: -0.1 ps on one
+  endpoint.
+- The ECO's own route: its database fails routing and drc by thousands of markers (min area,
+  corner spacing, V1 enclosure) although its detailed route reported none, and 19 M2 shapes are
+  missing from the GDS; the cause is not found. `make final` stops at the ECO, and the fifth
+  pass's final stage was run by hand on its output.
+- The eight ECO clock buffers' supply pins are open, which fails grid and stops ir on the fifth
+  pass.
+- The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
+  arcs up to 14.7 ps later than the netlist and up to 263.4 ps later than the earliest change
+  (`tap_tready` at SS, 182.0 ps at FF), so a top's hold check on them is optimistic.
+- Not done: the IR ECO, the IR maps and the layout picture on the fifth pass, spreading the clock
+  buffers, and the release run.
+- The rtl check's random item still fails on dispatch's small-operand registers (tried again on the
+  fifth pass). Every start state of the registers that feed them gives equal next states on both
   netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row and `make dispatch-products`
   stands in.
 - The design is not signed off: no `SIGNOFF PASS` exists.
@@ -101,7 +108,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make cts                  # clock tree and repair (PRSE_CLOCK_TREE=designed for the planned trunk and H-tree)
     make global-route         # global routing and repair; read overflow and timing before going on
     make route final          # detailed routing, fill cells, the post-route ECO, final database and GDS
-    make eco                  # the post-route ECO alone, from the routed and filled database
+    make eco                  # the post-route ECO alone: repair, a full route and measurement, from the filled database
     make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output)
     make handoff-check        # the Liberty models' port arcs against the full netlist
     make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
