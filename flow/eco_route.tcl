@@ -318,6 +318,9 @@ dict for {net_name iterms} $clock_misses {
     incr clock_buffers
   }
 }
+# insert_buffer leaves the new buffers' supply pins open, and global_connect skips
+# them once they are held with the clock tree below (ODB-0383), so they are tied now.
+global_connect
 eco::step clock_slew
 
 # CLOCK TREE
@@ -450,11 +453,15 @@ foreach mode $eco::modes {
 }
 eco::step report
 
+# The result is the route session's database as written, not this session's: the
+# extraction rewrites the wires, and a database written after it failed sign-off's
+# routing and drc checks by thousands of markers where the route session's passed
+# (runs/eco_route.rst).
 if { [llength $eco::failures] > 0 } {
   set output [file rootname $::env(ECO_OUTPUT)]-failed.odb
-  write_db $output
-  puts "eco_route: FAILED, [llength $eco::failures] failures; database written to $output"
+  file copy -force $::env(ECO_INPUT) $output
+  puts "eco_route: FAILED, [llength $eco::failures] failures; the routed database is copied to $output"
   exit 1
 }
-write_db $::env(ECO_OUTPUT)
-puts "eco_route: PASS, written to $::env(ECO_OUTPUT)"
+file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+puts "eco_route: PASS, the routed database is copied to $::env(ECO_OUTPUT)"
