@@ -59,7 +59,7 @@ Where a check is still to be written or run, the row says so.
      - With the bumps at (25 + 50i, 25 + 50j) the die's corners were 85 to 92 um from the nearest bump of a rail, and the estimate and profile macros sat in those corners at the ends of the straps. A resistive model gave 3.4 to 3.9% drop at the workload's power, against 2.4%.
      - high
      - The bump array is centred on the die. M8 and M9 straps of each net run every 25 um or closer near the maximum width (12.5 um as built), with edge straps. The estimate and profile macros move inward under bumps. The base grid is sized from an early analysis at 1.25 times the power before it is frozen.
-     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir on the second pass's routed database: 1.514% on VDD and 1.522% on VSS at the workload's power, against 2.4% (runs/signoff.rst). On the fourth pass's final database: 1.00% (7.0 mV) (runs/signoff.rst); on the fifth pass ir errors, because the ECO's eight clock buffers have open supply pins (runs/fifth_pass.rst).
+     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir on the second pass's routed database: 1.514% on VDD and 1.522% on VSS at the workload's power, against 2.4% (runs/signoff.rst). On the fourth pass's final database: 1.00% (7.0 mV) (runs/signoff.rst); on the fifth pass's final database after the post-route ECO: 0.86% (6.04 mV) on VDD and 1.00% (7.00 mV) on VSS (runs/fifth_pass.rst).
    * - R9
      - Sign-off adds the macro estimates to each macro's Liberty power, and the kit's views carry 1.345 pJ per clock edge, so macros clocked every cycle count 6.4, 5.4 and 3.9 mW, 62 mW in all instead of 28.
      - medium

@@ -278,13 +278,23 @@ tree the clocks are ideal.
      - router 0 violations after 5 iterations
      - 54.06% of the core, 100,458 cells
      - ``eco_route.rst``
-   * - sign-off run, fifth pass
-     - ``11543cf`` configuration on the ECO's database, final stage by hand
+   * - first sign-off run, fifth pass
+     - ``11543cf`` configuration on the ECO measuring session's database, final stage by hand
      - complete sign-off run, 19 groups pass; electrical and clock slew met
      - -13.0 (func, SS)
      - -36.7
      - -0.1 (func and shift, FF)
      - 0
      - routing and drc fail by thousands of markers, 19 M2 shapes missing from the GDS
+     - 54.06% of the core
+     - ``fifth_pass.rst``
+   * - second sign-off run, fifth pass
+     - ``11543cf`` configuration, ``988e574`` pending list, on the route session's database
+     - complete sign-off run, 21 groups pass; the other failures are stale pending rows
+     - -13.0 (func, SS)
+     - -36.7
+     - -0.1 (func and shift, FF)
+     - 0
+     - routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core
      - ``fifth_pass.rst``

@@ -252,11 +252,30 @@ faster, since the rest were SLVT already or flops; the next round found none. Op
 aborted in OpenSTA's path expansion (``Path::prevArc``) while reading the points of the first hold
 path. It mended nothing and was taken out again, so ``make`` runs the three sessions above.
 
+Routing markers and open supply pins: causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run on this pass (``fifth_pass.rst``) judged the measuring session's output,
+and its routing and drc groups failed by thousands of markers. ``signoff run --only routing`` on the
+route session's own ``routed.odb`` (a scratch work folder whose ``6_final.odb`` pointed at it)
+passed with no marker. The measuring session had read that database, renamed nets with the final
+stage's hook, run ``extract_parasitics`` and written it again; the extraction rewrites the wires.
+From ``4a67a25`` the measuring session copies the routed database as the result instead of writing
+its own.
+
+The eight clock buffers' supply pins were open because ``global_connect`` skips cells marked
+dont_touch (``ODB-0383``), and the ECO holds the clock tree's cells before its route session runs
+``global_connect``. From ``4a67a25`` the repair session runs ``global_connect`` right after the
+buffers go in. For the second sign-off run a short session on ``routed.odb`` cleared dont_touch on
+the eight buffers, ran ``global_connect`` (no supply pin left open) and wrote
+``routed_tied.odb``, which was copied to ``5_route.odb`` before the final stage's command.
+Neither change of ``4a67a25`` has yet run inside ``make eco``.
+
 What this leaves
 ~~~~~~~~~~~~~~~~
 
 ``make final`` stops at the ECO, which fails its own check (setup worse at SS). For the sign-off
-run of ``fifth_pass.rst`` the final stage's command (``make -n final``) was run by hand on the
-ECO's ``5_route-failed.odb``, copied to ``5_route.odb``. Closing setup needs a repair that sees the
+runs of ``fifth_pass.rst`` the final stage's command (``make -n final``) was run by hand: first on
+the ECO's ``5_route-failed.odb``, then on ``routed_tied.odb``, each copied to ``5_route.odb``. Closing setup needs a repair that sees the
 final wires: a second repair round on the rerouted database with its own extraction and an
 incremental route that works, or a full route that keeps the unchanged nets' wires.

@@ -98,8 +98,8 @@ The final stage's command (``make -n final``: ORFS ``do-finish do-gds``) was run
 ECO's ``5_route-failed.odb``, copied to ``5_route.odb``, so that sign-off could judge the
 database with the ECO's hold, slew and clock repairs in it. ``make final`` itself stops at the ECO.
 
-Sign-off
---------
+First sign-off run: the measuring session's database
+----------------------------------------------------
 
 ``signoff run signoff/prse.toml -D work=build/prse5 -j 10 --record`` (pinned to cores 0 to 9) took
 28 minutes. Its configuration, constraints and pending list were those of ``11543cf``, so the
@@ -142,8 +142,54 @@ from the flow's in running in the same session as its global route and after an 
 ``rtl`` random was tried again and still reports the same cycle-0 differences (``tool:`` row).
 Power at TT: 69.39 mW (the fourth pass: 69.43 mW).
 
-Own checks on this database
----------------------------
+Second sign-off run: the route session's database
+-------------------------------------------------
+
+The routing markers came from the ECO's measuring session, which wrote the database after
+``extract_parasitics``; the route session's own ``routed.odb`` passes sign-off's routing group
+(``eco_route.rst``). A short session on it cleared dont_touch on the eight ECO clock buffers and ran
+``global_connect``, which left no supply pin open, and the final stage's command ran on the result.
+``signoff run signoff/prse.toml -D work=build/prse5 -j 12 --record`` then judged it, with the
+pending list of ``988e574``, whose rows for grid, ir, drc, routing and lvs described the first run:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        36 of 39 items passed
+           fail setup/func/SS: -0.012993 ns (at least 0), g_lane[1].u_lane/u_reciprocal/r_mantissa[5]$_SDFFCE_PP1P_/QN to g_lane[1].u_lane/u_unit_b/stage_sum0[16]$_DFF_P_/D; 6 of 25142 endpoints miss, by 0.03674 ns in all
+           fail hold/func/FF: -5.8e-05 ns (at least 0), u_core_control/pending_seeds[863]$_DFF_P_/QN to u_front/u_reference/current_bank[866]$_DFF_P_/SI; 1 of 24072 endpoints miss
+           fail hold/shift/FF: -5.8e-05 ns (at least 0), (the same endpoint); 1 of 24064 endpoints miss
+   PASS  clocks       16 of 16 items passed
+   OPEN  rtl          6 of 7 items passed
+           fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
+   FAIL  lvs          7 of 8 items passed
+           fail pending/gds/wires: nothing fails under the pending row prse:lvs:gds/wires: remove the row
+   FAIL  grid         7 of 8 items passed
+           fail pending/pins: nothing fails under the pending row prse:grid:pins: remove the row
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row prse:ir:*: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row prse:drc:*: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/*: nothing fails under the pending row prse:routing:rules/*: remove the row
+   SIGNOFF FAIL prse (not signed off): 21 passed; failed: grid, routing, ir, drc, lvs; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passes. The only misses are setup at SS (-13.0 ps, six endpoints), hold at FF
+(-0.1 ps, one endpoint) and the ``tool:`` row of rtl; the remaining FAIL lines are stale pending
+rows, which are now removed. Static IR drop from ``ir``'s own output: 6.04 mV (0.86%) on VDD and
+7.00 mV (1.00%) on VSS at the workload's power, against 2.4%; the maps ``fifth_pass/VDD.ir.png``
+and ``fifth_pass/VSS.ir.png`` (``flow/scripts/ir_map.py`` on that output, with the bumps) show
+the worst pins. ``runs/signoff.csv`` holds this run's figures (power 69.39 mW at TT, wire length
+591,795 um). The run took 24 minutes with 12 jobs. Without the stale rows, which this record's
+commit removes, the verdict would be SIGNOFF OPEN: only pending rows fail. That run was not made.
+
+Own checks
+----------
+
+These ran on the first final database, with the first sign-off run's SPEF. The second database
+has the same cells in the same places and differs in its wires as written and in the eight
+buffers' supply pins; both sign-off runs read the same slack, but the own checks were not run
+again on it.
 
 Clock and stream ports with sign-off's SPEF (its SS, TT and FF files are the same bytes, as the kit
 has one rule set):
@@ -169,7 +215,7 @@ has one rule set):
    dispatch_products: PASS: 92000 next-state bits in 4000 random states equal the RTL
    dispatch_products: the mutated netlist fails, as it must
 
-All 24 stream-port classes pass at SS, TT and FF. ``make handoff`` wrote the views from this
+All 24 stream-port classes pass at SS, TT and FF. ``make handoff`` wrote the views from the first
 database (GDS, LEF, netlists, SDC, Liberty and SPEF at SS, TT and FF, one corner a session), and
 ``make handoff-check`` compared them:
 
@@ -186,5 +232,6 @@ Setup, hold and insertion arcs equal the netlist at every corner (TT and the FF 
 pass too). Each output has one arc in the model, its latest path, so a top that reads hold from
 the FF model sees ``tap_tready`` change 182 ps later than it can.
 
-Not done on this pass: the IR ECO (ir errors on this database), the IR maps, and a new layout
-picture; the README keeps the fourth pass's.
+The layout picture ``fifth_pass/layout.png`` (``make placement-png`` on the second final database
+below; its drawing step was run by hand with the system Python, which has Matplotlib) shows the
+macros, the cells by unit and the clock tree from each driver to its buffers.

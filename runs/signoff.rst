@@ -254,6 +254,6 @@ at SS with 67.3 ps of skew.
 Fifth pass
 ----------
 
-The sign-off run on the fifth pass's database, after the post-route ECO, is recorded in
-``fifth_pass.rst`` (SIGNOFF FAIL, 19 groups pass). ``runs/signoff.csv`` holds its figures
+The two sign-off runs on the fifth pass's database, after the post-route ECO, are recorded in
+``fifth_pass.rst`` (19 and 21 groups pass). ``runs/signoff.csv`` holds the second run's figures
 (``--record``).

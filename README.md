@@ -8,7 +8,7 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Fourth pass, final database (before the ECO): SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fourth_pass/layout.png)
+![Fifth pass, final database after the post-route ECO: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fifth_pass/layout.png)
 
 ## Targets
 
@@ -16,7 +16,9 @@ Figures come from the runs named in each row, at the commits that `runs/README.r
 The fifth pass (`runs/fifth_pass.rst`) rebuilt the fourth pass's flow for the frozen RTL of `f454bc5`
 from an empty build folder (the same figures through detailed route), then ran the post-route ECO
 of `11543cf` (repair, a full route of its own, measurement), which fails its own check, and the final
-stage by hand on its output. Sign-off ran on that database with the configuration of `11543cf`.
+stage by hand on its route session's database (`runs/eco_route.rst`). The second sign-off run on
+that database, with the configuration of `11543cf` and the pending list of `988e574`, gives the figures below: SIGNOFF FAIL, 21 groups pass, and every failing group fails only on the
+stale pending rows of the first run, which are now removed; slack and rtl are open.
 The fourth pass (`runs/fourth_pass.rst`, `runs/signoff.rst`) is the last database without the ECO.
 Nothing here is signed off.
 
@@ -31,8 +33,8 @@ Nothing here is signed off.
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | 336.2 and 70.1 ps at SS, 271.3 and 57.8 at TT, 242.1 and 58.7 at FF, extracted | `make clock-check`, `runs/fifth_pass.rst` |
 | clock-pin slew | at most 60 ps at TT | met after the ECO (sign-off clocks: no pin over); 89.4 ps on 14 `pclk` pins before it | `runs/fifth_pass.rst` |
 | stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 12.9 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fifth_pass.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.00% (7.0 mV) on the fourth pass; ir errors on the fifth (eight ECO clock buffers with open supply pins) | `runs/signoff.rst`, `runs/fifth_pass.rst` |
-| routing, DRC, LVS | clean | clean on the fourth pass; after the ECO's own route thousands of routing and drc markers and 19 M2 shapes missing from the GDS, cause not found | `runs/signoff.rst`, `runs/fifth_pass.rst` |
+| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.86% (6.04 mV) on VDD and 1.00% (7.00 mV) on VSS, sign-off ir fed at the bumps; maps in `runs/fifth_pass/` | `runs/fifth_pass.rst` |
+| routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/fifth_pass.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
 | scan shift | a pattern through every chain of the final netlist | every chain passes on the fifth pass's final netlist | `make scan-shift`, `runs/fifth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
@@ -62,7 +64,9 @@ Closed:
   double spacing, leaf clusters, gates on their own feeds).
 - The flow repeats: rebuilt from an empty folder, the fifth pass gave the fourth pass's figures
   through detailed route (no violation after seven iterations, 47 minutes with 12 threads).
-- The fourth pass's database, without the ECO, passes routing, drc, lvs and ir at sign-off.
+- Sign-off on the fifth pass's final database passes every group but slack (setup at SS, hold at
+  FF) and the rtl check's `tool:` row: routing, drc, lvs, grid, ir, electrical and clocks among
+  them.
 - The post-route ECO's repair: on the fifth pass it closed electrical slew, clock-pin slew (eight
   leaf buffers for far `pclk` registers), hold at TT and shift hold at FF, as sign-off reads them.
 - Own checks on the fifth pass's final database: utilization and outline, SLVT share, clock
@@ -79,17 +83,17 @@ Open (listed in `signoff/pending`):
   full route, Vt swaps on the routed database); the best figure is -2.7 ps on one endpoint before
   the ECO. A repair has to see the final wires. Functional and shift hold at FF: -0.1 ps on one
   endpoint.
-- The ECO's own route: its database fails routing and drc by thousands of markers (min area,
-  corner spacing, V1 enclosure) although its detailed route reported none, and 19 M2 shapes are
-  missing from the GDS; the cause is not found. `make final` stops at the ECO, and the fifth
-  pass's final stage was run by hand on its output.
-- The eight ECO clock buffers' supply pins are open, which fails grid and stops ir on the fifth
-  pass.
+- `make final` stops at the ECO, whose own check fails on setup. The fifth pass's final stage was
+  run by hand on its route session's database, with the eight new clock buffers' supply pins tied
+  by a short session; the script fixes that make those steps part of `make eco` (`4a67a25`) have
+  not yet run inside it. A first sign-off run on the measuring session's output failed routing and
+  drc by thousands of markers, because that session wrote the database after extraction.
+- The hand-off views and `make handoff-check` ran on that first database, whose GDS lacked 19 M2
+  shapes; they are to be written again from the second.
 - The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
   arcs up to 14.7 ps later than the netlist and up to 263.4 ps later than the earliest change
   (`tap_tready` at SS, 182.0 ps at FF), so a top's hold check on them is optimistic.
-- Not done: the IR ECO, the IR maps and the layout picture on the fifth pass, spreading the clock
-  buffers, and the release run.
+- Not done: the IR ECO on the fifth pass, spreading the clock buffers, and the release run.
 - The rtl check's random item still fails on dispatch's small-operand registers (tried again on the
   fifth pass). Every start state of the registers that feed them gives equal next states on both
   netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row and `make dispatch-products`
