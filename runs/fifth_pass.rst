@@ -229,7 +229,9 @@ database (GDS, LEF, netlists, SDC, Liberty and SPEF at SS, TT and FF, one corner
    port_arcs: FAIL FF output_early   366 arcs, largest difference  182.0 ps at tap_tready fall (model 477.2, netlist 295.2), 366 over 5.0 ps
 
 Setup, hold and insertion arcs equal the netlist at every corner (TT and the FF insertion rows
-pass too). Each output has one arc in the model, its latest path, so a top that reads hold from
+pass too). The views were then written again from the second final database (``make handoff`` with
+``-o`` on ``5_route.odb`` and ``-W`` on the final files, so that make did not run the changed ECO
+again), and ``make handoff-check`` on them gave the same 18 lines to the tenth of a picosecond. Each output has one arc in the model, its latest path, so a top that reads hold from
 the FF model sees ``tap_tready`` change 182 ps later than it can.
 
 The layout picture ``fifth_pass/layout.png`` (``make placement-png`` on the second final database

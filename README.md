@@ -88,8 +88,6 @@ Open (listed in `signoff/pending`):
   by a short session; the script fixes that make those steps part of `make eco` (`4a67a25`) have
   not yet run inside it. A first sign-off run on the measuring session's output failed routing and
   drc by thousands of markers, because that session wrote the database after extraction.
-- The hand-off views and `make handoff-check` ran on that first database, whose GDS lacked 19 M2
-  shapes; they are to be written again from the second.
 - The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
   arcs up to 14.7 ps later than the netlist and up to 263.4 ps later than the earliest change
   (`tap_tready` at SS, 182.0 ps at FF), so a top's hold check on them is optimistic.
