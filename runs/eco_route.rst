@@ -2,19 +2,22 @@ Post-route ECO
 ==============
 
 ``make eco`` (``mk/eco.mk``) takes the routed and filled database (``5_3_fillcell.odb``) to
-``5_route.odb`` in three OpenROAD sessions:
+``5_route.odb`` in three OpenROAD sessions of ``flow/eco_route.tcl``:
 
-1. ``flow/eco_route.tcl`` with ``ECO_PHASE=repair`` measures, repairs and places, and writes the
-   placed database without signal wires, with its figures from before the repair;
-2. ``flow/eco_reroute.tcl`` routes that database again in full, as the flow routes (pin access,
-   global route with the flow's layers, adjustment and arguments, detailed route with the flow's
-   arguments), and fills it;
-3. ``flow/eco_route.tcl`` with ``ECO_PHASE=measure`` extracts and times the routed database and
-   compares it with the saved figures.
+1. ``ECO_PHASE=measure`` (``ECO_NAME=before``) extracts the routed database, writes the SPEF, and
+   times both modes at SS, TT and FF; it saves the figures, the SLVT share and the count of clock
+   pins over 60 ps;
+2. ``ECO_PHASE=repair`` reads the same database and that SPEF (no extraction of its own), repairs,
+   places the new and resized cells, gives the nets whose pins changed new guides (incremental
+   global route), removes every signal wire and routes the design again in detail from the
+   guides, the unchanged nets' guides being those of the route that made their wires; then fills;
+3. ``ECO_PHASE=measure`` (``ECO_NAME=after``) extracts and times the result, compares it with the
+   saved figures, and copies the routed database to ``5_route.odb`` if nothing is worse.
 
-The first sections below describe the script as it stands; the development run on the second
-pass used an earlier form (two corners, an incremental route of the changed nets in the same
-session), and the runs on the rebuilt fourth pass (``fifth_pass.rst``) led to the present one.
+No session both extracts and routes or writes the database, since ``extract_parasitics`` rewrites
+the wires that it reads (below). Up to ``4a67a25`` a fourth session ran a new global route of the
+whole design before the detailed route, which moved every path; that form is described with its
+runs below.
 
 How it works
 ------------
@@ -29,23 +32,31 @@ How it works
 * Only one mode is loaded at a time. ``sta::clear_sta`` drops constraints and parasitics, which
   are then read again for the next mode. Nets changed by a repair keep placement estimates until
   the routed database is extracted again.
+* The global router's incremental mode starts before any edit, with the flow's layers and
+  adjustment, and the pins of every signal net (with each pin's cell, master, place and
+  orientation) are recorded.
 * Clock-pin slew: every load pin of a clock net is read at typical. Registers and macros above
   55 ps (sign-off's 60 ps less 5 ps for the difference between the two extractions) are grouped,
   the one farthest from the net's driver with all others over the bound within 12.5 um of it
   (half the tree's 25 um sink-cluster diameter), and each group is moved to one more ``BUFx12``
   leaf buffer (the tree's own leaf type) at its centre, driven by the same net. Pins of the tree's
   own buffers, delay cells and gates are counted but not moved, since a buffer there would delay a
-  whole branch. The session fails if more clock pins are over 60 ps after the ECO than before.
-* Repair runs in ``func``, then in ``shift``: ``repair_design``, ``repair_timing -setup``, and
-  ``repair_timing -hold`` with the flow's 10 ps hold margin. Clock nets and the cells that drive
+  whole branch. ``global_connect`` ties the new buffers before the tree is held. The last session
+  fails if more clock pins are over 60 ps after the ECO than before.
+* Repair runs in ``func``, then in ``shift``: ``repair_design``, ``repair_timing -setup`` and
+  ``repair_timing -hold``, both to the flow's 10 ps hold margin. Clock nets and the cells that drive
   them are held (dont_touch). SLVT is barred only when the share is already above 30%.
 * Unchanged cells are locked around ``detailed_placement``, so that only new and resized cells
   move; the masters are taken before any edit, the clock buffers' included.
-* Every signal wire is removed before the placed database is written, and the route session
-  routes the design in full. An incremental route of the changed nets failed on this design
-  (below). The route session exits with 1 on any routing violation or unrouted net; the measuring
-  session on an SLVT share over 35%, a miss that grew in any mode, corner and check, or more clock
-  pins over 60 ps.
+* Nets whose recorded pins changed lose their wires and ``global_route -end_incremental`` gives
+  them guides; every other net keeps its guides. Every signal wire is then removed, ``pin_access``
+  runs for every cell, and ``detailed_route`` with the flow's arguments routes the design from the
+  guides. A route that kept the unchanged nets' wires was tried first and failed (below). The
+  session catches ``DRT-1231`` (a pin without an access point), removes the wires of the reported
+  pins' nets if they have any and routes again, up to three attempts, each with its own log. It
+  fails on any routing violation or unrouted net.
+* The last session fails on an SLVT share over 35%, a miss that grew in any mode, corner and
+  check, or more clock pins over 60 ps.
 
 Development run on the second pass
 ----------------------------------
@@ -279,3 +290,59 @@ runs of ``fifth_pass.rst`` the final stage's command (``make -n final``) was run
 the ECO's ``5_route-failed.odb``, then on ``routed_tied.odb``, each copied to ``5_route.odb``. Closing setup needs a repair that sees the
 final wires: a second repair round on the rerouted database with its own extraction and an
 incremental route that works, or a full route that keeps the unchanged nets' wires.
+
+Incremental route over the kept wires
+-------------------------------------
+
+The incremental route of ``9350fc5`` (above) ran in the session that had extracted the database,
+and stopped on guides that missed the pins of unchanged nets. The route session's own database
+(``routed.odb`` with the buffers tied, the fifth pass's final) was tried again in a scratch session
+with no extraction: ``remove_fillers``, ``global_route -start_incremental``, one cell resized on the
+failing path (``clone25335``, ``BUFx4_ASAP7_75t_R`` to ``BUFx6f_ASAP7_75t_L``), every other cell
+locked around ``detailed_placement``, the wires of its two nets removed, ``global_route
+-end_incremental`` (2 nets rerouted, 108 um), then ``detailed_route`` with 12 threads.
+
+* Every net keeps its guides in the database (101,192 of 101,211 signal nets have guides and
+  wires), and the incremental global route saw only the two changed nets.
+* The detailed router track-assigned the whole design and began its first iteration over the kept
+  wires: 293 violations after it (M1 and M2 metal spacing), 273 after the second, against 29,627
+  after the first iteration of a full route. It peaked at 38.3 GB, as a full route does.
+* In the third iteration it stopped with ``DRT-1231`` on two pins of nets that had not been
+  touched (``u_front/u_reference/current_bank[902]$_DFF_P_/SI`` and ``current_bank[635]/SE``),
+  after 28 minutes. Every standard-cell signal pin of that database has a preferred access point
+  (only the macros' pins, 1,736, have none), so the stored access points are not the cause; the
+  cause inside the router was not found.
+
+The ECO's repair session was then written to route the changed nets among the kept wires, with a
+retry on ``DRT-1231`` that removes the reported pins' nets' wires. Its run in ``make final`` on the
+fifth pass's filled database (12 threads, alone): the measuring session gave the fifth pass's
+figures again (func SS setup -2.7 ps, FF hold -10.4 ps; shift FF hold -13.2 ps); the repair session
+inserted the same eight clock buffers and changed 551 cells (as at ``11543cf``), and 1,164 nets
+were new or changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - violations after iterations 0, 1, 2, 3
+     - end
+     - time, peak
+   * - 1
+     - 1,363, 358, (stopped)
+     - ``DRT-1231`` in iteration 2 on ``u_front/u_reference/current_bank[534]$_DFF_P_/SE``, a pin of the
+       ``scan_en`` tree's net ``net20615``, which had kept its wires
+     - 1,653 s, 40.1 GB
+   * - 2 (``net20615`` unwired)
+     - 1,742, 721, 710, 358
+     - 358 violations from iteration 3 to 64, each later iteration under a second
+     - 1,844 s, 40.1 GB
+
+The 358 markers of the last iteration: 291 metal spacing, 35 shorts, 25 end-of-line keep-outs,
+4 cut spacing and 3 end-of-line spacing; 90 on M1, 247 on M2, 17 on M3 and 4 on V3 and V4; 239 of
+them with VDD or VSS. The shorts are between a kept net and a new one of the repair (for example
+``u_front/u_reference/_03078_`` and ``net25948`` on M2 at (33.2, 216.3) um), where a new cell stands
+under a wire that had crossed free sites. The router left them all alone, so the session failed.
+From this change the repair session removes every signal wire after the incremental global route
+and routes the design in detail from the guides: the unchanged nets keep the guides of the flow's
+global route (100,783 of 100,802 signal nets of ``5_3_fillcell.odb`` have guides), which the ECO of
+``11543cf`` had replaced by a new global route of its own.

@@ -151,3 +151,13 @@ Left open: the other 36 points of ``points.txt`` (``product``, ``stage_sum``, ``
 ``rhs_a``, ``s0_gram``, ``s1_gram``, ``xr[0]``, ``xi[0]``, ``yr[0]`` and ``yi[0]``) rest on the
 random runs alone. The report names only the first five of its 101 differences, all in
 ``operand_re``, and no file of the run names the other 96.
+
+Tried again with signoff 1.6d
+-----------------------------
+
+``signoff run signoff/prse.toml -D work=build/prse5 -j 3 --only rtl`` on the fifth pass's final
+database (its own ``--out``, 3 minutes) gave the same verdict: ``fail random: 99 differences from the
+RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...``, with 40 of
+37,668 compare points resting on the random runs. The run's ``rtl`` folder holds the same kinds of
+file as before (the AIGs, ``points.txt`` and the read logs) and still no start states, so the row
+stays.
