@@ -781,4 +781,6 @@ if { [llength $eco::failures] > 0 } {
   exit 1
 }
 file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+# The copy keeps the input's time, which make would read as older than the key.
+file mtime $::env(ECO_OUTPUT) [clock seconds]
 puts "eco_route: PASS, the routed database is copied to $::env(ECO_OUTPUT)"
