@@ -289,12 +289,18 @@ set min_layer [setting floorplan.mk MIN_ROUTING_LAYER]
 set max_layer [setting floorplan.mk MAX_ROUTING_LAYER]
 check "signal layers" [expr { $max_layer eq "M7" && $min_layer in {M1 M2} }] "$min_layer to $max_layer"
 set high_wires 0
+# A routed database: the layer of each path, junction, via and patch of every wire
+set decoder [odb::new_dbWireDecoder]
+set layered [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+               $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA \
+               $::odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer } {
+  $decoder begin [$net getWire]
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode in $layered && [[$decoder getLayer] getRoutingLevel] > $top_layer } {
       incr high_wires
     }
   }
