@@ -298,3 +298,23 @@ tree the clocks are ideal.
      - routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core
      - ``fifth_pass.rst``
+   * - post-route ECO, route from the flow's guides, Vt trim
+     - ``5afcddd`` (trim and last measurement by hand with make's commands), key and mtime fix ``29f36b1``
+     - ECO measurement, repair, detailed route from kept guides, trim of 7 flops, measurement: passes its own check
+     - +4.3 (func, SS)
+     - 0
+     - +3.6 (func, FF)
+     - 0
+     - router 0 violations after 7 iterations, 49 min
+     - 54.06% of the core, 100,458 cells
+     - ``eco_route.rst``
+   * - third sign-off run, fifth pass
+     - ``29f36b1``, final stage by ``make final``
+     - complete sign-off run, SIGNOFF OPEN: 27 groups pass, rtl open on its ``tool:`` row only
+     - +4.3 (func, SS)
+     - 0
+     - +3.6 (func and shift, FF)
+     - 0
+     - routing, drc and lvs clean; ir 0.86% and 1.00%
+     - 54.06% of the core
+     - ``fifth_pass.rst``

@@ -346,3 +346,59 @@ From this change the repair session removes every signal wire after the incremen
 and routes the design in detail from the guides: the unchanged nets keep the guides of the flow's
 global route (100,783 of 100,802 signal nets of ``5_3_fillcell.odb`` have guides), which the ECO of
 ``11543cf`` had replaced by a new global route of its own.
+
+Run with the route from the kept guides and the Vt trim
+--------------------------------------------------------
+
+``make final`` (12 threads, alone) ran the ECO of ``5afcddd`` less its trim on the fifth pass's
+filled database: measurement, repair and route, and a measurement of the route, whose files then
+took the trim's name for them (``routed``). The trim, written while the route ran, then ran by hand
+with make's environment for it but 4 threads (pinned to cores 10 to 14 beside a sign-off run), and
+the last measuring session with the command that ``make -n eco`` prints for ``5afcddd``; the
+ECO's key was brought up to date and ``make final`` ran the final stage alone.
+
+* Measurement before: the fifth pass's figures again.
+* Repair session (3,630 s, peak 39.9 GB): the same eight clock buffers; ``repair_design`` 1 slew
+  buffer; setup repair to +10 ps on 31 endpoints (5 buffers, 140 Vt swaps, 6 upsizes, 3 pin
+  swaps; not every endpoint reached the margin, ``RSZ-0062``); hold repair 228 buffers in ``func``
+  and 19 in ``shift``. 551 cells new or resized, 1,164 nets with new guides, 100,020 other nets
+  unwired, pin access 168 s. The detailed route ended with no violation after seven iterations
+  (30,041 / 3,806 / 2,606 / 84 / 10 / 10 / 0) in 2,940 s, one attempt.
+* Measurement of the route: func setup at SS +4.3 ps, every setup met; hold met everywhere but
+  func at FF, -1.8 ps (TNS -1.9 ps) on ``u_core_control/pending_seeds[863]$_DFF_P_`` to
+  ``u_front/u_reference/current_bank[866]$_DFF_P_/SI``, a scan flop's output wired straight to the
+  next flop's scan input.
+* Trim (316 s, 4.9 GB): 12 paths under 3 ps at FF in ``func``, shortfall 17.59 ps; seven scan
+  flops of ``u_core_control/pending_seeds`` (863, 762, 862, 824, 801, 858) and
+  ``u_front/u_reference/current_bank[866]`` went from ``SDFHx1_ASAP7_75t_L`` to ``_R``, which
+  left no path under 3 ps, with setup at SS unchanged at +4.3 ps; nothing in ``shift``.
+
+The last session's table (``5_8_eco_after.log``):
+
+::
+
+   eco_route: after  SLVT 1982 of 100458 cells, 1.97%
+   eco_route: after  clock pins at typical: worst 184.8 ps; of 13182, 54 over 60 ps and 57 over 55 ps, 0 of them registers or macros on 0 nets
+   eco_route: mode   corner check WNS before   TNS before  WNS after    TNS after
+   eco_route: func   SS     setup       -2.7         -2.7        4.3          0.0
+   eco_route: func   SS     hold         7.8          0.0       20.8          0.0
+   eco_route: func   TT     setup      158.4          0.0      164.5          0.0
+   eco_route: func   TT     hold        -1.9         -1.9       10.4          0.0
+   eco_route: func   FF     setup      218.6          0.0      224.6          0.0
+   eco_route: func   FF     hold       -10.4        -16.1        3.6          0.0
+   eco_route: shift  SS     setup      529.5          0.0      530.9          0.0
+   eco_route: shift  SS     hold         9.4          0.0       20.8          0.0
+   eco_route: shift  TT     setup      646.7          0.0      647.9          0.0
+   eco_route: shift  TT     hold        -3.1         -3.1       14.7          0.0
+   eco_route: shift  FF     setup      711.6          0.0      712.6          0.0
+   eco_route: shift  FF     hold       -13.2        -22.8        6.2          0.0
+   eco_route: PASS, the routed database is copied to .../5_route.odb
+
+With the flow's guides kept, setup at SS came out 5.7 ps under the repair's 10 ps margin, where
+the new global route of ``11543cf`` had lost 23 ps. The 52 (now 54) load pins over 60 ps at typical
+are the tree's own buffer, delay-cell and gate inputs, as before.
+
+A first ``make final`` after the trim was written found ``5_route.odb`` older than the ECO's key,
+since the measuring session's copy kept its input's time, and began the ECO again; it was stopped
+in its first session, after its first step had removed the ECO folder's files (the figures above
+are from the sessions' logs). From ``29f36b1`` the copy takes the time of the copy.

@@ -8,6 +8,10 @@ fourth pass's committed flow, 8 threads, pinned to cores 0 to 7), detailed route
 to 11, alone). The commits between them change only the ECO (``flow/eco_route.tcl``,
 ``flow/eco_reroute.tcl``, ``mk/eco.mk``) and records.
 
+The ECO was then rewritten and run again on the same filled database (``5afcddd``, ``29f36b1``); the
+last section, "Third sign-off run", describes the final database that stands now, and the sections
+before it describe the first ECO's database.
+
 Rebuild against the fourth pass
 -------------------------------
 
@@ -237,3 +241,114 @@ the FF model sees ``tap_tready`` change 182 ps later than it can.
 The layout picture ``fifth_pass/layout.png`` (``make placement-png`` on the second final database
 below; its drawing step was run by hand with the system Python, which has Matplotlib) shows the
 macros, the cells by unit and the clock tree from each driver to its buffers.
+
+Third sign-off run: the ECO with the flow's guides and the Vt trim
+------------------------------------------------------------------
+
+The ECO was rewritten (``eco_route.rst``, "Run with the route from the kept guides and the Vt
+trim"): its repair reads the routed database's own extraction, the design is routed again in detail
+from the flow's guides with new guides only for the changed nets, and a trim gives the flops on
+hold paths still short the next slower Vt. ``make final`` then wrote the final database (final
+stage of ``29f36b1``, 6 minutes).
+
+A first run on the database before the trim (``signoff run signoff/prse.toml -j 10 --record``,
+pinned to cores 0 to 9) gave SIGNOFF OPEN with 26 groups passing: setup met everywhere (+4.3 ps at
+SS), and hold at FF -1.8 ps on 3 endpoints in func and shift (``u_core_control/pending_seeds[863]``
+to ``u_front/u_reference/current_bank[866]/SI``), besides the rtl ``tool:`` row.
+
+The run on the trimmed database (same command, 21 minutes, at ``29f36b1`` with two pending rows:
+the rtl ``tool:`` row and the hand-off arcs):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  bench        13 of 13 items passed, 105 s
+   PASS  coverage     3 of 3 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  crossings    7 of 7 items passed, 233 s
+   PASS  grid         7 of 7 items passed, 234 s
+   PASS  parasitics   3 of 3 items passed, 270 s
+   PASS  electrical   13 of 13 items passed, 271 s
+   PASS  slack        39 of 39 items passed, 280 s
+   PASS  corners      11 of 11 items passed, 282 s
+   PASS  lvs          7 of 7 items passed, 406 s
+   PASS  exceptions   3 of 3 items passed, 656 s
+   PASS  constrained  19 of 19 items passed, 657 s
+   PASS  clocks       16 of 16 items passed, 657 s
+   PASS  sdc          23 of 23 items passed, 657 s
+   PASS  power        4 of 4 items passed, 711 s
+   PASS  macros       15 of 15 items passed, 875 s
+   PASS  gatesim      18 of 18 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  routing      6 of 6 items passed, 1086 s
+   OPEN  rtl          6 of 7 items passed, 1175 s
+   PASS  mutants      2 of 2 items passed, 1204 s
+   PASS  drc          3 of 3 items passed, 1284 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN prse (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Only the rtl check's random item is open, under its ``tool:`` row (``rtl_random.rst``). Worst
+slack: setup +4.3 ps (func, SS), hold +3.6 ps (FF, func and shift); by mode and corner from the
+run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - +4.3 / +20.8 ps
+     - +164.5 / +10.4 ps
+     - +224.6 / +3.6 ps
+   * - shift
+     - +530.9 / +20.8 ps
+     - +647.9 / +14.7 ps
+     - +712.6 / +3.6 ps
+
+The func setup and all hold figures are sign-off's (``setup_slack_ns`` 0.004309 and
+``hold_slack_ns`` 0.003588 in ``signoff.csv``, and the hold reports); the other setup figures are the
+ECO's own measurement of the same wires, which read the same worst slack. Static IR drop at the
+workload's power: 5.99 mV (0.86%) on VDD and 7.00 mV (1.00%) on VSS, against 2.4%; the maps
+``fifth_pass/VDD.ir.png`` and ``fifth_pass/VSS.ir.png`` (``make ir-maps``) are of this run. Power
+at TT 69.47 mW; wire length 590,677 um. SLVT 1,982 of 100,458 cells (1.97%).
+
+Own checks on the trimmed final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pinned to cores 10 to 14 beside the sign-off run, with its SPEF:
+
+::
+
+   utilization: PASS utilisation_pct  54.0623 (54 +- 1.0000)
+   utilization: PASS core_aspect      1.1994 (1.2 +- 0.0012)
+   utilization: PASS die_aspect       1.2003 (1.2 +- 0.0012)
+   vt_share: PASS SLVT 1.97% of 100458 cells
+   SCAN PASS (every chain of 6_final.v, 0 of 128 bits wrong in each)
+   dispatch_products: PASS: 92000 next-state bits in 4000 random states equal the RTL
+   dispatch_products: FAIL: 1419 of 4600 next-state bits differ from the RTL   (mutated gate place19721)
+   clock_tree: PASS clk SS insertion 339.7 ps (limit 350), skew 71.0 ps (limit 80)
+   clock_tree: PASS pclk SS insertion 255.4 ps (limit 350), skew 69.1 ps (limit 80)
+   clock_tree: PASS clk TT insertion 271.6 ps (limit 350), skew 56.1 ps (limit 80)
+   clock_tree: PASS pclk TT insertion 204.8 ps (limit 350), skew 64.0 ps (limit 80)
+   clock_tree: PASS clk FF insertion 242.3 ps (limit 350), skew 58.2 ps (limit 80)
+   clock_tree: PASS pclk FF insertion 180.1 ps (limit 350), skew 61.9 ps (limit 80)
+   stream_ports: corner SS, own mean arrival 299.0 ps, neighbours' latency 350.0 ps
+   stream_ports: PASS stream_in   setup slack    28.6 ps at u_back/u_egress.skid_data[85]$_DFFE_PP_/D
+   stream_ports: PASS stream_out  setup slack    95.9 ps at tap_tready
+   stream_ports: corner FF, own mean arrival 214.0 ps, neighbours' latency 250.5 ps
+   stream_ports: PASS stream_out  hold  slack    11.1 ps at est_tdata[45]
+
+All 24 stream-port classes pass (the lines above are the least slack of each kind). ``make
+check-placed`` on the final database passes every item but its placement-stage utilization bar,
+which asks a placed design to stay at or under 54% so that the tree and hold repair can add to it:
+the final design is at 54.1% there, and ``make utilization`` (54% within one point, the final bar)
+passes. Its wire-layer item could not run on a routed database until ``check_placed.tcl`` read the
+wires with the wire decoder; it now counts no signal shape above M7 (the same loop with the top at
+M6 counts 213). The layout picture ``fifth_pass/layout.png`` (``make placement-png``, drawn with the
+system Python) is of this database.

@@ -11,12 +11,12 @@ prse,core_area_um2,63857.8
 prse,die_area_um2,66322.7
 prse,excepted_endpoints,4558
 prse,exceptions,17
-prse,hold_slack_ns,-5.8e-05
+prse,hold_slack_ns,0.003588
 prse,lane_rate_ratio,0.999996
 prse,max_delays_ns,0.941
 prse,period_ns,0.941
-prse,power_mw,69.393
-prse,setup_slack_ns,-0.012993
+prse,power_mw,69.4746
+prse,setup_slack_ns,0.004309
 prse,synth_cells,96604
 prse,timed_endpoints,50653
-prse,wire_length_um,591795
+prse,wire_length_um,590677

@@ -8,32 +8,31 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Fifth pass, final database after the post-route ECO: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fifth_pass/layout.png)
+![Final database of the fifth pass after the post-route ECO: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/fifth_pass/layout.png)
 
 ## Targets
 
 Figures come from the runs named in each row, at the commits that `runs/README.rst` gives.
-The fifth pass (`runs/fifth_pass.rst`) rebuilt the fourth pass's flow for the frozen RTL of `f454bc5`
-from an empty build folder (the same figures through detailed route), then ran the post-route ECO
-of `11543cf` (repair, a full route of its own, measurement), which fails its own check, and the final
-stage by hand on its route session's database (`runs/eco_route.rst`). The second sign-off run on
-that database, with the configuration of `11543cf` and the pending list of `988e574`, gives the figures below: SIGNOFF FAIL, 21 groups pass, and every failing group fails only on the
-stale pending rows of the first run, which are now removed; slack and rtl are open.
-The fourth pass (`runs/fourth_pass.rst`, `runs/signoff.rst`) is the last database without the ECO.
-Nothing here is signed off.
+The fifth pass (`runs/fifth_pass.rst`) rebuilt the flow for the frozen RTL of `f454bc5` from an empty
+build folder, and `make final` at `29f36b1` ran the post-route ECO (`runs/eco_route.rst`: repair on
+the routed database's extraction, detailed route from the flow's guides, a Vt trim of hold paths)
+and the final stage. The third sign-off run on that final database (`signoff run signoff/prse.toml`
+at `29f36b1`, with two pending rows: the rtl `tool:` row and the hand-off arcs) gives the figures below: **SIGNOFF OPEN**, 27 groups
+pass and only the rtl check's random item is open, under a `tool:` row. There is no SIGNOFF PASS,
+so the design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted, after the ECO: func setup -13.0 ps at SS (6 endpoints), hold -0.1 ps at FF (1 endpoint, both modes), every other mode and corner met; before the ECO (fourth pass) -2.7 ps and -10.9 ps | `runs/fifth_pass.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: setup +4.3 ps (func, SS), hold +3.6 ps (FF, func and shift); every mode and corner met | `runs/fifth_pass.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
 | size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,458 cells after the ECO (100,049 before) | `runs/fifth_pass.rst` |
 | utilization | 54% | 54.06% (`make utilization`, final database) | `runs/fifth_pass.rst` |
 | aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/fifth_pass.rst` |
 | SLVT share | at most 35% of cells | 1.97% | `make vt-share`, `runs/fifth_pass.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | 336.2 and 70.1 ps at SS, 271.3 and 57.8 at TT, 242.1 and 58.7 at FF, extracted | `make clock-check`, `runs/fifth_pass.rst` |
-| clock-pin slew | at most 60 ps at TT | met after the ECO (sign-off clocks: no pin over); 89.4 ps on 14 `pclk` pins before it | `runs/fifth_pass.rst` |
-| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 12.9 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fifth_pass.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.86% (6.04 mV) on VDD and 1.00% (7.00 mV) on VSS, sign-off ir fed at the bumps; maps in `runs/fifth_pass/` | `runs/fifth_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT, 242.3 and 58.2 at FF, extracted | `make clock-check`, `runs/fifth_pass.rst` |
+| clock-pin slew | at most 60 ps at TT | met (sign-off clocks); the ECO gave far `pclk` registers eight leaf buffers | `runs/fifth_pass.rst` |
+| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.1 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/fifth_pass.rst` |
+| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.86% (5.99 mV) on VDD and 1.00% (7.00 mV) on VSS, sign-off ir fed at the bumps; maps in `runs/fifth_pass/` | `runs/fifth_pass.rst` |
 | routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/fifth_pass.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
 | scan shift | a pattern through every chain of the final netlist | every chain passes on the fifth pass's final netlist | `make scan-shift`, `runs/fifth_pass.rst` |
@@ -64,39 +63,34 @@ Closed:
   double spacing, leaf clusters, gates on their own feeds).
 - The flow repeats: rebuilt from an empty folder, the fifth pass gave the fourth pass's figures
   through detailed route (no violation after seven iterations, 47 minutes with 12 threads).
-- Sign-off on the fifth pass's final database passes every group but slack (setup at SS, hold at
-  FF) and the rtl check's `tool:` row: routing, drc, lvs, grid, ir, electrical and clocks among
-  them.
-- The post-route ECO's repair: on the fifth pass it closed electrical slew, clock-pin slew (eight
-  leaf buffers for far `pclk` registers), hold at TT and shift hold at FF, as sign-off reads them.
-- Own checks on the fifth pass's final database: utilization and outline, SLVT share, clock
-  insertion and skew and the stream ports with extracted parasitics, scan shift through every
-  chain, and `make dispatch-products`. `make check-placed` and the four-state reset simulation run
-  in CI.
-- Hand-off views from that database (`make handoff`), and `make handoff-check`: setup, hold and
-  insertion arcs equal the full netlist at SS, TT and FF.
+- The post-route ECO runs inside `make final` and passes its own check: setup at SS from -2.7 to
+  +4.3 ps, hold at FF from -10.4 to +3.6 ps, typical hold and clock-pin slew mended, SLVT at 1.97%.
+- Sign-off on the final database: every group passes (slack, clocks, electrical, routing, drc,
+  lvs, grid, ir, power, gatesim, mutants and the rest) except the rtl check's random item.
+- Own checks on the final database: utilization and outline, SLVT share, clock insertion and skew
+  and the stream ports with extracted parasitics, scan shift through every chain, and
+  `make dispatch-products`. `make four-state` runs in CI. `make check-placed` passes on the final
+  database but for its placement-stage utilization bar (54.1% against at most 54% when placed).
+- Hand-off views (`make handoff`) and `make handoff-check`: setup, hold and insertion arcs equal the
+  full netlist at SS, TT and FF.
 
 Open (listed in `signoff/pending`):
 
-- Setup at SS, -13.0 ps on six lane-1 multiplier endpoints after the ECO's full route. Three
-  attempts have missed it (repair at global route, the ECO's repair to a 10 ps margin before its
-  full route, Vt swaps on the routed database); the best figure is -2.7 ps on one endpoint before
-  the ECO. A repair has to see the final wires. Functional and shift hold at FF: -0.1 ps on one
-  endpoint.
-- `make final` stops at the ECO, whose own check fails on setup. The fifth pass's final stage was
-  run by hand on its route session's database, with the eight new clock buffers' supply pins tied
-  by a short session; the script fixes that make those steps part of `make eco` (`4a67a25`) have
-  not yet run inside it. A first sign-off run on the measuring session's output failed routing and
-  drc by thousands of markers, because that session wrote the database after extraction.
-- The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
-  arcs up to 14.7 ps later than the netlist and up to 263.4 ps later than the earliest change
-  (`tap_tready` at SS, 182.0 ps at FF), so a top's hold check on them is optimistic.
-- Not done: the IR ECO on the fifth pass, spreading the clock buffers, and the release run.
-- The rtl check's random item still fails on dispatch's small-operand registers (tried again on the
-  fifth pass). Every start state of the registers that feed them gives equal next states on both
+- The rtl check's random item still fails on dispatch's small-operand registers (tried again with
+  sign-off 1.6d). Every start state of the registers that feed them gives equal next states on both
   netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row and `make dispatch-products`
-  stands in.
+  stands in and passes.
+- The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
+  arcs later than the netlist's latest change by up to about 15 ps and later than its earliest
+  change by up to about 260 ps (`tap_tready`), so a top's hold check on them is optimistic.
 - The design is not signed off: no `SIGNOFF PASS` exists.
+
+Not done:
+
+- The release run (`make signoff` from a clean checkout) has not been made; a rebuild takes about
+  three hours here, of which two are detailed routes.
+- The IR hot-spot ECO (`make ir-eco`) ran on the final database (`runs/ir_eco.rst`); the hand-off
+  views come from the final database without it, and the crowded clock buffers were not spread.
 
 ## Use
 
@@ -110,7 +104,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make cts                  # clock tree and repair (PRSE_CLOCK_TREE=designed for the planned trunk and H-tree)
     make global-route         # global routing and repair; read overflow and timing before going on
     make route final          # detailed routing, fill cells, the post-route ECO, final database and GDS
-    make eco                  # the post-route ECO alone: repair, a full route and measurement, from the filled database
+    make eco                  # the post-route ECO alone: measurement, repair with an incremental route, measurement
     make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output)
     make handoff-check        # the Liberty models' port arcs against the full netlist
     make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
