@@ -59,12 +59,12 @@ Where a check is still to be written or run, the row says so.
      - With the bumps at (25 + 50i, 25 + 50j) the die's corners were 85 to 92 um from the nearest bump of a rail, and the estimate and profile macros sat in those corners at the ends of the straps. A resistive model gave 3.4 to 3.9% drop at the workload's power, against 2.4%.
      - high
      - The bump array is centred on the die. M8 and M9 straps of each net run every 25 um or closer near the maximum width (12.5 um as built), with edge straps. The estimate and profile macros move inward under bumps. The base grid is sized from an early analysis at 1.25 times the power before it is frozen.
-     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir on the second pass's routed database: 1.514% on VDD and 1.522% on VSS at the workload's power, against 2.4% (runs/signoff.rst). On the fourth pass's final database: 1.00% (7.0 mV) (runs/signoff.rst); on the fifth pass's final database after the post-route ECO: 0.86% (6.04 mV) on VDD and 1.00% (7.00 mV) on VSS (runs/fifth_pass.rst).
+     - Early IR analysis at floorplan with bump sources at 1.25 times the estimated power, recorded in runs/early_ir.rst: 1.05% on VDD and 0.98% on VSS at the workload's power after the M8 and M9 pairs were halved to 12.5 um. Sign-off ir on the second pass's routed database: 1.514% on VDD and 1.522% on VSS at the workload's power, against 2.4% (runs/signoff.rst). On the fourth pass's final database: 1.00% (7.0 mV) (runs/signoff.rst); on the fifth pass's final database after the first post-route ECO: 0.86% (6.04 mV) on VDD and 1.00% (7.00 mV) on VSS; after the present ECO (third sign-off run): 0.86% (5.99 mV) and 1.00% (7.00 mV) (runs/fifth_pass.rst).
    * - R9
      - Sign-off adds the macro estimates to each macro's Liberty power, and the kit's views carry 1.345 pJ per clock edge, so macros clocked every cycle count 6.4, 5.4 and 3.9 mW, 62 mW in all instead of 28.
      - medium
      - Each macro's clock is gated by its access enable in its wrapper, and the grid is sized for Liberty power plus the estimates.
-     - The power report of the first full run, split into macro and other power, recorded in runs/signoff.rst against the specification's estimate: 69.72 mW at TT, 34.05 mW of it in the macros and 35.67 mW in other cells, against 40.1 and 35.1 mW estimated.
+     - The power report of the first full run, split into macro and other power, recorded in runs/signoff.rst against the specification's estimate: 69.72 mW at TT, 34.05 mW of it in the macros and 35.67 mW in other cells, against 40.1 and 35.1 mW estimated. The fifth pass's final database, third sign-off run: 69.47 mW at TT in all (runs/fifth_pass.rst); the split was not read for that run.
    * - S1
      - The FFT engine pauses ``re_tvalid`` in the last observation (3,000 cycles after tone 299). The reader reaches tone 300 of the second macro about 2,400 cycles after it started, before ingress has written it.
      - high
@@ -74,7 +74,7 @@ Where a check is still to be written or run, the row says so.
      - The stream ports were timed from the block's own mean clock arrival, while the neighbours' trees are 350 ps. With a 270 ps tree the ingress path loses 80 ps, and an estimate output that changes 60 ps after our edge fails hold at the transform engine.
      - high
      - The tree is balanced close to 350 ps without exceeding it (stream-port registers at 320 to 350 ps at SS). The project's own port timing script times the stream ports against an external clock with the neighbours' latency at each corner.
-     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. On the fourth pass's final database with sign-off's extracted parasitics (runs/fourth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.4 ps at SS and the least slack 11.5 ps (``est_tdata`` hold at FF), and the tree's insertion is 328.3 ps at SS. On the fifth pass's final database, after the post-route ECO, with sign-off's SPEF (runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 12.9 ps (``est_tdata`` hold at FF), and the insertion is 336.2 ps at SS.
+     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. On the fourth pass's final database with sign-off's extracted parasitics (runs/fourth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.4 ps at SS and the least slack 11.5 ps (``est_tdata`` hold at FF), and the tree's insertion is 328.3 ps at SS. On the fifth pass's final database, after the post-route ECO, with sign-off's SPEF (runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 12.9 ps (``est_tdata`` hold at FF), and the insertion is 336.2 ps at SS. On the fifth pass's final database after the present post-route ECO (third sign-off run, sign-off's SPEF, runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 11.1 ps (``est_tdata[45]`` hold at FF), and the insertion is 339.7 ps at SS.
    * - S3
      - One missing ``re_tlast`` paired every later occasion with the wrong configuration, because ingress dropped through the next occasion's first observation.
      - medium

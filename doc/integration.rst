@@ -1,22 +1,20 @@
 Castlegar-PRSE integration notes
 ================================
 
-Castlegar-PRSE is delivered to the modem top as one flat hard block, 238.194 by 284.85 um in the second pass.
-The final pass's floorplan makes die and core 1.2:1 at 235.062 by 282.15 um (``flow/floorplan.mk`` at ``fd8b330``).
+Castlegar-PRSE is delivered to the modem top as one flat hard block of 235.062 by 282.15 um, die and core 1.2:1 (``flow/floorplan.mk``).
 It sits between the FFT engine on its west edge and the shared transform engine on its east edge, takes APB and test from the north, and draws its supply from bumps over its whole area.
 The three blocks exchange the streams unretimed, so the clock, the port budgets and the supply grid are planned together with the neighbours.
 These notes give what the top must provide and what it can rely on.
 Ports and registers are specified in the interface note (Castlegar-PRSE interface), and the sizes and budgets are derived in the specification (Castlegar-PRSE specification).
 
-The figures come from the second pass (placement to detailed route at ``acda29b``, final stage at ``7cc543e``) and its first complete sign-off run, run record "First sign-off run on a routed database", unless another run is named.
-The final pass, built from the frozen RTL of ``f454bc5``, will replace them.
+The figures come from the final database of the frozen RTL (``f454bc5``) and the runs on it that the run records name, unless another run is named.
 The design is not signed off.
 
 Pins
 ----
 
 Every signal pin is on the die edge, and the pin placer puts each group in a short span of its edge.
-Positions are pin centres in um from the die's lower-left corner, read from the abstract of the second pass's final database.
+Positions are pin centres in um from the die's lower-left corner, read from the final database (run record "Fifth pass: the fourth pass rebuilt from an empty build folder, with the ECO completed").
 
 .. list-table::
    :header-rows: 1
@@ -30,43 +28,43 @@ Positions are pin centres in um from the die's lower-left corner, read from the 
      - ``re_tdata``, ``re_tvalid``, ``re_tready``, ``re_tlast``, ``re_tuser``
      - 36
      - M4
-     - y = 199.4 to 202.8
+     - y = 197.6 to 200.9
    * - east
      - ``est_tdata``, ``est_tvalid``, ``est_tready``, ``est_tlast``
      - 131
      - M4
-     - y = 164.1 to 176.6
+     - y = 162.4 to 174.9
    * - east
      - ``tap_tdata``, ``tap_tvalid``, ``tap_tready``, ``tap_tlast``, ``tap_tuser``
      - 36
      - M4
-     - y = 85.5 to 103.9
+     - y = 84.7 to 89.2
    * - north
      - ``pclk``, ``presetn``, ``apb_*``, ``irq``
      - 85
      - M5
-     - x = 99.1 to 107.1
+     - x = 97.6 to 105.7
    * - north
      - ``clk``
      - 1
      - M5
-     - x = 119.1, the centre of the edge
+     - x = 117.5, the centre of the edge
    * - north
      - ``rst_n``
      - 1
      - M5
-     - x = 126.2
+     - x = 124.5
    * - north
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - M5
-     - x = 131.1 to 224.2
+     - x = 129.3 to 223.3
 
 Signals use M1 to M7, and M8 and M9 carry power only.
 The supply pins VDD and VSS are the M9 straps (see Supply).
 
-``scan_en`` loads 16.3 pF in the second pass, because it drives the 12,161 scan flops' SE pins with no buffer, and the timing model carries that capacitance.
-This is an open sign-off item (slew), and the final pass is to buffer the net.
+``scan_en`` drives a buffer tree that the flow builds under its own constraints, in which ``scan_en`` is free, so the pin sees the tree's first buffer rather than the 12,204 SE pins.
+Sign-off's ``shift`` mode holds the tree's slew and the shift paths' setup and hold at SS, TT and FF.
 
 Clocks and latency
 ------------------
@@ -102,25 +100,36 @@ The top must therefore bring ``clk`` to our pin and to the clock pins of the FFT
    * - corner
      - ``clk`` insertion
      - ``clk`` skew
+     - ``pclk`` insertion
+     - ``pclk`` skew
+     - mean arrival at the stream registers
    * - SS
-     - 340.3 ps
-     - 65.4 ps
+     - 339.7 ps
+     - 71.0 ps
+     - 255.4 ps
+     - 69.1 ps
+     - 299.0 ps
    * - TT
-     - 280.1 ps
-     - 64.4 ps
+     - 271.6 ps
+     - 56.1 ps
+     - 204.8 ps
+     - 64.0 ps
+     - 243.2 ps
    * - FF
-     - 248.7 ps
-     - 67.0 ps
+     - 242.3 ps
+     - 58.2 ps
+     - 180.1 ps
+     - 61.9 ps
+     - 214.0 ps
 
-These come from ``make clock-check`` on the third pass's global route with placement parasitics (run record "Third pass: frozen RTL to global route").
-The same check on the second pass's final database with sign-off's SPEF (``flow/checks/clock_tree.tcl`` run at ``fd8b330``, not yet in a run record) reads 324.7 and 71.5 ps at SS, 267.5 and 67.1 ps at TT, and 238.7 and 67.8 ps at FF.
+These come from ``make clock-check`` and ``make stream-ports`` on the final database with sign-off's extracted parasitics (run record "Fifth pass", section "Third sign-off run").
 
 We time the stream ports in two ways.
 Sign-off counts the port budgets from the mean clock arrival at our own registers.
-``make stream-ports`` counts them from an external clock that carries the neighbours' insertion delay, 350 ps at SS, scaled at TT and FF as our own mean arrival scales, until the top gives the neighbours' figures.
-On the third pass's global route every stream port passes at SS, TT and FF, with 21.9 ps of least slack (hold on ``est_tdata`` at FF, placement parasitics).
-On the second pass's final database with sign-off's SPEF (``flow/checks/stream_ports.tcl`` run at ``fd8b330``, not yet in a run record) ``est_tready`` misses setup at SS by 26.6 ps, because that tree's mean arrival is 292.3 ps against the neighbours' 350 ps.
-TT and FF pass there, with 5.6 ps of least hold slack at FF (``est_tdata[86]``).
+``make stream-ports`` counts them from an external clock that carries the neighbours' insertion delay, 350 ps at SS, scaled at TT and FF as our own mean arrival scales (284.7 ps at TT and 250.5 ps at FF), until the top gives the neighbours' figures.
+On the final database every stream port passes at SS, TT and FF.
+The least slacks are 28.6 ps of setup into the egress registers at SS, 95.9 ps of setup on ``tap_tready`` at SS, and 11.1 ps of hold on ``est_tdata[45]`` at FF.
+Our registers are reached about 51 ps before the neighbours' 350 ps at SS, which helps their captures of our outputs and costs the captures of theirs.
 
 Port budgets
 ------------
@@ -166,7 +175,7 @@ The minimum delay is zero on every port, so data from a neighbour may change rig
 A stream's ready signal takes its stream's budget.
 In shift mode every port has 5 ns each way at 100 MHz.
 ``irq`` is a level in the ``pclk`` domain.
-In the second pass's sign-off run the output budgets hold with 97.3 ps of least setup slack at SS (``tap_tready``) and 30.0 ps of least hold slack at FF (``apb_pready``), with extracted parasitics.
+In the final database's sign-off run every output budget holds at SS, TT and FF with extracted parasitics; the worst setup of the design (+4.3 ps) and hold (+3.6 ps) are inside the block.
 
 Resets
 ------
@@ -191,8 +200,8 @@ The resets are bounded to one core period from their pins (``set_max_delay``), s
 Power
 -----
 
-The block draws 69.72 mW at TT in the workload run: 34.05 mW in the twelve macros, of which 28 mW are the specification's estimates, and 35.67 mW in the other cells, 7.29 mW of it in the clock tree.
-This is sign-off's power group on the final netlist with extracted parasitics, over the workload's steady window.
+The block draws 69.47 mW at TT in the workload run, from sign-off's power group on the final netlist with extracted parasitics, over the workload's steady window (17,598 to 34,942 ns).
+The twelve macros' share rests on the specification's estimates (28 mW in all, on top of each macro's Liberty power).
 The specification's estimate for three lanes was 75.3 mW.
 
 The workload is the bench run ``+test=workload``, and at two lanes it is not quite the power virus of the requirements.
@@ -209,10 +218,10 @@ Supply enters from bumps on a 50 um lattice over the whole block, alternating VD
 The array is centred on the die.
 Along each axis the centre holds a bump or a gap between two bumps, whichever brings the outer bumps nearer the edges.
 Counting columns from the west and rows from the south, the bump in column i and row j is VDD when i + j is even, so the south-west bump is VDD.
-For the die of 238.194 by 284.85 um this gives five columns at x = 19.097 + 50i um and six rows at y = 17.425 + 50j um, with 15 bumps of each rail.
+For the die of 235.062 by 282.15 um this gives five columns at x = 17.531 + 50i um and six rows at y = 16.075 + 50j um, with 15 bumps of each rail.
 The top must place the block so that these positions fall on its own bump lattice with the same rail at each position.
-The final pass's die moves them, and its bump map is the one that the top must use.
-The bump map is generated from the floorplan database into the sign-off configuration's bump file (``make bumps``), and it is written again whenever the die changes.
+The bump map is generated from the floorplan database into the sign-off configuration's bump file (``make bumps``, ``signoff/prse_bumps.toml``), and it is written again whenever the die changes.
+For IR analysis each bump feeds four points on M9: the straps of its net in the two pairs beside its column (4.95 um to one side of the column line and 7.55 um to the other), at the heights of its net's M8 straps in the two pairs beside its row.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +243,7 @@ The bump map is generated from the floorplan database into the sign-off configur
 
 The M8 and M9 straps follow the bump lattice, not the core, and the base grid does not change after floorplan.
 At abutment the neighbours' grids meet ours through the lattice: a neighbour built to the same rule has its M9 pairs on the same columns across a north or south edge and its M8 pairs on the same rows across an east or west edge, 6.25 um to either side of the shared bump lines.
-Each M9 strap runs from the south ring to the north ring (y = 0.3 to 284.55 um), and these straps are the block's VDD and VSS pins in the abstract.
+Each M9 strap runs from the south ring to the north ring (y = 0.3 to 281.85 um), and these straps are the block's VDD and VSS pins in the abstract.
 The top joins its own grid to them on M9 or above.
 
 IR drop
@@ -257,15 +266,15 @@ The drop in the package, the bumps and the modem's grid above the pads adds to o
      - 0.91%
      - 1.04%
      - 38% and 43%
-   * - sign-off's ir check, second pass, fed at the 60 bump points of each net
-     - 69.72 mW, workload
-     - 1.514% (10.6 mV)
-     - 1.522% (10.7 mV)
-     - 63% and 63%
+   * - sign-off's ir check on the final database, fed at the 60 bump points of each net (run record "Fifth pass", "Third sign-off run")
+     - 69.47 mW, workload
+     - 0.86% (5.99 mV)
+     - 1.00% (7.00 mV)
+     - 36% and 42%
 
-At 1.25 times the workload's power the sign-off figures are 1.89% and 1.90% of 0.7 V, against 3%.
-Both worst points lie near the north-east tap's leaf buffers.
-The maps of sign-off's ir output (``make ir-maps``) were not drawn for this run.
+At 1.25 times the workload's power these are 1.07% and 1.25% of 0.7 V, against 3%.
+The worst pins of both nets lie among the north-east tap's level-4 and leaf clock buffers (``BUFx24`` and ``BUFx12``, 18 to 30 uW each), east of the estimate macros.
+The maps ``runs/fifth_pass/VDD.ir.png`` and ``VSS.ir.png`` (``make ir-maps``, with the bumps drawn) are of that run, and the map data are sign-off's ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``.
 
 Hand-off views
 --------------
@@ -307,10 +316,10 @@ Each model has setup and hold arcs on the inputs, a clock-to-output arc on each 
 
 ``make handoff-check`` compares each arc of the three models with the full netlist's timing of the same port at the same corner, with the same constraints and SPEF (``flow/handoff/port_arcs.tcl``).
 It fails when any arc differs by more than 5 ps, about a quarter of the third pass's least stream-port slack of 21.9 ps (``ARCS_TOLERANCE`` can only tighten it).
-The second pass's least slack with extracted parasitics is 5.6 ps, so a tighter tolerance may follow.
+The final database's least stream-port slack with extracted parasitics is 11.1 ps, so a tighter tolerance may follow.
 An output has only one clock-to-output arc, which the top uses for setup and for hold, so each output arc is held against both the late and the early arrival of the netlist.
 
-The views were checked on the second pass's final database with sign-off's SPEF, the models written by ``flow/handoff/timing_model.tcl`` of ``efdaf3c`` and the check run by hand with the same database, constraints and SPEF.
+The views were written by ``make handoff`` from the final database, with sign-off's SPEF (``HANDOFF_SPEF``), and ``make handoff-check`` compared them with the same database, constraints and SPEF (run record "Fifth pass", "Third sign-off run").
 Largest difference between model and netlist, in ps:
 
 .. list-table::
@@ -326,38 +335,34 @@ Largest difference between model and netlist, in ps:
      - 0.0
      - 0.0
      - 0.0
-     - 14.7 (``scan_out[13]``)
-     - 222.6 (``tap_tready``)
+     - 14.7 (``est_tdata[114]``)
+     - 262.3 (``tap_tready``)
    * - TT
      - 0.0
      - 0.0
      - 0.0
-     - 9.6 (``scan_out[13]``)
-     - 191.7 (``tap_tready``)
+     - 9.6 (``scan_out[15]``)
+     - 212.6 (``tap_tready``)
    * - FF
      - 0.0
      - 0.0
      - 0.0
-     - 6.7 (``scan_out[5]``)
-     - 171.5 (``tap_tready``)
+     - 6.8 (``scan_out[15]``)
+     - 181.0 (``tap_tready``)
 
 The check fails at every corner on the outputs, and the top must allow for both causes until the model changes:
 
-* The models carry none of the SDC's derates. Their setup, hold and insertion arcs equal the netlist timed without derates, but the clock-to-output arcs lie 1 to 15 ps above it (pessimistic for setup at the neighbour), for a reason not yet found. A model written with the derates taken out first is the same file. The top therefore has to derate the model as it derates its own cells, the setup and hold arcs included.
-* An output has one arc, the late arrival. At FF its earliest change comes 7 to 18 ps sooner for most outputs, and 43 to 166 ps sooner for ``re_tready``, ``tap_tready``, ``est_tvalid`` and ``apb_pready``. These four are gated by the synchronized resets, so their earliest and latest changes start at different registers, the port's own flop and the reset synchronizer (at SS the latest change of ``tap_tready`` starts at the core reset synchronizer and its earliest at its own flop). The top's hold check at the neighbours is optimistic by that much.
+* The clock-to-output arcs lie up to 15 ps above the netlist's latest change (pessimistic for setup at the neighbour), for a reason not yet found.
+* An output has one arc, the late arrival. The earliest change of ``re_tready``, ``tap_tready``, ``est_tvalid`` and ``apb_pready`` comes much sooner, because these are gated by the synchronized resets, so their earliest and latest changes start at different registers. The top's hold check at the neighbours is optimistic by up to the figures above.
 
-A model with one setup arc scaled by 1.1 (``apb_pwdata[0]``, 216.1 to 237.7 ps) fails the setup class by 21.6 ps, where the written model passes with 0.0 ps.
-
-``make handoff`` itself has not been run on this database.
-With ``flow/handoff/timing_model.tcl`` of ``efdaf3c`` each of the three sessions wrote a complete model and then exited with an error (``invalid command name "g_model"``), which would fail its recipe.
-With that of ``fd8b330`` the three sessions exit cleanly and write the same three models.
+A model with one setup arc scaled by 1.1 (``apb_pwdata[0]``, 216.1 to 237.7 ps) fails the setup class by 21.6 ps, where the written model passes with 0.0 ps (second pass's views).
 
 Estimates
 ---------
 
 These figures rest on estimates or assumptions and will change with better data:
 
-* The macro views are the kit's fakeram abstracts. Their timing is typical only and derated by 10%, and their area, pin places and clock energy (1.345 pJ per edge) come from the abstracts. Grid timing, hold buffering and the core size rest on them.
+* The macro views are the kit's fakeram abstracts. Their timing is typical only and derated per corner from the kit's flip-flop and buffer tables (specification, Macro derates), and their area, pin places and clock energy (1.345 pJ per edge) come from the abstracts. Grid timing, hold buffering and the core size rest on them.
 * Macro power is the specification's estimates (3.5 mW per 2048x39, 2.5 mW per 256x128, 1.0 mW per 256x32, 28 mW in all) on top of each macro's Liberty power, with each macro's clock gated by its access enable. The power, the IR figures and the IR maps rest on them.
 * The power is that of the workload, which at two lanes takes ingress in at most two cycles of three, not every cycle.
 * For IR analysis each bump is a set of feed points on its net's M9 straps under a 20 um square pad. The real pad and its via stack are the top's to confirm.

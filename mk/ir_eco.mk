@@ -11,6 +11,8 @@ IR_ECO_GDS := $(IR_ECO)/prse_ir_eco.gds
 IR_ECO_ONLY ?=
 IR_ECO_JOBS ?= 4
 IR_ECO_SYNTH ?= $(RESULTS)/1_2_yosys.v
+# The maps need Matplotlib; give the Python that has it when the first on PATH has not.
+IR_MAP_PYTHON ?= python3
 
 .PHONY: ir-eco ir-eco-signoff
 ir-eco: $(IR_ECO_ODB) $(IR_ECO_GDS)
@@ -23,7 +25,7 @@ $(IR_ECO)/spots.tsv: $(IR_ECO_START) $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)
 	@mkdir -p $(@D)
 	SPOT_DATABASE=$(IR_ECO_START) SPOT_VOLTAGES=$(IR_ECO_MAP) SPOT_POWER=$(wildcard $(IR_ECO_POWER)) SPOT_COUNT=$(IR_ECO_SPOTS) \
 	  SPOT_OUTPUT=$@ $(OPENROAD) eco/ir/hot_spots.tcl
-	python3 flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "before the IR ECO: " \
+	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "before the IR ECO: " \
 	  --output $(IR_ECO)/maps_before $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)/VSS.voltage.csv
 
 $(IR_ECO_ODB): $(IR_ECO)/spots.tsv eco/ir/straps.tcl
@@ -41,11 +43,11 @@ $(IR_ECO_GDS): $(IR_ECO_ODB)
 # measured on its IR map, and the maps. Every step runs, and the target fails if any did.
 ir-eco-signoff: $(IR_ECO_ODB) $(IR_ECO_GDS)
 	@status=0; \
-	signoff run signoff/prse_ir_eco.toml -j $(IR_ECO_JOBS) --out $(IR_ECO)/signoff $(if $(IR_ECO_ONLY),--only $(IR_ECO_ONLY)) \
+	signoff run signoff/prse_ir_eco.toml -j $(IR_ECO_JOBS) --record --out $(IR_ECO)/signoff $(if $(IR_ECO_ONLY),--only $(IR_ECO_ONLY)) \
 	  -D start_odb=$(IR_ECO_START) -D eco_odb=$(IR_ECO_ODB) -D eco_gds=$(IR_ECO_GDS) -D synth=$(IR_ECO_SYNTH) || status=1; \
 	SPOT_DATABASE=$(IR_ECO_ODB) SPOT_VOLTAGES=$(IR_ECO)/signoff/ir SPOT_WINDOWS=$(IR_ECO)/spots.tsv \
 	  SPOT_POWER=$$(ls $(IR_ECO)/signoff/power/instances.tsv 2>/dev/null) SPOT_OUTPUT=$(IR_ECO)/spots_after.tsv \
 	  $(OPENROAD) eco/ir/hot_spots.tcl || status=1; \
-	python3 flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "after the IR ECO: " \
+	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "after the IR ECO: " \
 	  --output $(IR_ECO)/maps_after $(IR_ECO)/signoff/ir/VDD.voltage.csv $(IR_ECO)/signoff/ir/VSS.voltage.csv || status=1; \
 	exit $$status

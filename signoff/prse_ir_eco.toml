@@ -27,12 +27,13 @@ keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "
 layers = ["M1", "V1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # TARGETS
-# Before the ECO the second pass read 1.514% on VDD and 1.522% on VSS at the workload's power, both
-# at the row ends of the channels between the estimate macros. The ties and bridges there are to
-# bring the worst pin under 1.25%.
+# Before the ECO the fifth pass's final database read 0.86% (5.99 mV) on VDD and 1.00% (7.00 mV) on
+# VSS at the workload's power, the worst pins of both at the leaf and level-4 clock buffers of the
+# north-east tap (runs/ir_eco.rst). The ties and bridges in the hot-spot windows are to bring the
+# worst pin under 0.95%, a twentieth off the worst drop.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.25
+max = 0.95
 
 # MODES
 [[mode]]
