@@ -259,3 +259,48 @@ Open
   bench groups, and no full ``signoff run signoff/prse_ir_eco.toml``.
 * Timing was not run again. The ECO adds supply shapes only and moves no signal wire, but the
   coupling of nearby signal wires changes slightly.
+
+IR ECO on the fifth pass's final database
+-----------------------------------------
+
+``make ir-eco`` and ``make ir-eco-signoff IR_ECO_JOBS=10 IR_MAP_PYTHON=/usr/bin/python3`` at
+``58b12e6`` ran on the final database of the third sign-off run (``fifth_pass.rst``), with that run's
+ir and power output as the map. The ten hot-spot windows all lie on VSS (7.00 to 5.90 mV); eight
+are centred on a level-4 or leaf clock buffer of the north-east tap (``clkbuf_4_13``, ``clkload136``,
+``clkbuf_4_0``, ``clkload124``, ``clkbuf_4_10``, ``clkbuf_leaf_78``, ``clkbuf_leaf_68``,
+``clkbuf_leaf_91``), the others on a lane-1 flop and a lane-0 cell (``spots.rpt`` in the ECO folder).
+``straps.tcl`` tied 62 rail ends, bridged 1 and left 97 open.
+
+The ECO's own sign-off run (22 minutes):
+
+::
+
+   PASS  frozen       19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  rtl          6 of 7 items passed      (random: the same 99 cycle-0 differences)
+   FAIL  goals        3 of 4 items passed
+           fail ir_drop_pct: 1.0004 (at most 0.95)
+   SIGNOFF FAIL prse_ir_eco (not signed off): 27 passed; failed: rtl, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other group passes, timing included (setup +4.3 ps, hold +3.6 ps, the same as before the
+ECO). The worst pins did not move: 5.99 mV on VDD and 7.00 mV on VSS before and after. Of the ten
+windows, only window 5 (from 6.45 to 5.53 mV) and window 3 (from 6.72 to 6.64 mV) gained; the
+worst pins sit in the middle of rows under the tap's BUFx24 and BUFx12 buffers, 18 to 30 uW each,
+not at the rail ends that the ties and bridges reach. The maps after the ECO are
+``fifth_pass/VDD.ir_eco.png`` and ``fifth_pass/VSS.ir_eco.png``. The ECO's target of 0.95% is
+missed (one attempt); clearing these spots needs the clock buffers spread or an M5 pair over those
+rows, which the frozen base grid and clock tree bar here. The hand-off views come from the final
+database without the ECO.
+
+A first ``ir-eco-signoff`` run had ``/usr/bin`` first on ``PATH`` (for Matplotlib) and so ran the
+bench with Debian's Verilator 5.032 and Icarus 12 instead of the machine's Verilator 5.046 and
+Icarus 13: ``workload`` (8,203 ingress stall cycles against at most 8,192), ``grid_errors`` and
+``registers`` (a wrong estimate at occasion 4, tone 3, and an uncorrectable count of 0x91 against
+0x92) failed there, and the groups that use the workload run could not run. With the machine's
+tools the same bench passes 13 of 13. The difference between the simulator versions was not
+looked into and is listed as open.
+

@@ -20,3 +20,24 @@ prse,setup_slack_ns,0.004309
 prse,synth_cells,96604
 prse,timed_endpoints,50653
 prse,wire_length_um,590677
+prse_ir_eco,bench_cycles,40790
+prse_ir_eco,bench_ingress_stall_cycles,5887
+prse_ir_eco,bench_lanes,2
+prse_ir_eco,bench_steady_from_ns,17598
+prse_ir_eco,bench_steady_to_ns,34942
+prse_ir_eco,bench_tones_per_kcycle,83.333
+prse_ir_eco,bench_workload_obs,8
+prse_ir_eco,cell_area_um2,13674.6
+prse_ir_eco,core_area_um2,63857.8
+prse_ir_eco,die_area_um2,66322.7
+prse_ir_eco,excepted_endpoints,4558
+prse_ir_eco,exceptions,17
+prse_ir_eco,hold_slack_ns,0.003588
+prse_ir_eco,lane_rate_ratio,0.999996
+prse_ir_eco,max_delays_ns,0.941
+prse_ir_eco,period_ns,0.941
+prse_ir_eco,power_mw,69.4746
+prse_ir_eco,setup_slack_ns,0.004309
+prse_ir_eco,synth_cells,96604
+prse_ir_eco,timed_endpoints,50653
+prse_ir_eco,wire_length_um,590677

@@ -89,8 +89,14 @@ Not done:
 
 - The release run (`make signoff` from a clean checkout) has not been made; a rebuild takes about
   three hours here, of which two are detailed routes.
-- The IR hot-spot ECO (`make ir-eco`) ran on the final database (`runs/ir_eco.rst`); the hand-off
-  views come from the final database without it, and the crowded clock buffers were not spread.
+- The IR hot-spot ECO (`make ir-eco`, `make ir-eco-signoff`) ran on the final database
+  (`runs/ir_eco.rst`): its sign-off passes every group but rtl (the same `tool:` item) and its own
+  target, 0.95%, which it misses at 1.00%. Its ties reach rail ends, and the worst pins sit mid-row
+  under the north-east tap's clock buffers, which were not spread. The hand-off views come from the
+  final database without it.
+- With Debian's Verilator 5.032 and Icarus 12 (`/usr/bin`) first on `PATH`, three bench runs fail
+  (`workload`, `grid_errors`, `registers`); with the machine's Verilator 5.046 and Icarus 13 all 13
+  items pass. The cause was not looked into.
 
 ## Use
 
