@@ -254,6 +254,8 @@ at SS with 67.3 ps of skew.
 Fifth pass
 ----------
 
-The two sign-off runs on the fifth pass's database, after the post-route ECO, are recorded in
-``fifth_pass.rst`` (19 and 21 groups pass). ``runs/signoff.csv`` holds the second run's figures
-(``--record``).
+The sign-off runs on the fifth pass's databases after the post-route ECO are recorded in
+``fifth_pass.rst``: 19 and 21 groups pass on the first ECO's database, 26 on the present ECO's
+before its trim, and 27 (SIGNOFF OPEN, only the rtl ``tool:`` row) on the final database.
+``runs/signoff.csv`` holds that last run's figures under ``prse`` and the IR ECO's run
+(``ir_eco.rst``) under ``prse_ir_eco`` (``--record``).
