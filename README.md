@@ -63,8 +63,10 @@ Closed:
   double spacing, leaf clusters, gates on their own feeds).
 - The flow repeats: rebuilt from an empty folder, the fifth pass gave the fourth pass's figures
   through detailed route (no violation after seven iterations, 47 minutes with 12 threads).
-- The post-route ECO runs inside `make final` and passes its own check: setup at SS from -2.7 to
-  +4.3 ps, hold at FF from -10.4 to +3.6 ps, typical hold and clock-pin slew mended, SLVT at 1.97%.
+- The post-route ECO passes its own check: setup at SS from -2.7 to +4.3 ps, hold at FF from -10.4
+  to +3.6 ps, typical hold and clock-pin slew mended, SLVT at 1.97%. `make final` ran its repair and
+  route; its Vt trim, written meanwhile, and last measurement ran by hand with make's commands, so
+  one `make final` through the whole committed ECO is still to be made.
 - Sign-off on the final database: every group passes (slack, clocks, electrical, routing, drc,
   lvs, grid, ir, power, gatesim, mutants and the rest) except the rtl check's random item.
 - Own checks on the final database: utilization and outline, SLVT share, clock insertion and skew
