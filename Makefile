@@ -33,6 +33,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 
+# Detailed routing, the post-route ECO and the final stage run alone on ROUTE_THREADS. The flow
+# repeats exactly at a fixed thread count for each stage: 8 up to global route and 12 after it
+# made the fourth and fifth passes' figures. THREADS=N on the command line sets every stage.
+ROUTE_THREADS ?= 12
+
 # KEYS
 # Each stage has a key file that lists the checksums of its own inputs and the
 # settings given here. The file is rewritten only when that content changes, so
@@ -107,6 +112,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 include mk/eco.mk
 
 final: $(RESULTS)/6_final.odb
+$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb: private THREADS = $(ROUTE_THREADS)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
 	$(ORFS) do-finish do-gds
 
@@ -121,11 +127,16 @@ core-size: $(RESULTS)/1_synth.odb
 
 # Global placement is not legal yet, so the keep-out and legality checks wait
 # for the detailed placement (LEGAL=1).
+# CHECK_STAGE=final judges a routed database's utilization against the target itself.
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 LEGAL ?= 1
+CHECK_STAGE ?= placed
+# Logs of the checks that run on more than one database carry CHECK_TAG in their names.
+CHECK_TAG ?=
 check-placed: $(CHECK_ODB)
-	PRSE_ROOT=$(ROOT) PRSE_ODB=$(CHECK_ODB) PRSE_LEGAL=$(LEGAL) $(OPENROAD) flow/check_placed.tcl \
-	  2>&1 | tee $(LOGS)/check_placed.log; exit $${PIPESTATUS[0]}
+	@mkdir -p $(LOGS)
+	PRSE_ROOT=$(ROOT) PRSE_ODB=$(CHECK_ODB) PRSE_LEGAL=$(LEGAL) PRSE_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/check_placed.tcl \
+	  2>&1 | tee $(LOGS)/check_placed$(CHECK_TAG).log; exit $${PIPESTATUS[0]}
 
 ci-flow: place-global
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(RESULTS)/3_3_place_gp.odb LEGAL=0
@@ -141,7 +152,7 @@ early-ir: $(RESULTS)/2_floorplan.odb signoff/prse_bumps.toml
 	  --output $(WORK_PATH)/early_ir $(WORK_PATH)/early_ir/VDD.voltage.csv $(WORK_PATH)/early_ir/VSS.voltage.csv
 
 ir-maps:
-	python3 flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "signoff: " \
+	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "signoff: " \
 	  --output $(WORK_PATH)/ir_maps build/signoff/prse/ir/VDD.voltage.csv build/signoff/prse/ir/VSS.voltage.csv
 
 # OWN CHECKS AND PICTURES
@@ -169,8 +180,8 @@ clock-check: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
 	@status=0; for corner in ss tt ff; do \
 	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CHECK_ODB) CLOCK_SDC=flow/prse_func.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
-	    timeout 1800 $(OPENROAD) flow/checks/clock_tree.tcl > $(LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
-	  grep '^clock_tree:' $(LOGS)/clock_tree_$$corner.log; \
+	    timeout 1800 $(OPENROAD) flow/checks/clock_tree.tcl > $(LOGS)/clock_tree_$$corner$(CHECK_TAG).log 2>&1 || status=1; \
+	  grep '^clock_tree:' $(LOGS)/clock_tree_$$corner$(CHECK_TAG).log; \
 	done; exit $$status
 
 # STREAM PORTS AGAINST THE NEIGHBOURS' CLOCK
@@ -181,9 +192,9 @@ stream-ports: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
 	@status=0; for corner in ss tt ff; do \
 	  STREAM_CORNER=$$corner STREAM_DATABASE=$(CHECK_ODB) STREAM_SDC=flow/prse_func.sdc STREAM_SPEF=$(STREAM_SPEF) \
-	    STREAM_MEAN_FILE=$(LOGS)/stream_ports_ss_mean.txt \
-	    timeout 1800 $(OPENROAD) flow/checks/stream_ports.tcl > $(LOGS)/stream_ports_$$corner.log 2>&1 || status=1; \
-	  grep '^stream_ports:' $(LOGS)/stream_ports_$$corner.log; \
+	    STREAM_MEAN_FILE=$(LOGS)/stream_ports_ss_mean$(CHECK_TAG).txt \
+	    timeout 1800 $(OPENROAD) flow/checks/stream_ports.tcl > $(LOGS)/stream_ports_$$corner$(CHECK_TAG).log 2>&1 || status=1; \
+	  grep '^stream_ports:' $(LOGS)/stream_ports_$$corner$(CHECK_TAG).log; \
 	done; exit $$status
 
 # SIMULATION CHECKS
@@ -219,39 +230,84 @@ test-sources:
 	$(MAKE) --no-print-directory four-state
 
 # SIGN-OFF
-# Everything from the RTL to GDS, then the sign-off command and the project's own
-# checks on the final database. Every step runs, and the target fails if any did.
-.PHONY: signoff
+# Everything from the RTL to GDS, then two lines side by side:
+#  - the block: the sign-off command on the final database; with its parasitics, the clock and
+#    stream-port checks, beside the IR hot-spot ECO on its IR map and the ECO's own sign-off; then,
+#    with the ECO's parasitics, the same checks of the ECO's database beside the hand-off views
+#    written from it and their check;
+#  - the project's own checks on the final database and netlist that need no parasitics.
+# Every step runs, and the target fails if any did. Each background pair writes a log under LOGS.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SPEF = $(ROOT)/build/signoff/prse/parasitics/SS.spef
+IR_ECO_SPEF = $(IR_ECO)/signoff/parasitics/SS.spef
+.PHONY: signoff signoff-block signoff-own
 signoff: $(FINAL_ODB)
-	@status=0; \
-	signoff run signoff/prse.toml || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-block signoff-own
+
+signoff-block: $(FINAL_ODB)
+	@mkdir -p $(LOGS); status=0; \
+	signoff run signoff/prse.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	{ s=0; \
+	  $(MAKE) --no-print-directory clock-check CHECK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF) THREADS=4 || s=1; \
+	  $(MAKE) --no-print-directory stream-ports CHECK_ODB=$(FINAL_ODB) STREAM_SPEF=$(SIGNOFF_SPEF) THREADS=4 || s=1; \
+	  exit $$s; } > $(LOGS)/signoff_ports_final.log 2>&1 & ports=$$!; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory ir-eco || status=1; \
+	$(MAKE) --no-print-directory ir-eco-signoff IR_ECO_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	wait $$ports || status=1; cat $(LOGS)/signoff_ports_final.log; \
+	{ s=0; \
+	  $(MAKE) --no-print-directory clock-check CHECK_ODB=$(IR_ECO_ODB) CLOCK_SPEF=$(IR_ECO_SPEF) CHECK_TAG=_ir_eco THREADS=4 || s=1; \
+	  $(MAKE) --no-print-directory stream-ports CHECK_ODB=$(IR_ECO_ODB) STREAM_SPEF=$(IR_ECO_SPEF) CHECK_TAG=_ir_eco THREADS=4 || s=1; \
+	  $(MAKE) --no-print-directory vt-share CHECK_ODB=$(IR_ECO_ODB) THREADS=4 || s=1; \
+	  exit $$s; } > $(LOGS)/signoff_ports_ir_eco.log 2>&1 & ports=$$!; \
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(IR_ECO_ODB) HANDOFF_GDS=$(IR_ECO_GDS) HANDOFF_IR=$(IR_ECO)/signoff/ir \
+	  HANDOFF_SPEF=$(IR_ECO_SPEF) THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_ODB=$(IR_ECO_ODB) HANDOFF_GDS=$(IR_ECO_GDS) HANDOFF_IR=$(IR_ECO)/signoff/ir \
+	  HANDOFF_SPEF=$(IR_ECO_SPEF) THREADS=4 || status=1; \
+	wait $$ports || status=1; cat $(LOGS)/signoff_ports_ir_eco.log; \
+	exit $$status
+
+signoff-own: $(FINAL_ODB)
+	@status=0; \
 	$(MAKE) --no-print-directory layout-png || status=1; \
-	$(MAKE) --no-print-directory clock-check CHECK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory stream-ports CHECK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(FINAL_ODB) CHECK_STAGE=final CHECK_TAG=_final THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory dispatch-products NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
 # The Liberty views are written one corner a session, from the constraints
 # without the driving cell, which write_timing_model would add to every arc.
 # HANDOFF_SPEF=FILE replaces the extraction with sign-off's parasitics.
+# HANDOFF_ODB and HANDOFF_GDS give another database than the final one (make signoff gives the
+# IR ECO's).
 HANDOFF := $(WORK_PATH)/handoff
 HANDOFF_SDC := $(WORK_PATH)/objects/asap7/prse/base/prse_views.sdc
 HANDOFF_SPEF ?=
+HANDOFF_ODB ?= $(FINAL_ODB)
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+# The IR map data: sign-off's ir output of the same database (make signoff gives the ECO's).
+HANDOFF_IR ?= build/signoff/prse/ir
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
-  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef)
+  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef) \
+  $(foreach net,VDD VSS,$(HANDOFF)/ir/$(net).voltage.csv $(HANDOFF)/ir/$(net).ir.png)
+
+# Each pin's static voltage at the workload's power, TT, fed at the bumps, and its map.
+$(HANDOFF)/ir/%.voltage.csv: $(HANDOFF_IR)/%.voltage.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ir/%.ir.png: $(HANDOFF)/ir/%.voltage.csv flow/scripts/ir_map.py
+	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "hand-off: " --output $(@D) $<
 
 $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
 
-$(HANDOFF)/prse.gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/prse.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -259,11 +315,11 @@ $(HANDOFF)/prse.sdc: $(RESULTS)/6_final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/prse.lef: $(RESULTS)/6_final.odb flow/handoff/abstract.tcl
+$(HANDOFF)/prse.lef: $(HANDOFF_ODB) flow/handoff/abstract.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DATABASE=$< HANDOFF_LEF=$@ $(OPENROAD) flow/handoff/abstract.tcl
 
-$(HANDOFF)/prse.v $(HANDOFF)/prse_pg.v &: $(RESULTS)/6_final.odb flow/handoff/netlist.tcl
+$(HANDOFF)/prse.v $(HANDOFF)/prse_pg.v &: $(HANDOFF_ODB) flow/handoff/netlist.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DATABASE=$< HANDOFF_DIR=$(@D) $(OPENROAD) flow/handoff/netlist.tcl
 
@@ -272,7 +328,7 @@ $(HANDOFF_SDC): flow/prse_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(RESULTS)/6_final.odb $(HANDOFF_SDC) flow/handoff/timing_model.tcl
+$(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(HANDOFF_ODB) $(HANDOFF_SDC) flow/handoff/timing_model.tcl
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF_CORNER=$* HANDOFF_DATABASE=$< HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  $(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log; exit $${PIPESTATUS[0]}

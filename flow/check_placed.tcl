@@ -91,9 +91,21 @@ set core_area [expr { $core_width * $core_height }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set target [setting floorplan.mk PRSE_UTILIZATION]
 set growth [setting floorplan.mk PRSE_UTILIZATION_GROWTH]
-check "utilization" [expr { $utilization <= $target && $utilization >= $target - $growth }] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2); the tree and hold repair are to bring it to %s%%" \
-    $utilization $cell_area $macro_area $target]
+# A placed design (PRSE_STAGE=placed) is judged before the tree and hold repair, which are to bring
+# it up to the target; a routed one (PRSE_STAGE=final) against the target itself, with the same
+# tolerance of one point as make utilization.
+set stage [expr { [info exists ::env(PRSE_STAGE)] ? $::env(PRSE_STAGE) : "placed" }]
+if { $stage eq "placed" } {
+  check "utilization" [expr { $utilization <= $target && $utilization >= $target - $growth }] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2); the tree and hold repair are to bring it to %s%%" \
+      $utilization $cell_area $macro_area $target]
+} elseif { $stage eq "final" } {
+  check "utilization" [expr { abs($utilization - $target) <= 1.0 }] \
+    [format "%.2f%% (cells %.0f um2, macros %.0f um2) against %s%% +- 1 when routed" \
+      $utilization $cell_area $macro_area $target]
+} else {
+  error "PRSE_STAGE must be placed or final, not $stage"
+}
 
 # The specification allows SLVT on 35% of the cells at most.
 set vt_count [dict create L 0 R 0 SL 0]
