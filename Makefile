@@ -231,41 +231,23 @@ test-sources:
 
 # SIGN-OFF
 # Everything from the RTL to GDS, then two lines side by side:
-#  - the block: the sign-off command on the final database; with its parasitics, the clock and
-#    stream-port checks, beside the IR hot-spot ECO on its IR map and the ECO's own sign-off; then,
-#    with the ECO's parasitics, the same checks of the ECO's database beside the hand-off views
-#    written from it and their check;
+#  - the block (flow/scripts/signoff_block.sh): the sign-off command on the final database; with its
+#    parasitics, the clock and stream-port checks, beside the IR hot-spot ECO on its IR map; the
+#    ECO's own sign-off beside the hand-off views written from the ECO's database, their check, and
+#    the clock and stream-port checks of that database with the views' extraction;
 #  - the project's own checks on the final database and netlist that need no parasitics.
-# Every step runs, and the target fails if any did. Each background pair writes a log under LOGS.
+# Every step runs, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SPEF = $(ROOT)/build/signoff/prse/parasitics/SS.spef
-IR_ECO_SPEF = $(IR_ECO)/signoff/parasitics/SS.spef
 .PHONY: signoff signoff-block signoff-own
 signoff: $(FINAL_ODB)
 	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-block signoff-own
 
 signoff-block: $(FINAL_ODB)
-	@mkdir -p $(LOGS); status=0; \
-	signoff run signoff/prse.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	{ s=0; \
-	  $(MAKE) --no-print-directory clock-check CHECK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF) THREADS=4 || s=1; \
-	  $(MAKE) --no-print-directory stream-ports CHECK_ODB=$(FINAL_ODB) STREAM_SPEF=$(SIGNOFF_SPEF) THREADS=4 || s=1; \
-	  exit $$s; } > $(LOGS)/signoff_ports_final.log 2>&1 & ports=$$!; \
-	$(MAKE) --no-print-directory ir-maps || status=1; \
-	$(MAKE) --no-print-directory ir-eco || status=1; \
-	$(MAKE) --no-print-directory ir-eco-signoff IR_ECO_JOBS=$(SIGNOFF_JOBS) || status=1; \
-	wait $$ports || status=1; cat $(LOGS)/signoff_ports_final.log; \
-	{ s=0; \
-	  $(MAKE) --no-print-directory clock-check CHECK_ODB=$(IR_ECO_ODB) CLOCK_SPEF=$(IR_ECO_SPEF) CHECK_TAG=_ir_eco THREADS=4 || s=1; \
-	  $(MAKE) --no-print-directory stream-ports CHECK_ODB=$(IR_ECO_ODB) STREAM_SPEF=$(IR_ECO_SPEF) CHECK_TAG=_ir_eco THREADS=4 || s=1; \
-	  $(MAKE) --no-print-directory vt-share CHECK_ODB=$(IR_ECO_ODB) THREADS=4 || s=1; \
-	  exit $$s; } > $(LOGS)/signoff_ports_ir_eco.log 2>&1 & ports=$$!; \
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(IR_ECO_ODB) HANDOFF_GDS=$(IR_ECO_GDS) HANDOFF_IR=$(IR_ECO)/signoff/ir \
-	  HANDOFF_SPEF=$(IR_ECO_SPEF) THREADS=4 || status=1; \
-	$(MAKE) --no-print-directory handoff-check HANDOFF_ODB=$(IR_ECO_ODB) HANDOFF_GDS=$(IR_ECO_GDS) HANDOFF_IR=$(IR_ECO)/signoff/ir \
-	  HANDOFF_SPEF=$(IR_ECO_SPEF) THREADS=4 || status=1; \
-	wait $$ports || status=1; cat $(LOGS)/signoff_ports_ir_eco.log; \
-	exit $$status
+	@mkdir -p $(LOGS)
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) LOGS=$(LOGS) FINAL_ODB=$(FINAL_ODB) IR_ECO_ODB=$(IR_ECO_ODB) \
+	  IR_ECO_GDS=$(IR_ECO_GDS) IR_ECO=$(IR_ECO) SIGNOFF_SPEF=$(SIGNOFF_SPEF) HANDOFF=$(HANDOFF) \
+	  flow/scripts/signoff_block.sh
 
 signoff-own: $(FINAL_ODB)
 	@status=0; \
@@ -293,9 +275,10 @@ HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_IR ?= build/signoff/prse/ir
 
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
-  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef) \
-  $(foreach net,VDD VSS,$(HANDOFF)/ir/$(net).voltage.csv $(HANDOFF)/ir/$(net).ir.png)
+.PHONY: handoff-views
+handoff: handoff-views $(foreach net,VDD VSS,$(HANDOFF)/ir/$(net).voltage.csv $(HANDOFF)/ir/$(net).ir.png)
+handoff-views: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
+  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef)
 
 # Each pin's static voltage at the workload's power, TT, fed at the bumps, and its map.
 $(HANDOFF)/ir/%.voltage.csv: $(HANDOFF_IR)/%.voltage.csv

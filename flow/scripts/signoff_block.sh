@@ -1,0 +1,44 @@
+#!/bin/bash
+# The block's line of make signoff (see the Makefile). Every step runs, and the script fails if any
+# did. MAKE, SIGNOFF_JOBS, LOGS, FINAL_ODB, IR_ECO_ODB, IR_ECO_GDS, IR_ECO, SIGNOFF_SPEF and HANDOFF
+# come from make.
+set -u
+status=0
+step() { "$@" || status=1; }
+make_() { $MAKE --no-print-directory "$@"; }
+
+# 1. The sign-off command on the final database.
+step signoff run signoff/prse.toml -j "$SIGNOFF_JOBS" --record
+
+# 2. With its parasitics, clock and stream-port checks of the final database, beside the IR ECO.
+{ s=0
+  make_ clock-check CHECK_ODB="$FINAL_ODB" CLOCK_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
+  make_ stream-ports CHECK_ODB="$FINAL_ODB" STREAM_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
+  exit $s; } > "$LOGS/signoff_ports_final.log" 2>&1 &
+ports_final=$!
+step make_ ir-maps
+step make_ ir-eco
+
+# 3. The ECO's own sign-off, beside the hand-off views written from the ECO's database (their own
+#    extraction) and, with that extraction, the ECO database's clock and stream-port checks.
+make_ ir-eco-signoff IR_ECO_JOBS="$SIGNOFF_JOBS" > "$LOGS/signoff_ir_eco.log" 2>&1 &
+eco_signoff=$!
+views="HANDOFF_ODB=$IR_ECO_ODB HANDOFF_GDS=$IR_ECO_GDS HANDOFF_IR=$IR_ECO/signoff/ir"
+step make_ -j3 handoff-views $views THREADS=3
+{ s=0
+  make_ clock-check CHECK_ODB="$IR_ECO_ODB" CLOCK_SPEF="$HANDOFF/prse_SS.spef" CHECK_TAG=_ir_eco THREADS=3 || s=1
+  make_ stream-ports CHECK_ODB="$IR_ECO_ODB" STREAM_SPEF="$HANDOFF/prse_SS.spef" CHECK_TAG=_ir_eco THREADS=3 || s=1
+  make_ vt-share CHECK_ODB="$IR_ECO_ODB" THREADS=3 || s=1
+  exit $s; } > "$LOGS/signoff_ports_ir_eco.log" 2>&1 &
+ports_eco=$!
+step make_ handoff-check $views THREADS=3
+
+# 4. The IR maps of the ECO's sign-off join the views.
+wait $eco_signoff || status=1
+cat "$LOGS/signoff_ir_eco.log"
+step make_ handoff $views THREADS=3
+wait $ports_final || status=1
+cat "$LOGS/signoff_ports_final.log"
+wait $ports_eco || status=1
+cat "$LOGS/signoff_ports_ir_eco.log"
+exit $status
