@@ -55,11 +55,14 @@ CTS_INPUTS = flow/cts.mk flow/setup.tcl flow/clock.tcl flow/eco.tcl $(SDC_INPUTS
 ROUTE_INPUTS = flow/route.mk
 FINAL_INPUTS = flow/route.mk flow/hooks/pre_final_report.tcl
 
+# Each make writes its own temporary file, and the key is replaced by a rename, so that makes that
+# run side by side (make signoff runs several) never read a key half written: a shared temporary
+# file once made two of them see changed inputs and start the flow again.
 define key_rule
 $(KEYS)/$(1).key: FORCE
 	@mkdir -p $(KEYS)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2); echo "$(3)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call key_rule,synth,$(SYNTH_INPUTS),$(RTL) | $(SYNTH_DONT_USE) | $(FLOW_HOME)))

@@ -279,7 +279,7 @@ The maps ``runs/fifth_pass/VDD.ir.png`` and ``VSS.ir.png`` (``make ir-maps``, wi
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/prse/handoff`` from the final database (``make final``).
+``make handoff`` writes every view into ``build/prse/handoff`` from the final database (``make final``), or from another database given as ``HANDOFF_ODB`` and ``HANDOFF_GDS``; ``make signoff`` gives the IR ECO's database, which differs from the final one only in supply shapes on M2 to M4.
 Each view can be remade alone by its file name as the make target.
 
 .. list-table::
@@ -290,7 +290,7 @@ Each view can be remade alone by its file name as the make target.
      - made by
    * - GDS
      - ``prse.gds``, the routed block with the fakeram macros as empty cells to be replaced by the memories' own layouts
-     - copied from ``make final``
+     - copied from ``make final``, or the IR ECO's stream
    * - LEF
      - ``prse.lef``, the abstract with the signal pins on their edges, every layer that holds a shape obstructed over the whole block, and the supply pins on the M9 straps
      - ``flow/handoff/abstract.tcl``
@@ -307,8 +307,8 @@ Each view can be remade alone by its file name as the make target.
      - ``prse_SS.spef``, ``prse_TT.spef``, ``prse_FF.spef``, the routed parasitics, the same in each file because ASAP7 has one set of extraction rules
      - extracted in the timing-model session, or sign-off's SPEF with ``HANDOFF_SPEF=FILE``
    * - IR maps
-     - static drop of VDD and VSS at the workload's power
-     - ``make ir-maps``, from sign-off's ir output
+     - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, each pin's static voltage at the workload's power, TT, fed at the bumps, and their maps ``ir/VDD.ir.png`` and ``ir/VSS.ir.png``
+     - copied from sign-off's ir output of the same database (``HANDOFF_IR``), maps by ``flow/scripts/ir_map.py``
 
 The Liberty views are written one corner per session, because with several corners loaded the fast view takes the slow clock-to-output and hides hold at the top.
 They are written from the ``func`` constraints without the driving cell on the inputs, because the driving cell would add about 25 ps to every arc, and with the clock's source latency set to zero, so that each arc counts from the ``clk`` or ``pclk`` pin.
@@ -319,7 +319,7 @@ It fails when any arc differs by more than 5 ps, about a quarter of the third pa
 The final database's least stream-port slack with extracted parasitics is 11.1 ps, so a tighter tolerance may follow.
 An output has only one clock-to-output arc, which the top uses for setup and for hold, so each output arc is held against both the late and the early arrival of the netlist.
 
-The views were written by ``make handoff`` from the final database, with sign-off's SPEF (``HANDOFF_SPEF``), and ``make handoff-check`` compared them with the same database, constraints and SPEF (run record "Fifth pass", "Third sign-off run").
+The views were written by ``make handoff`` from the final database, with sign-off's SPEF (``HANDOFF_SPEF``), and ``make handoff-check`` compared them with the same database, constraints and SPEF (run record "Fifth pass", "Third sign-off run"). In the release run (run record "Release run") the views were written from the IR ECO's database with their own extraction, and ``make handoff-check`` gave the same largest differences at SS, TT and FF.
 Largest difference between model and netlist, in ps:
 
 .. list-table::

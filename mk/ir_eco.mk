@@ -11,6 +11,8 @@ IR_ECO_GDS := $(IR_ECO)/prse_ir_eco.gds
 IR_ECO_ONLY ?=
 IR_ECO_JOBS ?= 4
 IR_ECO_SYNTH ?= $(RESULTS)/1_2_yosys.v
+# IR_ECO_SHUNTS=1 adds the mid-row shunts beside each window's worst pin (eco/ir/straps.tcl).
+IR_ECO_SHUNTS ?= 0
 # The maps need Matplotlib; give the Python that has it when the first on PATH has not.
 IR_MAP_PYTHON ?= python3
 
@@ -29,7 +31,7 @@ $(IR_ECO)/spots.tsv: $(IR_ECO_START) $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)
 	  --output $(IR_ECO)/maps_before $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)/VSS.voltage.csv
 
 $(IR_ECO_ODB): $(IR_ECO)/spots.tsv eco/ir/straps.tcl
-	ECO_DATABASE=$(IR_ECO_START) ECO_SPOTS=$< ECO_OUTPUT=$@ $(OPENROAD) eco/ir/straps.tcl 2>&1 | tee $(IR_ECO)/straps.out; \
+	ECO_DATABASE=$(IR_ECO_START) ECO_SPOTS=$< ECO_OUTPUT=$@ ECO_SHUNTS=$(IR_ECO_SHUNTS) $(OPENROAD) eco/ir/straps.tcl 2>&1 | tee $(IR_ECO)/straps.out; \
 	  exit $${PIPESTATUS[0]}
 
 # The stream is written by the flow's own GDS step, from a results folder that holds only the ECO's DEF.

@@ -318,3 +318,23 @@ tree the clocks are ideal.
      - routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core
      - ``fifth_pass.rst``
+   * - IR ECO, second attempt (mid-row shunts), fifth pass
+     - working tree on ``9c9ba34``, ``ECO_SHUNTS=1``; only the ir group
+     - 1 M4 shunt and 52 M3 bridges; none fitted at the worst pin, which stays at 7.00 mV (1.0004%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ``ir_eco.rst``
+   * - release run
+     - ``9c9ba34``, clean clone, empty build folder; stopped after its sign-off and IR ECO (key race), the rest by hand with make's targets
+     - RTL to GDS, sign-off SIGNOFF OPEN (rtl ``tool:`` row only), IR ECO and its sign-off, own checks, hand-off views
+     - +4.3 (func, SS)
+     - 0
+     - +3.6 (func and shift, FF)
+     - 0
+     - router 0 violations, routing, drc and lvs clean; ir 0.86% and 1.00%
+     - 54.06% of the core, 100,458 cells
+     - ``release.rst``

@@ -304,3 +304,65 @@ Icarus 13: ``workload`` (8,203 ingress stall cycles against at most 8,192), ``gr
 tools the same bench passes 13 of 13. The difference between the simulator versions was not
 looked into and is listed as open.
 
+
+Second attempt: mid-row shunts
+------------------------------
+
+Cause, read from sign-off's ``VSS.voltage.csv`` of the fifth pass's ECO database along the row of the
+worst pin (y = 157.14 um): the M5 VSS straps that cross the row (159.3 and 164.6 um, joined by the
+grid's stacks) already sit at 5.6 to 6.2 mV, and the drop rises only over the last 1.6 um of rail to
+7.00 mV at ``clkbuf_4_13__f_clk_tap_north_east_out`` (a BUFx24, 30 uW). The rails above and below, at
+the same x, read 5.5 mV. So about 6 mV of the 7.00 is in the frozen grid above the rails, and about
+1 mV is on the rail beside the buffer.
+
+``eco/ir/straps.tcl`` with ``ECO_SHUNTS=1`` (``make ir-eco IR_ECO_SHUNTS=1``) adds, beside each
+window's worst pin, an M4 shunt along the rail to the nearest stack on either side (the grid's own
+V2, M3 patch and V3 at the pin) and M3 bridges with the single ``VIA23`` to the rails of the same net
+0.54 um above and below, on every second free track within 1.5 um, with the ties' clearances. A first
+database had bridges past a rail's end near a macro halo, and sign-off's ir check stopped on
+``VSS is not in one piece``; the script now asks both rails to run 0.1 um past each via.
+
+On the fifth pass's final database it placed 1 M4 shunt and 52 M3 bridges. At the worst pin no
+shunt fitted: both M4 shunts and every bridge track within 1.5 um were blocked by signal wires on M3
+(``net18817``, ``g_lane[0].u_lane/_00357_``). The same held at windows 2, 6, 7 and 8, all in lane 0's
+rows. ``signoff run signoff/prse_ir_eco.toml --only ir -j 3`` on that database (its own ``--out``,
+572 s) passed the ir check, and the worst VSS pin per window (read from its ``VSS.voltage.csv``)
+changed as follows against the first attempt's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - worst pin
+     - first attempt
+     - with shunts
+   * - 0
+     - ``clkbuf_4_13__f_clk_tap_north_east_out``
+     - 7.00 mV
+     - 7.00 mV (no shunt fitted)
+   * - 1
+     - ``clkload136``
+     - 6.85
+     - 5.84 (17 bridges)
+   * - 2
+     - ``clkbuf_4_0__f_clk_tap_north_east_out``
+     - 6.73
+     - 6.73 (none fitted)
+   * - 3
+     - ``clkload124``
+     - 6.64
+     - 5.86 (5 bridges)
+   * - 4
+     - ``clkbuf_4_10__f_clk_tap_north_east_out``
+     - 6.58
+     - 6.37 (17 bridges)
+   * - 9
+     - ``g_lane[0].u_lane/_08133_``
+     - 5.90
+     - 5.86 (1 M4 shunt, 5 bridges)
+
+The worst pin of the block stays at 7.00 mV (1.0004%), so the ECO's target of 0.95% is missed a
+second time. Shunts stay off by default, since they cannot reach the worst pin. Only the ir group ran
+on the shunted database: no frozen, routing, drc or timing groups. The two attempts show that this
+spot needs either the buffer moved, which means a new route of its nets, or more grid above the
+rails, which the frozen base grid bars.

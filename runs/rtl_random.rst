@@ -161,3 +161,11 @@ RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...`
 37,668 compare points resting on the random runs. The run's ``rtl`` folder holds the same kinds of
 file as before (the AIGs, ``points.txt`` and the read logs) and still no start states, so the row
 stays.
+
+Tried a third time
+------------------
+
+``signoff run signoff/prse.toml --only rtl -j 3`` on the same final netlist, with signoff 1.6d again
+(its own ``--out``, 236 s) gave the same line: ``fail random: 99 differences from the RTL in 64
+random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...``, with 40 of 37,668 compare
+points resting on the random runs. The row stays, and ``make dispatch-products`` stands in.

@@ -392,6 +392,143 @@ foreach open_end $open_ends {
   puts $log [join [list $net_name [format %.3f [expr {$y / double($dbu)}]] $end [format %.3f [expr {$end_x / double($dbu)}]] - - "left open"] \t]
 }
 
+# SHUNTS
+# The worst pin of each window sits in the middle of a row, under a large clock buffer, 1 to 3 um from
+# the nearest strap stack of its net: the rail carries that buffer's current to the stack. Each window's
+# worst pin gets two kinds of shunt beside its rail, on the same net:
+#  - an M4 shunt along the rail from the pin to the M4 patch of the nearest stack on either side,
+#    joined to the rail at the pin by the grid's own V2, M3 patch and V3 (the stack without its V4);
+#  - M3 bridges from the rail to the next rails of its net above and below (0.54 um away), with the
+#    kit's single VIA23 at both rails, on every second free track within ECO_SHUNT_REACH of the pin
+#    (bridges on adjacent tracks would put their cuts at the minimum pitch).
+# The same clearances hold as for the ties; nothing is placed where they fail. ECO_SHUNTS=1 turns them on:
+# on the fifth pass's final database no shunt fitted beside the worst pin (runs/ir_eco.rst), so they are off.
+set shunts [expr {[info exists ::env(ECO_SHUNTS)] && $::env(ECO_SHUNTS) eq "1"}]
+set shunt_reach [expr {round(([info exists ::env(ECO_SHUNT_REACH)] ? $::env(ECO_SHUNT_REACH) : 1.5) * $dbu)}]
+set shunt_bridges 0
+set shunt_m4 0
+set m4 [$tech findLayer M4]
+set stream [open $::env(ECO_SPOTS)]
+set pins {}
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} continue
+  lassign [split $line \t] spot net_name - x y
+  lappend pins [list $spot $net_name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $stream
+foreach pin [expr {$shunts ? $pins : {}}] {
+  lassign $pin spot net_name pin_x pin_y
+  set net [$block findNet $net_name]
+  set rail {}
+  set straps {}
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails $box }
+      if {$layer eq "M5" && [$box getWireShapeType] eq "STRIPE"} { lappend straps $box }
+    }
+  }
+  foreach box $rails {
+    if {[$box yMin] <= $pin_y && [$box yMax] >= $pin_y && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x} { set rail $box; break }
+  }
+  if {$rail eq {}} { puts $log "$net_name\tshunt\tspot $spot\tno $net_name rail under the pin"; continue }
+  set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+  set template $templates($net_name)
+  set lower [lmap item $template {expr {[lindex $item 0] eq "via" && [string match VIA45* [[lindex $item 1] getName]] ? [continue] : $item}}]
+
+  # M4 shunts to the nearest stack on each side
+  foreach side {west east} {
+    set best {}
+    foreach strap $straps {
+      if {[$strap yMin] > $y || [$strap yMax] < $y || [$strap xMin] < [$rail xMin] || [$strap xMax] > [$rail xMax]} continue
+      set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+      set distance [expr {$side eq "west" ? $pin_x - $x : $x - $pin_x}]
+      if {$distance > 0 && ($best eq {} || $distance < [lindex $best 0])} { set best [list $distance $x] }
+    }
+    if {$best eq {}} continue
+    lassign $best distance strap_x
+    # The M4 patch of the stack at the strap gives the shunt's width.
+    set patch {}
+    foreach shape [template_shapes $template $strap_x $y] {
+      if {[lindex $shape 0] eq "M4"} { set patch [lrange $shape 1 4]; break }
+    }
+    if {$patch eq {}} { error "straps: the $net_name stack has no M4 patch" }
+    set result "blocked"
+    # The joining stack is tried at the pin and at tracks up to the reach towards the strap.
+    for {set offset 0} {$offset <= $shunt_reach && $offset < $distance - 2 * $track} {incr offset $track} {
+      set x [expr {$side eq "west" ? $pin_x - $offset : $pin_x + $offset}]
+      set x [expr {($x / $track) * $track}]
+      set stack [template_shapes $lower $x $y]
+      set stack_m4 [lmap shape $stack {expr {[lindex $shape 0] eq "M4" ? [lrange $shape 1 4] : [continue]}}]
+      # The wire covers the strap's patch and the new stack's M4 whole, so that it overlaps both.
+      set x_near [expr {$side eq "west" ? [lindex $patch 0] : [lindex $patch 2]}]
+      set x_far [expr {$side eq "west" ? [tcl::mathfunc::max {*}[lmap box $stack_m4 {lindex $box 2}]] : [tcl::mathfunc::min {*}[lmap box $stack_m4 {lindex $box 0}]]}]
+      set wire [list M4 [expr {min($x_near, $x_far)}] [lindex $patch 1] [expr {max($x_near, $x_far)}] [lindex $patch 3]]
+      set hit {}
+      foreach shape [concat $stack [list $wire]] {
+        set kind [expr {[lindex $shape 0] eq "M2" ? "cell" : ""}]
+        set hit [blocker [lindex $shape 0] [lrange $shape 1 4] $net_name $kind]
+        if {$hit ne {}} { set hit "[lindex $shape 0] [string map {\\ {}} $hit]"; break }
+      }
+      if {$hit ne {}} { set result "blocked at [format %.3f [expr {$x / double($dbu)}]] by $hit"; continue }
+      odb::dbSBox_create $swires($net_name) $m4 {*}[lrange $wire 1 4] STRIPE
+      foreach item $lower {
+        if {[lindex $item 0] eq "via"} {
+          lassign $item - via_item dx dy
+          odb::dbSBox_create $swires($net_name) $via_item [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+        } else {
+          lassign $item - layer x0 y0 x1 y1 type
+          odb::dbSBox_create $swires($net_name) [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $type
+        }
+      }
+      foreach shape [concat $stack [list $wire]] { add_obstacle [lindex $shape 0] [lrange $shape 1 4] $net_name 1 }
+      set result "M4 shunt from [format %.3f [expr {$x / double($dbu)}]] to the strap at [format %.3f [expr {$strap_x / double($dbu)}]]"
+      incr shunt_m4
+      break
+    }
+    puts $log [join [list $net_name [format %.3f [expr {$y / double($dbu)}]] "shunt $side" [format %.3f [expr {$pin_x / double($dbu)}]] - - "spot $spot: $result"] \t]
+  }
+
+  # M3 bridges to the rails above and below
+  foreach other [list [expr {$y + $pair}] [expr {$y - $pair}]] {
+    set count 0
+    set first [expr {(($pin_x - $shunt_reach) / $track) * $track}]
+    for {set x $first} {$x <= $pin_x + $shunt_reach} {incr x [expr {2 * $track}]} {
+      # Both rails must run under the via, 0.1 um past it each way (rows end at the macros' halos).
+      set covered 0
+      foreach box $rails {
+        foreach rail_y [list $y $other] {
+          if {[$box yMin] <= $rail_y && [$box yMax] >= $rail_y && [$box xMin] <= $x - 100 && [$box xMax] >= $x + 100} { incr covered }
+        }
+      }
+      if {$covered < 2} continue
+      set shapes [list [list M3 [expr {$x - 9}] [expr {min($y, $other)}] [expr {$x + 9}] [expr {max($y, $other)}]]]
+      foreach rail_y [list $y $other] {
+        foreach box [$via getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$rail_y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$rail_y + [$box yMax]}]]
+        }
+      }
+      set hit {}
+      foreach shape $shapes {
+        set kind [expr {[lindex $shape 0] eq "M2" ? "cell" : ""}]
+        if {[blocker [lindex $shape 0] [lrange $shape 1 4] $net_name $kind] ne {}} { set hit 1; break }
+      }
+      if {$hit ne {}} continue
+      odb::dbSBox_create $swires($net_name) [$tech findLayer M3] {*}[lrange [lindex $shapes 0] 1 4] STRIPE
+      foreach rail_y [list $y $other] { odb::dbSBox_create $swires($net_name) $via $x $rail_y STRIPE }
+      foreach shape $shapes { add_obstacle [lindex $shape 0] [lrange $shape 1 4] $net_name 1 }
+      incr count
+      incr shunt_bridges
+    }
+    puts $log [join [list $net_name [format %.3f [expr {$y / double($dbu)}]] "shunt bridges" [format %.3f [expr {$pin_x / double($dbu)}]] - - \
+      "spot $spot: $count M3 bridges to the rail at [format %.3f [expr {$other / double($dbu)}]]"] \t]
+  }
+}
+if {$shunts} { puts "straps: $shunt_m4 M4 shunts and $shunt_bridges M3 bridges beside the windows' worst pins" }
+
 close $log
 puts "straps: $added rail ends tied, $bridged bridged to a tied rail, $blocked left open (see [file rootname $::env(ECO_OUTPUT)].log)"
 if {$added == 0} { error "straps: no rail end in the hot windows could be tied" }

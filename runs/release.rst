@@ -1,0 +1,220 @@
+Release run
+===========
+
+``make signoff IR_MAP_PYTHON=/usr/bin/python3`` from a clean clone of ``9c9ba34`` into an empty build
+folder, pinned to cores 0 to 11, started at 10:57:24 UTC. ``IR_MAP_PYTHON`` names the Python that has
+Matplotlib on this machine. The flow ran at make's thread counts: 8 up to global route and 12 for
+detailed route, the post-route ECO and the final stage.
+
+The run did not end by itself. At 14:03, once the sign-off command had finished, the block's line
+started several sub-makes side by side, and they wrote the same temporary key files. Two of them
+read a key half written, took the inputs of synthesis, floorplan and clock tree as changed, and
+started the flow again from synthesis. The run was stopped at 14:14, while the placement was being
+redone. The final database, the sign-off output, the IR ECO's database and the own checks' files
+were written before 14:03 and were not touched. The files of synthesis, floorplan and global
+placement were written again, from the same commit.
+
+The rest of ``make signoff`` was then run by hand, in the same clone at ``9c9ba34``, with make's own
+targets and settings. ``make -o`` named the final database, the route database, the ECO's database
+and their streams, so that nothing was built again. The steps are those of ``signoff-own`` and
+``flow/scripts/signoff_block.sh``:
+
+* the IR ECO's own sign-off, with the same command that ``make ir-eco-signoff`` gives;
+* stream ports on the final database, with sign-off's parasitics;
+* the own checks of ``signoff-own``;
+* ``handoff-views`` and ``handoff-check`` from the ECO's database;
+* clock, stream-port and Vt checks of the ECO's database, with the views' extraction.
+
+The make file that follows this record writes each key through a file of its own (``mktemp``) and
+renames it. Six makes run side by side on the same keys now report no change.
+
+Duration
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended at (UTC)
+     - time
+   * - synthesis to detailed placement
+     - 11:11:12
+     - 13.8 min
+   * - clock tree and repair
+     - 11:22:34
+     - 11.4 min
+   * - global route and repair
+     - 11:35:12
+     - 12.6 min
+   * - detailed route and fill
+     - 12:24:37
+     - 49.4 min
+   * - post-route ECO (five sessions, its detailed route included)
+     - 13:37:31
+     - 72.9 min
+   * - final stage and GDS
+     - 13:39:31
+     - 2.0 min
+   * - sign-off command on the final database
+     - about 14:02
+     - about 23 min
+   * - IR ECO (hot spots, ties, stream)
+     - 14:03:42
+     - 1.5 min
+
+RTL to GDS took 2 h 42 min. With the sign-off command and the IR ECO, the run made by make took
+3 h 6 min. The steps done by hand after the stop took about 30 minutes more, side by side.
+
+The flow repeats the fifth pass
+-------------------------------
+
+Every figure that both runs report is the same: 4,362 hold buffers after the clock tree (setup
+-0.6 ps, hold +9.4 ps), 471 after global route, 755,353 um of global routing, and the post-route
+ECO's table:
+
+::
+
+   eco_route: mode   corner check WNS before   TNS before  WNS after    TNS after
+   eco_route: func   SS     setup       -2.7         -2.7        4.3          0.0
+   eco_route: func   SS     hold         7.8          0.0       20.8          0.0
+   eco_route: func   TT     setup      158.4          0.0      164.5          0.0
+   eco_route: func   TT     hold        -1.9         -1.9       10.4          0.0
+   eco_route: func   FF     setup      218.6          0.0      224.6          0.0
+   eco_route: func   FF     hold       -10.4        -16.1        3.6          0.0
+   eco_route: shift  SS     setup      529.5          0.0      530.9          0.0
+   eco_route: shift  SS     hold         9.4          0.0       20.8          0.0
+   eco_route: shift  TT     setup      646.7          0.0      647.9          0.0
+   eco_route: shift  TT     hold        -3.1         -3.1       14.7          0.0
+   eco_route: shift  FF     setup      711.6          0.0      712.6          0.0
+   eco_route: shift  FF     hold       -13.2        -22.8        6.2          0.0
+   eco_route: after  SLVT 1982 of 100458 cells, 1.97%
+
+This time the whole ECO, the Vt trim included, ran inside ``make``.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/prse.toml -j 8 --record`` (inside ``make signoff``):
+
+::
+
+   SIGNOFF OPEN prse: every group passes or is N/A except rtl, whose random item is on the pending list
+   rtl: fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0]
+        in cycle 0, ... (open: tool: ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +4.3 / +164.1 / +224.1 ps
+   * - hold slack, func, SS / TT / FF
+     - +20.8 / +10.4 / +3.6 ps
+   * - setup slack, shift, SS / TT / FF
+     - +527.7 / +646.2 / +705.4 ps
+   * - hold slack, shift, SS / TT / FF
+     - +20.8 / +10.4 / +3.6 ps
+   * - clock latency, skew, clock-pin slew, port skew
+     - 299.0 ps, 71.0 ps, 52.7 ps, 41.4 ps
+   * - static IR drop (workload power, TT, fed at the bumps)
+     - VDD 0.856% (5.99 mV), VSS 1.0004% (7.00 mV), limit 2.4%
+   * - power at TT
+     - 69.47 mW
+   * - placed cells, utilization
+     - 100,458, 54.06%
+   * - wire, vias
+     - 590,677 um, 1,022,519
+   * - router and DRC markers
+     - 0 and 0
+
+``runs/signoff.csv`` is written by ``--record``; the run's rows equal those already there.
+
+Own checks of the final database
+--------------------------------
+
+::
+
+   clock_tree: PASS clk SS insertion 339.7 ps (limit 350), skew 71.0 ps (limit 80)
+   clock_tree: PASS pclk SS insertion 255.4 ps (limit 350), skew 69.1 ps (limit 80)
+   clock_tree: PASS clk TT insertion 271.6 ps (limit 350), skew 56.1 ps (limit 80)
+   clock_tree: PASS pclk TT insertion 204.8 ps (limit 350), skew 64.0 ps (limit 80)
+   clock_tree: PASS clk FF insertion 242.3 ps (limit 350), skew 58.2 ps (limit 80)
+   clock_tree: PASS pclk FF insertion 180.1 ps (limit 350), skew 61.9 ps (limit 80)
+   stream_ports: PASS stream_out  hold  slack    11.1 ps at est_tdata[45]      (least of all classes)
+   utilization: PASS utilisation_pct  54.0623 (54 +- 1.0000)
+   utilization: PASS core_aspect      1.1994 (1.2 +- 0.0012)
+   utilization: PASS die_aspect       1.2003 (1.2 +- 0.0012)
+   vt_share: PASS SLVT 1.97% of 100458 cells
+   check-placed (CHECK_STAGE=final): every line PASS, 54.06% against 54% +- 1 when routed
+   scan-shift: 12106 scan flops, every chain passes
+   four-state: passes
+   dispatch_products: PASS: 92000 next-state bits in 4000 random states equal the RTL
+   dispatch_products: the mutated netlist fails, as it must
+
+The clock checks ran inside ``make signoff`` before the stop, the stream ports after it. The
+check-placed utilization line for a routed database was seen to fail once on a bad input: the
+fifth pass's final database with every fourth free standard cell removed
+(``tests/cases/thin_database.tcl``) reads ``FAIL utilization 48.82% ... against 54% +- 1 when routed``.
+
+IR ECO and its sign-off
+-----------------------
+
+``make ir-eco`` inside ``make signoff`` tied 62 rail ends, bridged 1 and left 97 open, the same as on
+the fifth pass. Its own sign-off (``signoff run signoff/prse_ir_eco.toml -j 8 --record`` with make's
+``-D`` settings, by hand after the stop):
+
+::
+
+   PASS  frozen       19 of 19 items passed, 285 s
+   PASS  slack        39 of 39 items passed, 307 s
+   PASS  ir           2 of 2 items passed, 822 s
+   PASS  routing      6 of 6 items passed, 975 s
+   OPEN  rtl          6 of 7 items passed, 1448 s
+           fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: ... [open: tool: ...]
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail ir_drop_pct: 1.0004 (at most 0.95) [open: ...]
+   SIGNOFF OPEN prse_ir_eco (not signed off): 26 passed; open: rtl, goals; not applicable: lock, antenna,
+   rebuilt, levels, faults, record
+
+Every other group passes, drc and lvs included. Timing on the ECO's database equals the final
+database's (setup +4.3 ps at SS, hold +3.6 ps at FF, both modes), and so does the drop: 5.99 mV on
+VDD and 7.00 mV on VSS, 1.0004% against the ECO's own target of 0.95% (``runs/ir_eco.rst``; the
+row in ``signoff/pending``). The lock item is N/A in the clone, which has no lock folder beside it;
+the block's own run compares ``signoff/prse.limits.toml``, which equals the lock. Maps: ``release/VDD.ir.png``
+and ``release/VSS.ir.png`` of the final database, ``release/VDD.ir_eco.png`` and
+``release/VSS.ir_eco.png`` of the ECO's.
+
+Hand-off views and checks of the ECO's database
+-----------------------------------------------
+
+``make handoff-views`` (three corners side by side, their own extraction), ``make handoff-check`` and
+``make handoff`` (the IR maps from the ECO's sign-off) wrote GDS, LEF, both netlists, SDC, Liberty
+and SPEF at SS, TT and FF, and ``ir/`` with each pin's voltage and the maps.
+
+::
+
+   port_arcs: PASS SS setup          236 arcs, largest difference    0.0 ps
+   port_arcs: PASS SS hold           264 arcs, largest difference    0.0 ps
+   port_arcs: PASS SS insertion_max    4 arcs, largest difference    0.0 ps at pclk fall (model 247.0, netlist 247.0)
+   port_arcs: FAIL SS output_late    366 arcs, largest difference   14.7 ps at est_tdata[114] rise (model 512.9, netlist 498.2)
+   port_arcs: FAIL SS output_early   366 arcs, largest difference  262.3 ps at tap_tready fall (model 709.4, netlist 447.1)
+   port_arcs: FAIL TT output_late    366 arcs, largest difference    9.6 ps at scan_out[15] rise
+   port_arcs: FAIL TT output_early   366 arcs, largest difference  212.6 ps at tap_tready fall
+   port_arcs: FAIL FF output_late    366 arcs, largest difference    6.8 ps at scan_out[15] rise
+   port_arcs: FAIL FF output_early   366 arcs, largest difference  181.0 ps at tap_tready fall
+
+Setup, hold and insertion arcs equal the netlist at every corner (0.0 ps); the output arcs fail as
+on the fifth pass (the ``prse_handoff_arcs`` row in ``signoff/pending``).
+
+With the views' SS extraction, the ECO's database passes the clock check at every corner with the
+final database's figures (``clk`` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT, 242.3 and 58.2 at
+FF), every stream-port class at SS, TT and FF (least slack 11.1 ps, ``est_tdata[45]`` hold at FF),
+and the Vt check (SLVT 1.97% of 100,458 cells).
+
+Verdict
+-------
+
+The block's sign-off gives SIGNOFF OPEN with only the rtl ``tool:`` row open, and the ECO's sign-off
+SIGNOFF OPEN with that row and its own IR target open. There is no SIGNOFF PASS, so the design is not
+signed off. ``make signoff`` itself ended in a stop, not in its own verdict.
