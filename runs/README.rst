@@ -320,7 +320,7 @@ tree the clocks are ideal.
      - ``fifth_pass.rst``
    * - IR ECO, second attempt (mid-row shunts), fifth pass
      - working tree on ``9c9ba34``, ``ECO_SHUNTS=1``; only the ir group
-     - 1 M4 shunt and 52 M3 bridges; none fitted at the worst pin, which stays at 7.00 mV (1.0004%)
+     - 1 M4 shunt and 8 M3 bridges; none fitted at the worst pin, which stays at 7.00 mV (1.0004%)
      - n/a
      - n/a
      - n/a

@@ -322,12 +322,14 @@ V2, M3 patch and V3 at the pin) and M3 bridges with the single ``VIA23`` to the 
 database had bridges past a rail's end near a macro halo, and sign-off's ir check stopped on
 ``VSS is not in one piece``; the script now asks both rails to run 0.1 um past each via.
 
-On the fifth pass's final database it placed 1 M4 shunt and 52 M3 bridges. At the worst pin no
+On the fifth pass's final database it placed 1 M4 shunt and 8 M3 bridges (52 bridges before the rail-end condition). At the worst pin no
 shunt fitted: both M4 shunts and every bridge track within 1.5 um were blocked by signal wires on M3
 (``net18817``, ``g_lane[0].u_lane/_00357_``). The same held at windows 2, 6, 7 and 8, all in lane 0's
 rows. ``signoff run signoff/prse_ir_eco.toml --only ir -j 3`` on that database (its own ``--out``,
 572 s) passed the ir check, and the worst VSS pin per window (read from its ``VSS.voltage.csv``)
-changed as follows against the first attempt's database:
+changed as follows against the first attempt's database. That one bridge moved window 1 by 1 mV
+suggests that its worst pin hung on a rail end that the bridge joined to a fed rail; the pins were
+not traced one by one.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +345,7 @@ changed as follows against the first attempt's database:
    * - 1
      - ``clkload136``
      - 6.85
-     - 5.84 (17 bridges)
+     - 5.84 (1 bridge)
    * - 2
      - ``clkbuf_4_0__f_clk_tap_north_east_out``
      - 6.73
@@ -351,11 +353,11 @@ changed as follows against the first attempt's database:
    * - 3
      - ``clkload124``
      - 6.64
-     - 5.86 (5 bridges)
+     - 5.86 (1 bridge)
    * - 4
      - ``clkbuf_4_10__f_clk_tap_north_east_out``
      - 6.58
-     - 6.37 (17 bridges)
+     - 6.37 (1 bridge)
    * - 9
      - ``g_lane[0].u_lane/_08133_``
      - 5.90

@@ -327,6 +327,27 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# A bridge: an M3 wire at x from the rail at y to the rail at other, with the kit's single VIA23 at both
+# rails. The via's M2 part lies inside the rail, so it is searched only against cells that use M2; the
+# M3 wire is searched against everything. Returns 1 when it was placed.
+proc place_bridge {net_name x y other} {
+  set shapes [list [list M3 [expr {$x - 9}] [expr {min($y, $other)}] [expr {$x + 9}] [expr {max($y, $other)}]]]
+  foreach rail_y [list $y $other] {
+    foreach box [$::via getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$rail_y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$rail_y + [$box yMax]}]]
+    }
+  }
+  foreach shape $shapes {
+    set kind [expr {[lindex $shape 0] eq "M2" ? "cell" : ""}]
+    if {[blocker [lindex $shape 0] [lrange $shape 1 4] $net_name $kind] ne {}} { return 0 }
+  }
+  odb::dbSBox_create $::swires($net_name) [$::tech findLayer M3] {*}[lrange [lindex $shapes 0] 1 4] STRIPE
+  foreach rail_y [list $y $other] { odb::dbSBox_create $::swires($net_name) $::via $x $rail_y STRIPE }
+  foreach shape $shapes { add_obstacle [lindex $shape 0] [lrange $shape 1 4] $net_name 1 }
+  return 1
+}
+
 # BRIDGES
 # A rail end that could not be tied is joined on M3 to the same end of the nearest tied rail of its
 # net, up to four row pairs above or below, with the kit's single V2 via at both rails. The bridge crosses
@@ -351,24 +372,7 @@ while {$progress} {
     foreach other $others {
       if {![dict exists $tied $net_name,$other,$end_x]} continue
       for {set x $first} {abs($x - $end_x) <= round(3.0 * $dbu)} {incr x $step} {
-        set shapes [list [list M3 [expr {$x - 9}] [expr {min($y, $other)}] [expr {$x + 9}] [expr {max($y, $other)}]]]
-        # The via's M2 part lies inside the rail, so it is searched only against cells that use M2.
-        # The M3 wire is searched against everything.
-        foreach rail_y [list $y $other] {
-          foreach box [$via getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$rail_y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$rail_y + [$box yMax]}]]
-          }
-        }
-        set hit {}
-        foreach shape $shapes {
-          set kind [expr {[lindex $shape 0] eq "M2" ? "cell" : ""}]
-          if {[blocker [lindex $shape 0] [lrange $shape 1 4] $net_name $kind] ne {}} { set hit 1; break }
-        }
-        if {$hit ne {}} continue
-        odb::dbSBox_create $swires($net_name) [$tech findLayer M3] {*}[lrange [lindex $shapes 0] 1 4] STRIPE
-        foreach rail_y [list $y $other] { odb::dbSBox_create $swires($net_name) $via $x $rail_y STRIPE }
-        foreach shape $shapes { add_obstacle [lindex $shape 0] [lrange $shape 1 4] $net_name 1 }
+        if {![place_bridge $net_name $x $y $other]} continue
         set result "bridged on M3 at [format %.3f [expr {$x / double($dbu)}]] to the rail at [format %.3f [expr {$other / double($dbu)}]]"
         break
       }
@@ -503,23 +507,7 @@ foreach pin [expr {$shunts ? $pins : {}}] {
           if {[$box yMin] <= $rail_y && [$box yMax] >= $rail_y && [$box xMin] <= $x - 100 && [$box xMax] >= $x + 100} { incr covered }
         }
       }
-      if {$covered < 2} continue
-      set shapes [list [list M3 [expr {$x - 9}] [expr {min($y, $other)}] [expr {$x + 9}] [expr {max($y, $other)}]]]
-      foreach rail_y [list $y $other] {
-        foreach box [$via getBoxes] {
-          lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$rail_y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$rail_y + [$box yMax]}]]
-        }
-      }
-      set hit {}
-      foreach shape $shapes {
-        set kind [expr {[lindex $shape 0] eq "M2" ? "cell" : ""}]
-        if {[blocker [lindex $shape 0] [lrange $shape 1 4] $net_name $kind] ne {}} { set hit 1; break }
-      }
-      if {$hit ne {}} continue
-      odb::dbSBox_create $swires($net_name) [$tech findLayer M3] {*}[lrange [lindex $shapes 0] 1 4] STRIPE
-      foreach rail_y [list $y $other] { odb::dbSBox_create $swires($net_name) $via $x $rail_y STRIPE }
-      foreach shape $shapes { add_obstacle [lindex $shape 0] [lrange $shape 1 4] $net_name 1 }
+      if {$covered < 2 || ![place_bridge $net_name $x $y $other]} continue
       incr count
       incr shunt_bridges
     }
