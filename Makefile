@@ -266,6 +266,7 @@ signoff-own: $(FINAL_ODB)
 # HAND-OFF VIEWS
 # The Liberty views are written one corner a session, from the constraints
 # without the driving cell, which write_timing_model would add to every arc.
+# timing_model.tcl also takes the output load off, which the tables would count twice.
 # HANDOFF_SPEF=FILE replaces the extraction with sign-off's parasitics.
 # HANDOFF_ODB and HANDOFF_GDS give another database than the final one (make signoff gives the
 # IR ECO's).

@@ -72,6 +72,12 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 # The model would carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
+# Each output table adds the top's load to the pin's own wire, so the arrival
+# it starts from must carry no load of the SDC's.
+set_load 0 [all_outputs]
+# A load set after the SDC has timed the design leaves the reduced parasitics
+# at the old load, so the SPEF is read again.
+read_spef $output/prse_$corner.spef
 
 # MODEL
 report_worst_slack -max -digits 1
