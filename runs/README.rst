@@ -338,3 +338,13 @@ tree the clocks are ideal.
      - router 0 violations, routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core, 100,458 cells
      - ``release.rst``
+   * - hand-off output arcs, release run's IR ECO database
+     - ``fe677ad``, scripts by hand with make's settings
+     - Liberty models at SS, TT and FF written at no output load, and ``port_arcs.tcl``: stream outputs within 1.9 ps, north-edge outputs up to 11.6 ps early
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff_arcs.rst``
