@@ -53,3 +53,26 @@ ir-eco-signoff: $(IR_ECO_ODB) $(IR_ECO_GDS)
 	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "after the IR ECO: " \
 	  --output $(IR_ECO)/maps_after $(IR_ECO)/signoff/ir/VDD.voltage.csv $(IR_ECO)/signoff/ir/VSS.voltage.csv || status=1; \
 	exit $$status
+
+# SPREAD
+# The hot windows' large clock buffers move onto strap crossings of the IR ECO's database, and their
+# nets are routed again (eco/ir/spread.tcl). The detailed route peaks near 40 GB, as the flow's does.
+# IR_ECO_SPREAD_ROUTE=0 moves them on the old wires, only to judge the drop with sign-off's ir group.
+IR_ECO_SPREAD_ODB := $(IR_ECO)/prse_ir_eco_spread.odb
+IR_ECO_SPREAD_GDS := $(IR_ECO)/prse_ir_eco_spread.gds
+IR_ECO_SPREAD_ROUTE ?= 1
+
+.PHONY: ir-eco-spread
+ir-eco-spread: $(IR_ECO_SPREAD_ODB) $(IR_ECO_SPREAD_GDS)
+
+$(IR_ECO_SPREAD_ODB): private THREADS = $(ROUTE_THREADS)
+$(IR_ECO_SPREAD_ODB): $(IR_ECO_ODB) eco/ir/spread.tcl
+	SPREAD_DATABASE=$(IR_ECO_ODB) SPREAD_SPOTS=$(IR_ECO)/spots.tsv SPREAD_VOLTAGES=$(IR_ECO_MAP) SPREAD_POWER=$(IR_ECO_POWER) \
+	  SPREAD_FILL_CELLS="$(ECO_FILL_CELLS)" SPREAD_ROUTE=$(IR_ECO_SPREAD_ROUTE) SPREAD_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" SPREAD_OUTPUT=$@ \
+	  $(OPENROAD) eco/ir/spread.tcl 2>&1 | tee $(IR_ECO)/spread.out; exit $${PIPESTATUS[0]}
+
+$(IR_ECO_SPREAD_GDS): $(IR_ECO_SPREAD_ODB)
+	@mkdir -p $(IR_ECO)/orfs_spread/results/asap7/prse/base $(IR_ECO)/orfs_spread/logs/asap7/prse/base
+	cp $(IR_ECO)/prse_ir_eco_spread.def $(IR_ECO)/orfs_spread/results/asap7/prse/base/6_final.def
+	$(ORFS) WORK_HOME=$(IR_ECO)/orfs_spread do-gds
+	cp $(IR_ECO)/orfs_spread/results/asap7/prse/base/6_final.gds $@
