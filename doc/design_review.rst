@@ -9,7 +9,7 @@ No fix eases a requirement.
 R1 to R9 come from the first review and S1 to S5 from the second.
 The bench runs below were run on the complete RTL at ``LANES`` = 2 with ``signoff run --only design,bench,coverage,mutants`` and pass (runs/bench.rst).
 The flow runs are named with their records in runs/.
-The release run (runs/release.rst) rebuilt the fifth pass from a clean clone and gave the same figures for every row that cites the fifth pass's final database (sign-off groups, IR drop, power, clock insertion and skew, stream ports, scan shift and dispatch-products), so it covers those rows too.
+The release run (runs/release.rst, commit 147cfff, the whole of make signoff inside make) rebuilt the fifth pass from a clean clone and gave the same figures for every row that cites the fifth pass's final database (sign-off groups, IR drop, power, clock insertion and skew, stream ports, scan shift and dispatch-products), so it covers those rows too.
 Where a check is still to be written or run, the row says so.
 
 .. list-table::

@@ -312,6 +312,8 @@ Each view can be remade alone by its file name as the make target.
 
 The Liberty views are written one corner per session, because with several corners loaded the fast view takes the slow clock-to-output and hides hold at the top.
 They are written from the ``func`` constraints without the driving cell on the inputs, because the driving cell would add about 25 ps to every arc, and with the clock's source latency set to zero, so that each arc counts from the ``clk`` or ``pclk`` pin.
+They are also written with no load on the outputs.
+write_timing_model places each output's arrival at the pin's own capacitance, and the top adds its own load through the table, so a load left in the constraints would be counted twice (14.7 ps at SS on ``est_tdata[114]`` in the release run's first views, run record "Hand-off output arcs and the output load").
 Each model has setup and hold arcs on the inputs, a clock-to-output arc on each output, and the clock pins' least and greatest insertion delay.
 
 ``make handoff-check`` compares each arc of the three models with the full netlist's timing of the same port at the same corner, with the same constraints and SPEF (``flow/handoff/port_arcs.tcl``).
@@ -352,7 +354,7 @@ Largest difference between model and netlist, in ps:
 
 The check fails at every corner on the outputs, and the top must allow for both causes until the model changes:
 
-* The clock-to-output arcs lie up to 15 ps above the netlist's latest change (pessimistic for setup at the neighbour), for a reason not yet found.
+* The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. The buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sit up to 117 um from their north-edge pins, over 10.6 fF of wire or more, so the top's load adds RC delay that the model lacks and their arcs are up to 11.6 ps early. These ports have 5 ns budgets, and ``scan_out`` is timed in shift mode only.
 * An output has one arc, the late arrival. The earliest change of ``re_tready``, ``tap_tready``, ``est_tvalid`` and ``apb_pready`` comes much sooner, because these are gated by the synchronized resets, so their earliest and latest changes start at different registers. The top's hold check at the neighbours is optimistic by up to the figures above.
 
 A model with one setup arc scaled by 1.1 (``apb_pwdata[0]``, 216.1 to 237.7 ps) fails the setup class by 21.6 ps, where the written model passes with 0.0 ps (second pass's views).

@@ -337,6 +337,16 @@ tree the clocks are ideal.
      - 0
      - router 0 violations, routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core, 100,458 cells
+     - ``release.rst`` (its figures are those of the next row; the record now describes the next run)
+   * - release run
+     - ``147cfff``, clean clone, empty build folder; the whole of ``make signoff`` inside make, 4 h 7 min
+     - RTL to GDS, sign-off SIGNOFF OPEN (rtl ``tool:`` row only), IR ECO and its sign-off SIGNOFF OPEN (rtl and its 0.95% target), own checks pass, hand-off views (output arcs fail)
+     - +4.3 (func, SS)
+     - 0
+     - +3.6 (func and shift, FF)
+     - 0
+     - router 0 violations, routing, drc and lvs clean; ir 0.86% and 1.00%
+     - 54.06% of the core, 100,458 cells
      - ``release.rst``
    * - hand-off output arcs, release run's IR ECO database
      - ``fe677ad``, scripts by hand with make's settings

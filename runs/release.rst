@@ -1,32 +1,26 @@
 Release run
 ===========
 
-``make signoff IR_MAP_PYTHON=/usr/bin/python3`` from a clean clone of ``9c9ba34`` into an empty build
-folder, pinned to cores 0 to 11, started at 10:57:24 UTC. ``IR_MAP_PYTHON`` names the Python that has
-Matplotlib on this machine. The flow ran at make's thread counts: 8 up to global route and 12 for
-detailed route, the post-route ECO and the final stage.
+``make signoff IR_MAP_PYTHON=/usr/bin/python3`` from a clean clone of ``147cfff`` into an empty build
+folder, pinned to cores 0 to 11, started at 15:18:27 UTC and ended by itself at 19:25:13 UTC, after
+4 h 7 min. ``IR_MAP_PYTHON`` names the Python that has Matplotlib on this machine. The flow ran at
+make's thread counts: 8 up to global route and 12 for detailed route, the post-route ECO and the final
+stage. Every step of ``signoff-block`` and ``signoff-own`` ran, and nothing was done by hand.
 
-The run did not end by itself. At 14:03, once the sign-off command had finished, the block's line
-started several sub-makes side by side, and they wrote the same temporary key files. Two of them
-read a key half written, took the inputs of synthesis, floorplan and clock tree as changed, and
-started the flow again from synthesis. The run was stopped at 14:14, while the placement was being
-redone. The final database, the sign-off output, the IR ECO's database and the own checks' files
-were written before 14:03 and were not touched. The files of synthesis, floorplan and global
-placement were written again, from the same commit.
+``make signoff`` ends with ``Error 2``, as it must while checks fail: the block's sign-off and the IR
+ECO's sign-off give SIGNOFF OPEN, and ``make handoff-check`` fails on the output arcs (the
+``prse_handoff_arcs`` row in ``signoff/pending``). ``signoff-own`` passed.
 
-The rest of ``make signoff`` was then run by hand, in the same clone at ``9c9ba34``, with make's own
-targets and settings. ``make -o`` named the final database, the route database, the ECO's database
-and their streams, so that nothing was built again. The steps are those of ``signoff-own`` and
-``flow/scripts/signoff_block.sh``:
+The run before this one, from ``9c9ba34``, stopped after its IR ECO because two side-by-side
+sub-makes read a half-written key file, and its last steps were run by hand. Keys are now written
+through ``mktemp`` and a rename, and this run shows that the whole line runs inside make.
 
-* the IR ECO's own sign-off, with the same command that ``make ir-eco-signoff`` gives;
-* stream ports on the final database, with sign-off's parasitics;
-* the own checks of ``signoff-own``;
-* ``handoff-views`` and ``handoff-check`` from the ECO's database;
-* clock, stream-port and Vt checks of the ECO's database, with the views' extraction.
-
-The make file that follows this record writes each key through a file of its own (``mktemp``) and
-renames it. Six makes run side by side on the same keys now report no change.
+During the run other jobs used cores 12 to 14 of the machine (the hand-off arc study, the third IR
+attempt and a rehearsal of the CI script). The third IR attempt's detailed route was started twice
+beside it at the lowest priority for memory, and the kernel stopped it both times when memory ran
+short. The release's own processes were not touched. The flow took 26 minutes
+longer than from ``9c9ba34``, mostly in detailed route and the post-route ECO, with the same
+iterations and figures, so we put the difference down to that load.
 
 Duration
 --------
@@ -38,37 +32,43 @@ Duration
      - ended at (UTC)
      - time
    * - synthesis to detailed placement
-     - 11:11:12
-     - 13.8 min
+     - 15:33:37
+     - 15.2 min
    * - clock tree and repair
-     - 11:22:34
-     - 11.4 min
+     - 15:45:57
+     - 12.3 min
    * - global route and repair
-     - 11:35:12
-     - 12.6 min
+     - 16:00:56
+     - 15.0 min
    * - detailed route and fill
-     - 12:24:37
-     - 49.4 min
+     - 16:56:59
+     - 56.0 min
    * - post-route ECO (five sessions, its detailed route included)
-     - 13:37:31
-     - 72.9 min
+     - 18:23:51
+     - 86.9 min
    * - final stage and GDS
-     - 13:39:31
-     - 2.0 min
+     - 18:26:21
+     - 2.5 min
    * - sign-off command on the final database
-     - about 14:02
-     - about 23 min
+     - 18:53:06
+     - 26.8 min
    * - IR ECO (hot spots, ties, stream)
-     - 14:03:42
-     - 1.5 min
+     - 18:55:11
+     - 2.1 min
+   * - IR ECO's sign-off beside the hand-off views and the port checks of both databases
+     - 19:24:23
+     - 29.2 min
+   * - hand-off IR maps, end of make
+     - 19:25:13
+     - 0.8 min
 
-RTL to GDS took 2 h 42 min. With the sign-off command and the IR ECO, the run made by make took
-3 h 6 min. The steps done by hand after the stop took about 30 minutes more, side by side.
+RTL to GDS took 3 h 8 min, and the whole release 4 h 7 min.
 
 The flow repeats the fifth pass
 -------------------------------
 
-Every figure that both runs report is the same: 4,362 hold buffers after the clock tree (setup
+The final DEF is byte for byte the one of the ``9c9ba34`` run (same checksum). Every
+figure that the runs report is the same: 4,362 hold buffers after the clock tree (setup
 -0.6 ps, hold +9.4 ps), 471 after global route, 755,353 um of global routing, and the post-route
 ECO's table:
 
@@ -98,7 +98,8 @@ Sign-off of the final database
 
 ::
 
-   SIGNOFF OPEN prse: every group passes or is N/A except rtl, whose random item is on the pending list
+   SIGNOFF OPEN prse (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
    rtl: fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0]
         in cycle 0, ... (open: tool: ...)
 
@@ -129,6 +130,8 @@ Sign-off of the final database
      - 0 and 0
 
 ``runs/signoff.csv`` is written by ``--record``; the run's rows equal those already there.
+The rtl item was tried again with signoff 1.6d in this run and gave the same 99 cycle-0 differences
+(``runs/rtl_random.rst``).
 
 Own checks of the final database
 --------------------------------
@@ -152,8 +155,8 @@ Own checks of the final database
    dispatch_products: PASS: 92000 next-state bits in 4000 random states equal the RTL
    dispatch_products: the mutated netlist fails, as it must
 
-The clock checks ran inside ``make signoff`` before the stop, the stream ports after it. The
-check-placed utilization line for a routed database was seen to fail once on a bad input: the
+Every line ran inside ``make signoff``. The stream-port checks of both databases read 48 classes
+and corners, all passing. The check-placed utilization line for a routed database was seen to fail once on a bad input: the
 fifth pass's final database with every fourth free standard cell removed
 (``tests/cases/thin_database.tcl``) reads ``FAIL utilization 48.82% ... against 54% +- 1 when routed``.
 
@@ -161,16 +164,16 @@ IR ECO and its sign-off
 -----------------------
 
 ``make ir-eco`` inside ``make signoff`` tied 62 rail ends, bridged 1 and left 97 open, the same as on
-the fifth pass. Its own sign-off (``signoff run signoff/prse_ir_eco.toml -j 8 --record`` with make's
-``-D`` settings, by hand after the stop):
+the fifth pass. Its own sign-off (``make ir-eco-signoff``, 29 minutes):
 
 ::
 
-   PASS  frozen       19 of 19 items passed, 285 s
-   PASS  slack        39 of 39 items passed, 307 s
-   PASS  ir           2 of 2 items passed, 822 s
-   PASS  routing      6 of 6 items passed, 975 s
-   OPEN  rtl          6 of 7 items passed, 1448 s
+   PASS  frozen       19 of 19 items passed, 351 s
+   PASS  slack        39 of 39 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 1289 s
+   PASS  routing      6 of 6 items passed, 1189 s
+   PASS  drc          3 of 3 items passed, 1749 s
+   OPEN  rtl          6 of 7 items passed, 1658 s
            fail random: 99 differences from the RTL in 64 random runs of 20000 cycles: ... [open: tool: ...]
    OPEN  goals        3 of 4 items passed, 0 s
            fail ir_drop_pct: 1.0004 (at most 0.95) [open: ...]
@@ -189,7 +192,7 @@ Hand-off views and checks of the ECO's database
 -----------------------------------------------
 
 ``make handoff-views`` (three corners side by side, their own extraction), ``make handoff-check`` and
-``make handoff`` (the IR maps from the ECO's sign-off) wrote GDS, LEF, both netlists, SDC, Liberty
+``make handoff``, all inside ``make signoff``, (the IR maps from the ECO's sign-off) wrote GDS, LEF, both netlists, SDC, Liberty
 and SPEF at SS, TT and FF, and ``ir/`` with each pin's voltage and the maps.
 
 ::
@@ -205,7 +208,9 @@ and SPEF at SS, TT and FF, and ``ir/`` with each pin's voltage and the maps.
    port_arcs: FAIL FF output_early   366 arcs, largest difference  181.0 ps at tap_tready fall
 
 Setup, hold and insertion arcs equal the netlist at every corner (0.0 ps); the output arcs fail as
-on the fifth pass (the ``prse_handoff_arcs`` row in ``signoff/pending``).
+on the fifth pass. The late offset was then traced to the output load, which the models counted
+twice; ``fe677ad`` writes them at no load (``handoff_arcs.rst``), after this run's commit, so these
+views still carry it.
 
 With the views' SS extraction, the ECO's database passes the clock check at every corner with the
 final database's figures (``clk`` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT, 242.3 and 58.2 at
@@ -217,4 +222,4 @@ Verdict
 
 The block's sign-off gives SIGNOFF OPEN with only the rtl ``tool:`` row open, and the ECO's sign-off
 SIGNOFF OPEN with that row and its own IR target open. There is no SIGNOFF PASS, so the design is not
-signed off. ``make signoff`` itself ended in a stop, not in its own verdict.
+signed off. ``make signoff`` ran through to its own end and failed, as these open items say it must.

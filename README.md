@@ -13,13 +13,13 @@ a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB contro
 ## Targets
 
 Figures come from the release run (`runs/release.rst`): `make signoff` from a clean clone of
-`9c9ba34` into an empty build folder rebuilt the frozen RTL of `f454bc5` to GDS, the post-route ECO
-included, and ran the sign-off command on the final database (`signoff run signoff/prse.toml`).
-It gave **SIGNOFF OPEN**: every group passes but rtl, whose random item is open under a `tool:` row.
-Every figure equals the fifth pass's (`runs/fifth_pass.rst`). The run was stopped after its sign-off
-command and its IR ECO, since two sub-makes raced on the key files and started the flow again; its
-remaining steps were run by hand on its databases with make's targets (`runs/release.rst`). There is
-no SIGNOFF PASS, so the design is not signed off.
+`147cfff` into an empty build folder rebuilt the frozen RTL of `f454bc5` to GDS, the post-route ECO
+and the IR ECO included, ran the sign-off command on the final database and on the IR ECO's, and ran
+the own checks and the hand-off views, all inside make, in 4 h 7 min. The block's sign-off gives
+**SIGNOFF OPEN**: every group passes but rtl, whose random item is open under a `tool:` row. Every
+figure equals the fifth pass's (`runs/fifth_pass.rst`), and the final DEF equals the previous
+release run's. There is no SIGNOFF PASS, so the design is not signed off. Later commits change the
+hand-off models and add a third IR attempt; their figures name their own runs (Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,8 +61,10 @@ Closed:
 - The designed floorplan on a 1.2:1 die at 54%, the power grid to M9 with the centred bump array,
   scan swap and 16 stitched chains, and the planned clock tree (trunk, H-tree on M5 to M7 with
   double spacing, leaf clusters, gates on their own feeds).
-- The flow repeats: the release run rebuilt every stage from a clean clone into an empty folder
-  and gave the fifth pass's figures at every stage (detailed route 49 minutes with 12 threads).
+- The flow repeats: two release runs rebuilt every stage from a clean clone into an empty folder
+  and gave the fifth pass's figures at every stage, and the same final DEF.
+- `make signoff` runs through to its own end inside make (release run at `147cfff`). It fails, as
+  it must while the items under Open stand.
 - The post-route ECO, now run whole by `make final`, passes its own check: setup at SS from -2.7 to
   +4.3 ps, hold at FF from -10.4 to +3.6 ps, typical hold and clock-pin slew mended, SLVT at 1.97%.
 - Sign-off on the release run's final database: every group passes (slack, clocks, electrical,
@@ -99,11 +101,6 @@ Open (listed in `signoff/pending`):
 
 Not done:
 
-- The release run did not finish inside `make`: two sub-makes of `make signoff` raced on the key
-  files and started the flow again, and the run was stopped after its sign-off command and IR ECO.
-  Its remaining steps ran by hand with make's targets on its databases (`runs/release.rst`). The key
-  files are now written without a shared temporary file, but `make signoff` has not been run again
-  through to its end.
 - With Debian's Verilator 5.032 and Icarus 12 (`/usr/bin`) first on `PATH`, three bench runs fail
   (`workload`, `grid_errors`, `registers`); with the machine's Verilator 5.046 and Icarus 13 all 13
   items pass. The cause was not looked into.
