@@ -321,8 +321,9 @@ It fails when any arc differs by more than 5 ps, about a quarter of the third pa
 The final database's least stream-port slack with extracted parasitics is 11.1 ps, so a tighter tolerance may follow.
 An output has only one clock-to-output arc, which the top uses for setup and for hold, so each output arc is held against both the late and the early arrival of the netlist.
 
-The views were written by ``make handoff`` from the final database, with sign-off's SPEF (``HANDOFF_SPEF``), and ``make handoff-check`` compared them with the same database, constraints and SPEF (run record "Fifth pass", "Third sign-off run"). In the release run (run record "Release run") the views were written from the IR ECO's database with their own extraction, and ``make handoff-check`` gave the same largest differences at SS, TT and FF.
-Largest difference between model and netlist, in ps:
+In the release run (run record "Release run") the views were written from the IR ECO's database with their own extraction, inside ``make signoff``.
+The Liberty views were then written again by ``make handoff-views`` at ``74b14d9``, with no output load, from the same database and extraction, and ``make handoff-check`` compared them with it (run record "Hand-off output arcs and the output load").
+Largest difference between model and netlist, model minus netlist, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -337,22 +338,22 @@ Largest difference between model and netlist, in ps:
      - 0.0
      - 0.0
      - 0.0
-     - 14.7 (``est_tdata[114]``)
-     - 262.3 (``tap_tready``)
+     - -9.6 (``scan_out[11]``)
+     - +249.6 (``tap_tready``)
    * - TT
      - 0.0
      - 0.0
      - 0.0
-     - 9.6 (``scan_out[15]``)
-     - 212.6 (``tap_tready``)
+     - -10.7 (``scan_out[11]``)
+     - +203.5 (``tap_tready``)
    * - FF
      - 0.0
      - 0.0
      - 0.0
-     - 6.8 (``scan_out[15]``)
-     - 181.0 (``tap_tready``)
+     - -11.6 (``scan_out[11]``)
+     - +174.2 (``tap_tready``)
 
-The check fails at every corner on the outputs, and the top must allow for both causes until the model changes:
+The check fails at every corner on the outputs, and the top must allow for two properties of the model:
 
 * The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. The buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sit up to 117 um from their north-edge pins, over 10.6 fF of wire or more, so the top's load adds RC delay that the model lacks and their arcs are up to 11.6 ps early. These ports have 5 ns budgets, and ``scan_out`` is timed in shift mode only.
 * An output has one arc, the late arrival. The earliest change of ``re_tready``, ``tap_tready``, ``est_tvalid`` and ``apb_pready`` comes much sooner, because these are gated by the synchronized resets, so their earliest and latest changes start at different registers. The top's hold check at the neighbours is optimistic by up to the figures above.

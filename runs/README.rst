@@ -349,7 +349,7 @@ tree the clocks are ideal.
      - 54.06% of the core, 100,458 cells
      - ``release.rst``
    * - hand-off output arcs, release run's IR ECO database
-     - ``fe677ad``, scripts by hand with make's settings
+     - ``fe677ad``, scripts by hand with make's settings; then ``make handoff-views handoff-check`` at ``74b14d9``
      - Liberty models at SS, TT and FF written at no output load, and ``port_arcs.tcl``: stream outputs within 1.9 ps, north-edge outputs up to 11.6 ps early
      - n/a
      - n/a

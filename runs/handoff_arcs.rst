@@ -156,10 +156,28 @@ Seen to fail
    * - ``apb_pwdata[0]`` hold arc scaled by 1.1
      - ``FAIL SS hold 264 arcs, largest difference 6.6 ps at apb_pwdata[0] rise (model 72.1, netlist 65.6)``
 
+Run through make
+----------------
+
+After the release run from ``147cfff``, ``make handoff-views`` and ``make handoff-check`` ran at
+``74b14d9`` in the release's clone, on its IR ECO database (``HANDOFF_ODB``, ``HANDOFF_GDS`` and
+``HANDOFF_IR`` as ``make signoff`` gives them, and ``make -o`` on the finished databases, so that only
+the three Liberty models were written again, with the script's own extraction). The check gave the
+figures of the table above at every corner:
+
+::
+
+   port_arcs: FAIL SS output_late    366 arcs, largest difference    9.6 ps at scan_out[11] fall (model 513.0, netlist 522.6), 32 over 5.0 ps
+   port_arcs: FAIL SS output_early   366 arcs, largest difference  249.6 ps at tap_tready fall (model 696.6, netlist 447.1), 365 over 5.0 ps
+   port_arcs: FAIL TT output_late    366 arcs, largest difference   10.7 ps at scan_out[11] fall (model 405.5, netlist 416.2), 48 over 5.0 ps
+   port_arcs: FAIL TT output_early   366 arcs, largest difference  203.5 ps at tap_tready fall (model 551.1, netlist 347.6), 322 over 5.0 ps
+   port_arcs: FAIL FF output_late    366 arcs, largest difference   11.6 ps at scan_out[11] fall (model 346.0, netlist 357.7), 67 over 5.0 ps
+   port_arcs: FAIL FF output_early   366 arcs, largest difference  174.2 ps at tap_tready fall (model 466.6, netlist 292.4), 292 over 5.0 ps
+
+Setup, hold and insertion arcs stayed at 0.0 ps. These views are not yet part of a release run.
+
 Not run
 -------
 
-* ``make handoff`` and ``make handoff-check`` themselves. The two scripts ran with make's settings,
-  with the release SPEF given as ``HANDOFF_SPEF``, so the script's extraction branch was not run.
 * The top-level read of the models at TT and FF, and any load other than 5 fF on the long
   north-edge nets.

@@ -90,9 +90,13 @@ Open (listed in `signoff/pending`):
   with sign-off 1.6d: 99 differences in cycle 0). Every start state of the registers that feed them
   gives equal next states on both netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row
   and `make dispatch-products` stands in and passes.
-- The Liberty models give each output one arc, its latest path: `make handoff-check` finds output
-  arcs later than the netlist's latest change by up to 14.7 ps and later than its earliest change
-  by up to 262.3 ps (`tap_tready`), so a top's hold check on them is optimistic.
+- The Liberty models (`make handoff-views` at `74b14d9` on the release's IR ECO database, written at
+  no output load since `fe677ad`) fail `make handoff-check` on the outputs. Stream outputs lie within
+  1.9 ps of the netlist, but the long north-edge nets (`scan_out`, `apb_prdata`) read up to 11.6 ps
+  early, as the model gives the block's wire no resistance, and each output has one arc, its latest
+  path, up to 249.6 ps later than its earliest change (`tap_tready`), so a top's hold check on them is
+  optimistic (`runs/handoff_arcs.rst`). The release run's own views still counted the 5 fF output
+  load twice (up to 14.7 ps late).
 - The IR ECO's own target, 0.95%, is missed at 1.0004% (7.00 mV on VSS) after two attempts
   (`runs/ir_eco.rst`): about 6 mV of the worst pin's drop lies in the frozen grid above the rails,
   and no shunt fits beside the BUFx24 clock buffer there for the signal wires on M3. Moving that
