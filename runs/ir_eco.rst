@@ -368,3 +368,144 @@ second time. Shunts stay off by default, since they cannot reach the worst pin. 
 on the shunted database: no frozen, routing, drc or timing groups. The two attempts show that this
 spot needs either the buffer moved, which means a new route of its nets, or more grid above the
 rails, which the frozen base grid bars.
+
+
+Third attempt: spreading the clock buffers
+------------------------------------------
+
+Sign-off's power model feeds each cell at the rail node under its centre. A BUFx24 draws 36 to
+43 uA, the M1 and M2 rails together are about 28 ohm per um, and the grid's V2 to V4 stack at a
+strap crossing is about 20 ohm. At the worst pin, ``clkbuf_4_13__f_clk_tap_north_east_out`` sent
+its 43 uA 1.6 um along the rail to the stack at x = 164.65 um (29.4 uA through it) and 3.8 um to
+the one at 159.25 um. The strap there sits at about 5.3 mV, so the last 1.1 mV was rail. We
+expected a buffer centred on a stack to read about 6.2 mV.
+
+``eco/ir/spread.tcl`` (``make ir-eco-spread``) starts from the IR ECO's database and moves every
+clock cell of a hot window that draws at least 15 uW and whose pin reads at least 6.5 mV. Each goes
+to a free site within 4 um, centred within two sites on an M5 strap crossing of its worse net that
+has a stack, and of these the crossing with the lowest drop on the map is taken. Fill is cut at the
+new sites and put back in the old ones. The buffers' nets lose their wires and are routed again
+with an incremental global route and a detailed route, every other wire kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - from (x, y)
+     - to (x, y)
+     - crossing's drop on the map
+     - moved
+   * - ``clkbuf_4_13__f_clk_tap_north_east_out`` (BUFx24, 30.0 uW)
+     - 162.216, 156.870
+     - 163.836, 156.600
+     - 5.35 mV
+     - 1.89 um
+   * - ``clkbuf_4_0__f_clk_tap_north_east_out`` (BUFx24, 25.9 uW)
+     - 182.952, 155.790
+     - 185.436, 155.520
+     - 5.08
+     - 2.75
+   * - ``clkbuf_4_2__f_clk_tap_north_east_out`` (BUFx24, 23.8 uW)
+     - 176.634, 155.520
+     - 174.636, 153.900
+     - 5.19
+     - 3.62
+   * - ``clkbuf_4_8__f_clk_tap_north_east_out`` (BUFx24, 25.5 uW)
+     - 146.286, 206.820
+     - 147.636, 208.710
+     - 3.96
+     - 3.24
+   * - ``clkbuf_3_2_0_clk_tap_south_east_out`` (BUFx12, 15.5 uW)
+     - 171.828, 58.320
+     - 169.614, 59.130
+     - 3.57
+     - 3.02
+
+No free site near a strap lies within reach of ``clkbuf_4_10__f_clk_tap_north_east_out`` (6.58 mV),
+because the rows at the west end of the western channel are full there, so it stays.
+
+We first judged the moves on a copy of the IR ECO's database with the old wires left in place and
+ran only sign-off's ir group on it: 6.58 mV on VSS and 5.86 mV on VDD. The routed stage then ran at
+``41d4692`` from a clean clone, on the final database of the ``9c9ba34`` release run, whose DEF is
+byte for byte that of the ``147cfff`` release run, with that run's ir output as the map:
+
+::
+
+   spread: clkbuf_4_10__f_clk_tap_north_east_out stays, no free site at a crossing within reach
+   spread: 5 of 6 buffers moved, 12 fill cells removed, 27 added
+   [INFO DRT-0199]   Number of violations = 303.     (0th iteration)
+   [INFO DRT-0199]   Number of violations = 0.       (3rd iteration)
+
+Ten clock nets were routed again. The detailed route took 28 minutes on 12 threads and peaked at
+39.3 GB, and the whole stage 35 minutes. Two earlier starts beside the release run, on three threads at the lowest priority for
+memory, were stopped by the kernel.
+
+Sign-off of the spread database (``signoff run signoff/prse_ir_eco_spread.toml -j 8`` with the start
+database and netlist as ``-D`` settings, 28 minutes):
+
+::
+
+   PASS  slack        39 of 39 items passed, 317 s
+   FAIL  frozen       12 of 14 items passed, 322 s
+           fail layer/M1: 129 changes: clk_tap_north_east_out (VIA12 new at 153.081 209.565),
+                clk_tap_north_west_out (VIA12 new at 69.777 208.755), ... and 124 more
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+   PASS  lvs          7 of 7 items passed, 445 s
+   PASS  routing      6 of 6 items passed, 1247 s
+   PASS  ir           2 of 2 items passed, 1248 s
+   FAIL  rtl          6 of 7 items passed, 1540 s      (random: the same 99 cycle-0 differences)
+   PASS  drc          3 of 3 items passed, 1681 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL prse_ir_eco_spread (not signed off): 26 passed; failed: rtl, frozen, record; not
+   applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - first attempt
+     - spread, old wires (judgement)
+     - spread, routed
+   * - 0 (``clkbuf_4_13``)
+     - 7.00 mV
+     - 6.20
+     - 6.22 (``clkbuf_leaf_94``)
+   * - 1 (``clkload136``)
+     - 6.85
+     - 4.87
+     - 5.47 (``clkbuf_leaf_20``, VDD)
+   * - 2 (``clkbuf_4_0``)
+     - 6.73
+     - 6.40
+     - 6.43 (``clkbuf_leaf_64``)
+   * - 4 (``clkbuf_4_10``, not moved)
+     - 6.58
+     - 6.58
+     - 6.58
+   * - whole block, VSS / VDD
+     - 7.00 / 5.99 mV
+     - 6.58 / 5.86
+     - 6.58 / 5.86 mV (0.9404% / 0.837%)
+
+The ECO's target of 0.95% is met on the routed database, with 0.07 mV to spare at the unmoved
+buffer. Timing holds: setup +4.0 ps at SS (+4.3 before) and hold +3.6 ps at FF in both modes. The
+own checks on this database, with sign-off's SS parasitics of it, pass: ``clk`` insertion and skew
+339.7 and 71.1 ps at SS, 271.9 and 56.4 at TT, 242.6 and 58.5 at FF; every stream-port class at SS,
+TT and FF (least slack 11.5 ps, ``est_tdata[45]`` hold at FF); SLVT 1.97% of 100,458 cells. Power
+is 69.48 mW. Maps: ``release/VDD.ir_spread.png`` and ``release/VSS.ir_spread.png``.
+
+What is still open on this attempt:
+
+* frozen fails. Its table lists M1, but each new ``VIA12`` of a routed net counts as an M1 change,
+  so M1 cannot be frozen in a stage that routes nets, as M5 could not for the ties. The changes
+  reach 129 places on clock nets of every tap, and sign-off counts 182 nets rerouted against the
+  ten whose wires the script removed, so the detailed router also re-routed nets beyond those ten.
+  Which nets and why was not traced. The ``FILLER_*`` exception matches nothing, because the check
+  does not count fill as placement.
+* record fails, because this run was made without ``--record`` and ``runs/signoff.csv`` has no row
+  for the configuration.
+* rtl random fails with the same 99 cycle-0 differences as every other run (the ``tool:`` row).
+* The stage is not part of ``make signoff`` yet, and no release run has made it.
+
+With three attempts, this one reaches the target but its sign-off does not pass, so the
+``prse_ir_eco:goals:ir_drop_pct`` row stays open with 0.9404% as its best figure.

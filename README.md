@@ -97,10 +97,15 @@ Open (listed in `signoff/pending`):
   path, up to 249.6 ps later than its earliest change (`tap_tready`), so a top's hold check on them is
   optimistic (`runs/handoff_arcs.rst`). The release run's own views still counted the 5 fF output
   load twice (up to 14.7 ps late).
-- The IR ECO's own target, 0.95%, is missed at 1.0004% (7.00 mV on VSS) after two attempts
-  (`runs/ir_eco.rst`): about 6 mV of the worst pin's drop lies in the frozen grid above the rails,
-  and no shunt fits beside the BUFx24 clock buffer there for the signal wires on M3. Moving that
-  buffer needs a new route of its nets. The block's own IR limit (2.4%) is met.
+- The IR ECO's own target, 0.95%, is missed at 1.0004% (7.00 mV on VSS) in the release run, after
+  ties and bridges (first attempt) and mid-row shunts (second): about 6 mV of the worst pin's drop
+  lies in the frozen grid above the rails (`runs/ir_eco.rst`). A third attempt, `make ir-eco-spread`
+  at `41d4692` on the release's final database, moves five BUFx24 and BUFx12 clock buffers onto strap
+  crossings and routes their nets again. It reads 0.9404% (6.58 mV) with setup +4.0 ps, hold +3.6 ps
+  and the clock, stream-port and Vt checks passing, but its sign-off (`signoff/prse_ir_eco_spread.toml`)
+  fails: frozen (129 new VIA12 on clock nets, and the router re-routed 182 nets where the script
+  removed ten), record (no `--record` row) and the rtl `tool:` row. It is not yet in `make signoff`.
+  The block's own IR limit (2.4%) is met.
 - The design is not signed off: no `SIGNOFF PASS` exists.
 
 Not done:
@@ -123,6 +128,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make route final          # detailed routing, fill cells, the post-route ECO, final database and GDS
     make eco                  # the post-route ECO alone: measurement, repair with an incremental route, measurement
     make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output)
+    make ir-eco-spread        # its third attempt: large clock buffers moved onto strap crossings, nets routed again
     make handoff-check        # the Liberty models' port arcs against the full netlist
     make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
     make signoff              # a clean checkout to GDS, signoff, the IR ECO and its signoff, own checks, hand-off
