@@ -348,6 +348,16 @@ tree the clocks are ideal.
      - router 0 violations, routing, drc and lvs clean; ir 0.86% and 1.00%
      - 54.06% of the core, 100,458 cells
      - ``release.rst``
+   * - IR ECO third attempt (spread), release's final database
+     - ``41d4692``, clean clone, ``make ir-eco-spread``
+     - five clock buffers moved, ten nets routed again; sign-off SIGNOFF FAIL (frozen, record, rtl ``tool:``), goals pass
+     - +4.0 (func, SS)
+     - 0
+     - +3.6 (func and shift, FF)
+     - 0
+     - router 0 violations, routing, drc and lvs clean; ir 0.84% and 0.94%
+     - 54.06% of the core, 100,458 cells
+     - ``ir_eco.rst``
    * - hand-off output arcs, release run's IR ECO database
      - ``fe677ad``, scripts by hand with make's settings; then ``make handoff-views handoff-check`` at ``74b14d9``
      - Liberty models at SS, TT and FF written at no output load, and ``port_arcs.tcl``: stream outputs within 1.9 ps, north-edge outputs up to 11.6 ps early
