@@ -160,8 +160,15 @@ ir-maps:
 
 # OWN CHECKS AND PICTURES
 .PHONY: vt-share placement-png utilization layout-png
+# The final database drawn twice: macros, cells by unit, clock tree and pins in layout.png, and the
+# metal of its DEF in layout_metal.png. FINAL_ODB=FILE draws another build's database, whose DEF
+# must lie beside it.
 layout-png: $(FINAL_ODB)
-	klayout -zz -r flow/checks/layout_png.py -rd def=$(RESULTS)/6_final.def -rd png=$(WORK_PATH)/layout.png -rd size=900
+	@mkdir -p $(WORK_PATH)
+	PLACE_DATABASE=$(FINAL_ODB) PLACE_CSV=$(WORK_PATH)/layout.csv $(OPENROAD) flow/checks/dump_placement.tcl
+	$(IR_MAP_PYTHON) flow/checks/placement_png.py $(WORK_PATH)/layout.csv $(WORK_PATH)/layout.png \
+	  --title "final database, $(notdir $(FINAL_ODB))"
+	klayout -zz -r flow/checks/layout_png.py -rd def=$(FINAL_ODB:.odb=.def) -rd png=$(WORK_PATH)/layout_metal.png -rd size=900
 
 # The specification's outline is 1.2 times as tall as wide.
 utilization: $(CHECK_ODB)
@@ -172,8 +179,9 @@ vt-share: $(CHECK_ODB)
 	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/checks/vt_share.tcl
 
 placement-png: $(CHECK_ODB)
+	@mkdir -p $(WORK_PATH)
 	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/checks/dump_placement.tcl
-	python3 flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
+	$(IR_MAP_PYTHON) flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
 
 # CLOCK TREE CHECK
 # One session a corner, because several loaded corners mix their views.
@@ -254,7 +262,7 @@ signoff-block: $(FINAL_ODB)
 
 signoff-own: $(FINAL_ODB)
 	@status=0; \
-	$(MAKE) --no-print-directory layout-png || status=1; \
+	$(MAKE) --no-print-directory layout-png THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(FINAL_ODB) CHECK_STAGE=final CHECK_TAG=_final THREADS=4 || status=1; \

@@ -13,7 +13,8 @@ IR_ECO_JOBS ?= 4
 IR_ECO_SYNTH ?= $(RESULTS)/1_2_yosys.v
 # IR_ECO_SHUNTS=1 adds the mid-row shunts beside each window's worst pin (eco/ir/straps.tcl).
 IR_ECO_SHUNTS ?= 0
-# The maps need Matplotlib; give the Python that has it when the first on PATH has not.
+# The maps and the layout pictures need Matplotlib; give the Python that has it when the first on
+# PATH has not.
 IR_MAP_PYTHON ?= python3
 
 .PHONY: ir-eco ir-eco-signoff

@@ -1,4 +1,5 @@
-# Writes every placed instance as name, master, x0, y0, x1, y1 (um) for placement_png.py.
+# Writes every placed instance as name, master, x0, y0, x1, y1 (um) for placement_png.py, then the
+# clock tree and the shape of every signal terminal.
 read_db $::env(PLACE_DATABASE)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -38,5 +39,20 @@ foreach net [$block getNets] {
     if { ![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] } continue
     puts $out "clock,[$net getName],[join $from ,],[join [centre $inst $scale] ,]"
   }
+}
+
+# PINS
+# The supply terminals are left out, because the supply enters from the bumps over the whole
+# block. A signal terminal without a shape is written with no box, so that the drawing stops on it.
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } continue
+  set boxes 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin,[$bterm getName],[expr {[$box xMin] / $scale}],[expr {[$box yMin] / $scale}],[expr {[$box xMax] / $scale}],[expr {[$box yMax] / $scale}]"
+      incr boxes
+    }
+  }
+  if { $boxes == 0 } { puts $out "pin,[$bterm getName],,,," }
 }
 close $out
