@@ -217,6 +217,62 @@ final database's figures (``clk`` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT,
 FF), every stream-port class at SS, TT and FF (least slack 11.1 ps, ``est_tdata[45]`` hold at FF),
 and the Vt check (SLVT 1.97% of 100,458 cells).
 
+Layout picture
+--------------
+
+``release/layout.png`` was drawn again from this run's final database, read in place, by ``make
+layout-png WORK=<own build folder> FINAL_ODB=<release build>/results/asap7/prse/base/6_final.odb
+THREADS=2 IR_MAP_PYTHON=/usr/bin/python3`` at ``983d413``. It shows the SRAM macros by size, the
+cells by unit, the clock tree from each driver to its buffers and inverters, and every signal pin as
+a tick on the die edge that it lies on, coloured by pin group. The picture it replaces was the metal
+rendering of the DEF, in which the macros and units could not be told apart; the same target now
+writes that one as ``layout_metal.png`` in the build folder, and it is byte for byte the picture
+that this run committed.
+
+::
+
+   placement_png: wrote .../layout.png: 324 pin shapes in 6 groups
+
+Every group lies inside the region that the floorplan's pin constraints give it (compared by hand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin group
+     - pins
+     - edge
+     - span along the edge (um)
+   * - ingress stream (``re_``)
+     - 36
+     - west
+     - 197.6 to 200.9
+   * - estimate stream (``est_``)
+     - 131
+     - east
+     - 162.4 to 174.9
+   * - tap stream (``tap_``)
+     - 36
+     - east
+     - 84.7 to 89.2
+   * - APB (``apb_``)
+     - 82
+     - north
+     - 97.6 to 105.7
+   * - scan (``scan_``)
+     - 33
+     - north
+     - 129.3 to 223.3
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``irq``, ``test_mode``
+     - 6
+     - north
+     - 98.5 to 193.6
+
+The spans were read from the picture's CSV (``layout.csv``, one line a pin shape), not by a check.
+The supply terminals are left out of the picture, since the supply enters from the bumps. A pin
+outside every group, or a pin without a shape, stops the drawing: a CSV with an added ``spare_in``
+pin gave ``placement_png: pin spare_in is in no pin group``, and one with a shapeless ``re_tvalid``
+gave ``placement_png: pin re_tvalid has no shape``, both with exit status 1.
+
 Verdict
 -------
 
