@@ -555,6 +555,10 @@ Read data from the west pair crosses the east pair on M6 over the macros.
 Signals use M1 to M7, and M8 and M9 carry power only.
 The floorplan, pin placement and macro placement are scripts that find instances by query.
 
+Each output's port buffer is placed on the core edge at its pin after global placement, and the register behind it drives the long wire.
+A top reads the block's outputs from Liberty models, which give the wire between the last cell and the pin no resistance.
+Left beside their registers, the APB and scan outputs on the north edge held up to 139 um of that wire, and their arcs read up to 11.6 ps early (integration notes, Hand-off views).
+
 Power grid
 ----------
 

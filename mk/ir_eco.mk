@@ -1,11 +1,13 @@
 # IR ECO
-# Local ties and bridges to the supply rails at the hot spots of sign-off's IR map, on a copy of the
-# final database. IR_ECO_MAP is sign-off's ir output of that database (signoff run signoff/prse.toml).
+# On a copy of the final database, the hot windows' large clock buffers move onto strap crossings
+# (SPREAD below), then local ties and bridges join the supply rails at the hot spots of sign-off's IR
+# map. IR_ECO_MAP is sign-off's ir output of the final database (signoff run signoff/prse.toml).
 IR_ECO := $(WORK_PATH)/ir_eco
 IR_ECO_START ?= $(FINAL_ODB)
 IR_ECO_MAP ?= build/signoff/prse/ir
 IR_ECO_POWER ?= $(dir $(IR_ECO_MAP))power/instances.tsv
 IR_ECO_SPOTS ?= 10
+IR_ECO_SPREAD_ODB := $(IR_ECO)/prse_spread.odb
 IR_ECO_ODB := $(IR_ECO)/prse_ir_eco.odb
 IR_ECO_GDS := $(IR_ECO)/prse_ir_eco.gds
 IR_ECO_ONLY ?=
@@ -31,8 +33,9 @@ $(IR_ECO)/spots.tsv: $(IR_ECO_START) $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)
 	$(IR_MAP_PYTHON) flow/scripts/ir_map.py --bumps signoff/prse_bumps.toml --title "before the IR ECO: " \
 	  --output $(IR_ECO)/maps_before $(IR_ECO_MAP)/VDD.voltage.csv $(IR_ECO_MAP)/VSS.voltage.csv
 
-$(IR_ECO_ODB): $(IR_ECO)/spots.tsv eco/ir/straps.tcl
-	ECO_DATABASE=$(IR_ECO_START) ECO_SPOTS=$< ECO_OUTPUT=$@ ECO_SHUNTS=$(IR_ECO_SHUNTS) $(OPENROAD) eco/ir/straps.tcl 2>&1 | tee $(IR_ECO)/straps.out; \
+# The straps and vias go on the spread stage's database (SPREAD below).
+$(IR_ECO_ODB): $(IR_ECO)/spots.tsv $(IR_ECO_SPREAD_ODB) eco/ir/straps.tcl
+	ECO_DATABASE=$(IR_ECO_SPREAD_ODB) ECO_SPOTS=$< ECO_OUTPUT=$@ ECO_SHUNTS=$(IR_ECO_SHUNTS) $(OPENROAD) eco/ir/straps.tcl 2>&1 | tee $(IR_ECO)/straps.out; \
 	  exit $${PIPESTATUS[0]}
 
 # The stream is written by the flow's own GDS step, from a results folder that holds only the ECO's DEF.
@@ -56,24 +59,17 @@ ir-eco-signoff: $(IR_ECO_ODB) $(IR_ECO_GDS)
 	exit $$status
 
 # SPREAD
-# The hot windows' large clock buffers move onto strap crossings of the IR ECO's database, and their
-# nets are routed again (eco/ir/spread.tcl). The detailed route peaks near 40 GB, as the flow's does.
-# IR_ECO_SPREAD_ROUTE=0 moves them on the old wires, only to judge the drop with sign-off's ir group.
-IR_ECO_SPREAD_ODB := $(IR_ECO)/prse_ir_eco_spread.odb
-IR_ECO_SPREAD_GDS := $(IR_ECO)/prse_ir_eco_spread.gds
+# The first step of the ECO: the hot windows' large clock buffers move onto strap crossings of the
+# final database, and their nets are routed again (eco/ir/spread.tcl). The detailed route peaks near
+# 40 GB, as the flow's does. IR_ECO_SPREAD_ROUTE=0 moves them on the old wires, only to judge the
+# drop with sign-off's ir group.
 IR_ECO_SPREAD_ROUTE ?= 1
 
 .PHONY: ir-eco-spread
-ir-eco-spread: $(IR_ECO_SPREAD_ODB) $(IR_ECO_SPREAD_GDS)
+ir-eco-spread: $(IR_ECO_SPREAD_ODB)
 
 $(IR_ECO_SPREAD_ODB): private THREADS = $(ROUTE_THREADS)
-$(IR_ECO_SPREAD_ODB): $(IR_ECO_ODB) eco/ir/spread.tcl
-	SPREAD_DATABASE=$(IR_ECO_ODB) SPREAD_SPOTS=$(IR_ECO)/spots.tsv SPREAD_VOLTAGES=$(IR_ECO_MAP) SPREAD_POWER=$(IR_ECO_POWER) \
+$(IR_ECO_SPREAD_ODB): $(IR_ECO)/spots.tsv eco/ir/spread.tcl
+	SPREAD_DATABASE=$(IR_ECO_START) SPREAD_SPOTS=$< SPREAD_VOLTAGES=$(IR_ECO_MAP) SPREAD_POWER=$(IR_ECO_POWER) \
 	  SPREAD_FILL_CELLS="$(ECO_FILL_CELLS)" SPREAD_ROUTE=$(IR_ECO_SPREAD_ROUTE) SPREAD_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" SPREAD_OUTPUT=$@ \
 	  $(OPENROAD) eco/ir/spread.tcl 2>&1 | tee $(IR_ECO)/spread.out; exit $${PIPESTATUS[0]}
-
-$(IR_ECO_SPREAD_GDS): $(IR_ECO_SPREAD_ODB)
-	@mkdir -p $(IR_ECO)/orfs_spread/results/asap7/prse/base $(IR_ECO)/orfs_spread/logs/asap7/prse/base
-	cp $(IR_ECO)/prse_ir_eco_spread.def $(IR_ECO)/orfs_spread/results/asap7/prse/base/6_final.def
-	$(ORFS) WORK_HOME=$(IR_ECO)/orfs_spread do-gds
-	cp $(IR_ECO)/orfs_spread/results/asap7/prse/base/6_final.gds $@

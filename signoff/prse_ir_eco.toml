@@ -17,20 +17,22 @@ odb = "$eco_odb"
 gds = "$eco_gds"
 
 # FROZEN
-# The ECO adds supply wires on M2 and M3 and vias on V2 to V4. Cells, nets, pins and the outline stay,
-# and so do the M1 rails and every layer from V5 up: the M6 to M9 straps, the ring and the M9 pins
-# under the bumps. M5 cannot be listed, because the check counts the top of each new V4 via as an M5
-# change, although it lies inside an existing strap.
+# The ECO moves the hot windows' large clock buffers onto strap crossings and routes their nets again
+# on M2 to M7, with new VIA12 at their sinks' pins, then adds supply wires on M2 and M3 and vias on
+# V2 to V4. Ports, the netlist, the logic, pins, pin order and the outline stay, and so does the base
+# grid above M7, which meets the neighbours at abutment. The grid group checks the straps below it.
 [frozen]
 start = "$start_odb"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+except = ["clkbuf_4_13__f_clk_tap_north_east_out", "clkbuf_4_0__f_clk_tap_north_east_out",
+          "clkbuf_4_2__f_clk_tap_north_east_out", "clkbuf_4_8__f_clk_tap_north_east_out",
+          "clkbuf_3_2_0_clk_tap_south_east_out"]
+reason = "eco/ir/spread.tcl moves each of these clock buffers a few microns, onto a site centred on an M5 strap crossing of its worse net, so that the grid's stack there takes its current with little rail between (record of the IR hot-spot ECO)"
 
 # TARGETS
-# Before the ECO the fifth pass's final database read 0.86% (5.99 mV) on VDD and 1.00% (7.00 mV) on
-# VSS at the workload's power, the worst pins of both at the leaf and level-4 clock buffers of the
-# north-east tap (runs/ir_eco.rst). The ties and bridges in the hot-spot windows are to bring the
-# worst pin under 0.95%, a twentieth off the worst drop.
+# The ECO is to bring the worst pin under 0.95% at the virus's power (runs/ir_eco.rst), about a
+# twentieth off the worst drop of the fifth pass's final database (1.00%, at the workload's power).
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.95

@@ -226,52 +226,32 @@ foreach mover $movers {
 }
 if {$moves eq {}} { error "spread: none of the [llength $movers] buffers found a free site" }
 
+# FILL BEFORE
+# Every fill and decap cell comes out for the route, as in the post-route ECO, and the same cells go
+# back after it, but for those under the new sites.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+}
+remove_fillers
+
 # MOVES
-# Fill under each new site is removed, and put back in the sites left behind.
-set removed {}
-set vacated {}
+set changed {}
 foreach move $moves {
   lassign $move inst x0 y0 orient
-  set width [expr {[[$inst getMaster] getWidth]}]
   set box [$inst getBBox]
-  lappend vacated [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isFiller]} continue
-    set box [$other getBBox]
-    if {[$box yMin] != $y0 || [$box xMin] >= $x0 + $width || [$box xMax] <= $x0} continue
-    lappend removed [$other getName]
-    lappend vacated [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbInst_destroy $other
-  }
+  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   $inst setOrient $orient
   $inst setLocation $x0 $y0
   $inst setPlacementStatus PLACED
   set box [$inst getBBox]
   if {[$box xMin] != $x0 || [$box yMin] != $y0} { error "spread: [$inst getName] landed at [$box xMin] [$box yMin], not $x0 $y0" }
+  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-
-# FILL
-set fill_before [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isFiller] ? $inst : [continue]}}]]
-filler_placement -prefix FILLER_SPREAD_ $::env(SPREAD_FILL_CELLS)
-set fill_after [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isFiller] ? $inst : [continue]}}]]
-# filler_placement fills every empty site, so new fill outside the changed sites means a gap elsewhere.
-foreach inst [$block getInsts] {
-  if {![string match FILLER_SPREAD_* [$inst getName]]} continue
-  set box [$inst getBBox]
-  set inside 0
-  foreach region $vacated {
-    lassign $region x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { set inside 1; break }
-  }
-  if {!$inside} { error "spread: fill [$inst getName] at [$box xMin] [$box yMin] lies outside the sites that the moves changed" }
-}
-global_connect
-
-# CHECKS
-check_placement -verbose
-puts $log "# fill removed: [join $removed { }]"
-puts $log "# fill added: [expr {$fill_after - $fill_before}] cells"
-puts "spread: [llength $moves] of [llength $movers] buffers moved, [llength $removed] fill cells removed, [expr {$fill_after - $fill_before}] added (see [file rootname $::env(SPREAD_OUTPUT)].log)"
+puts "spread: [llength $moves] of [llength $movers] buffers moved (see [file rootname $::env(SPREAD_OUTPUT)].log)"
 
 # ROUTE
 # The moved buffers' nets lose their wires and get new guides and a new detailed route. Every
@@ -314,8 +294,52 @@ if {$route} {
   }
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} { error "spread: detailed route leaves $violations violations" }
-  if {![design_is_routed -verbose]} { error "spread: unrouted nets" }
 }
+
+# FILL AFTER
+# The placer keeps the rows that it read at its first command, so none runs before the fill goes
+# back: it would take the old fill's sites for empty.
+proc overlaps_changed {box} {
+  foreach region $::changed {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return 1 }
+  }
+  return 0
+}
+set kept 0
+set dropped {}
+foreach cell $fill {
+  lassign $cell name master_name x y orient
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  set clash 0
+  foreach move $moves {
+    set mover [[lindex $move 0] getBBox]
+    if {[$box xMin] < [$mover xMax] && [$box xMax] > [$mover xMin] && [$box yMin] < [$mover yMax] && [$box yMax] > [$mover yMin]} { set clash 1 }
+  }
+  if {$clash} {
+    lappend dropped $name
+    lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbInst_destroy $inst
+  } else {
+    incr kept
+  }
+}
+filler_placement -prefix FILLER_SPREAD_ $::env(SPREAD_FILL_CELLS)
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER_SPREAD_* [$inst getName]]} continue
+  if {![overlaps_changed [$inst getBBox]]} { error "spread: new fill [$inst getName] lies outside the sites that the moves changed" }
+  incr added
+}
+global_connect
+check_placement -verbose
+puts $log "# fill kept: $kept cells; under the new sites: [join $dropped { }]; added in the sites left: $added"
+puts "spread: fill kept $kept, [llength $dropped] under the new sites, $added added"
+if {$route && ![design_is_routed -verbose]} { error "spread: unrouted nets" }
 close $log
 
 # OUTPUT

@@ -10,16 +10,18 @@ make_() { $MAKE --no-print-directory "$@"; }
 # 1. The sign-off command on the final database.
 step signoff run signoff/prse.toml -j "$SIGNOFF_JOBS" --record
 
-# 2. With its parasitics, clock and stream-port checks of the final database, beside the IR ECO.
+# 2. The IR ECO: the spread stage's detailed route takes near 40 GB, so it runs alone.
+step make_ ir-maps
+step make_ ir-eco
+
+# 3. With its parasitics, the clock and stream-port checks of the final database.
 { s=0
   make_ clock-check CHECK_ODB="$FINAL_ODB" CLOCK_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
   make_ stream-ports CHECK_ODB="$FINAL_ODB" STREAM_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
   exit $s; } > "$LOGS/signoff_ports_final.log" 2>&1 &
 ports_final=$!
-step make_ ir-maps
-step make_ ir-eco
 
-# 3. The ECO's own sign-off, beside the hand-off views written from the ECO's database (their own
+# 4. The ECO's own sign-off, beside the hand-off views written from the ECO's database (their own
 #    extraction) and, with that extraction, the ECO database's clock and stream-port checks.
 make_ ir-eco-signoff IR_ECO_JOBS="$SIGNOFF_JOBS" > "$LOGS/signoff_ir_eco.log" 2>&1 &
 eco_signoff=$!
@@ -33,7 +35,7 @@ step make_ -j3 handoff-views $views THREADS=3
 ports_eco=$!
 step make_ handoff-check $views THREADS=3
 
-# 4. The IR maps of the ECO's sign-off join the views.
+# 5. The IR maps of the ECO's sign-off join the views.
 wait $eco_signoff || status=1
 cat "$LOGS/signoff_ir_eco.log"
 step make_ handoff $views THREADS=3

@@ -127,8 +127,9 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make global-route         # global routing and repair; read overflow and timing before going on
     make route final          # detailed routing, fill cells, the post-route ECO, final database and GDS
     make eco                  # the post-route ECO alone: measurement, repair with an incremental route, measurement
-    make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output)
-    make ir-eco-spread        # its third attempt: large clock buffers moved onto strap crossings, nets routed again
+    make ir-eco               # the IR hot-spot ECO on the final database (needs sign-off's ir output): the hot
+                              # windows' large clock buffers moved onto strap crossings and their nets routed again
+                              # (make ir-eco-spread alone), then rail ties and bridges
     make handoff-check        # the Liberty models' port arcs against the full netlist
     make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
     make signoff              # a clean checkout to GDS, signoff, the IR ECO and its signoff, own checks, hand-off
