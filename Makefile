@@ -227,6 +227,20 @@ dispatch-products:
 	  echo "dispatch_products: FAIL: the mutated netlist passed"; exit 1; \
 	else echo "dispatch_products: the mutated netlist fails, as it must"; fi
 
+# Dispatch's small products in a case of their own, synthesized with the block's settings, scan
+# flops swapped in, and judged by the rtl check alone.
+RTL_RANDOM_WORK ?= build/rtl_random
+RTL_RANDOM_CASE ?= $(ROOT)/tests/cases/rtl_random
+RTL_RANDOM_CONFIG ?= tests/cases/rtl_random/rtl_random.toml
+.PHONY: rtl-random-case
+rtl-random-case:
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/tests/cases/rtl_random/config.mk \
+	  WORK_HOME=$(abspath $(RTL_RANDOM_WORK)) PRSE_ROOT=$(ROOT) RTL_RANDOM_CASE=$(RTL_RANDOM_CASE) \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) do-yosys-canonicalize do-yosys do-1_synth
+	CASE_RESULTS=$(abspath $(RTL_RANDOM_WORK))/results/asap7/rtl_random/base \
+	  $(OPENROAD) $(RTL_RANDOM_CASE)/scan.tcl
+	signoff run $(RTL_RANDOM_CONFIG) --only rtl -D work=$(RTL_RANDOM_WORK) --out $(RTL_RANDOM_WORK)/signoff
+
 # TESTS
 # The README's test command: sign-off of the sources and bench, the four-state reset check, the
 # flow through global placement with its own check, and the early sign-off of the placed database.
