@@ -15,3 +15,9 @@ export ABC_AREA = 0
 # Units above about 1,000 gates keep their hierarchy, so that ABC maps them
 # one at a time and their cells carry the unit's name.
 export SYNTH_HIERARCHICAL = 1
+
+# Constants and unread ports are carried across the kept units' boundaries. Without this,
+# dispatch keeps flip-flops for bits that the correlator ties to 0 (the Gram terms' least
+# significant bits), which the rtl check's RTL reader removes, and its random runs then
+# differ from the RTL in their first cycle.
+export SYNTH_OPT_HIER = 1

@@ -368,3 +368,13 @@ tree the clocks are ideal.
      - n/a
      - n/a
      - ``handoff_arcs.rst``
+   * - synthesis with ``SYNTH_OPT_HIER``, and rtl on it
+     - ``2a2edb7`` with ``SYNTH_OPT_HIER=1`` on the command line, ``make synth``; ``signoff run --only rtl`` on its ``1_synth.odb``
+     - synthesis; rtl passes (random 0 differences, against 100 on the release's synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,339 (Yosys chip area, 32,641 without the setting), 12,029 flip-flops
+     - ``rtl_random.rst``

@@ -169,3 +169,144 @@ Tried a third time
 (its own ``--out``, 236 s) gave the same line: ``fail random: 99 differences from the RTL in 64
 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...``, with 40 of 37,668 compare
 points resting on the random runs. The row stays, and ``make dispatch-products`` stands in.
+
+A small case, and the block's own synthesis
+-------------------------------------------
+
+We first tried to reproduce the differences on dispatch's small products alone. The case in
+``tests/cases/rtl_random`` (``make rtl-random-case``) is synthesized by the flow's own Yosys step
+with the block's settings (``flow/synth.mk``, the Makefile's synthesis DONT_USE list, LVT SS
+Liberty, ABC at 941 ps), has its flip-flops swapped for scan flops and stitched by the flow's own
+``prse::replace_scan_flops`` and ``prse::connect_chain``, and is judged by
+``signoff run tests/cases/rtl_random/rtl_random.toml --only rtl``. Each row below grew the case
+toward the block. The committed case is the fourth row. The other rows are versions made on the
+way, with their tops as scratch files, and are described here rather than kept.
+
+In every case the netlist has the block's forms: ``operand_re[11]`` is a ``$_SDFF_PP0_`` register
+(``DFFHQNx1``, ``SDFHx1`` after the swap) and ``operand_im`` has 11 flip-flops, its bit 11 merged
+into bit 10. None of the cases reproduced the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - registers item
+     - undecided points
+     - random item
+   * - small products alone, operands from ports
+     - 49 of 49
+     - 0
+     - not run (nothing undecided)
+   * - and Gram terms ``{gram_half, 1'b0}`` from the top, across the kept unit's boundary
+     - 77 of 77
+     - 0
+     - not run
+   * - and dispatch's tone steps, cell-enable masking, ``s0_gram``, ``s1_gram`` and the step mux
+     - 156 of 166
+     - 10 (``small_x``, ``small_y`` and ``s1_gram`` bit 0 of each part, ``operand_re[1:0]``)
+     - pass, 0 differences
+   * - and the scan swap and two chains, ``scan_en`` held at 0
+     - 156 of 166
+     - 10
+     - pass, 0 differences
+   * - and the reset declared asynchronous in the design JSON
+     - 156 of 166
+     - 10
+     - pass, 0 differences
+   * - ``rtl/prse_dispatch.sv`` whole, with the same Gram source
+     - pass
+     - 26 of 5,443 points
+     - pass, 0 differences
+   * - ``prse_correlator`` and ``prse_dispatch``, grid read port on pins
+     - 2,330 of 2,368
+     - 38, exactly the block's 38 in ``u_dispatch``
+     - pass, 0 differences
+   * - and the core reset through ``prse_reset_sync``, ``test_mode`` held at 0
+     - pass
+     - 38 of 7,435 points
+     - pass, 0 differences
+
+Since the cases could not be bisected, we ran the check on the block's synthesized netlist, with a
+scratch copy of ``signoff/prse.toml`` whose ``files.odb`` is ``1_synth.odb`` and ``-D work`` set to
+the release run's work folder:
+
+::
+
+   signoff run prse_synth.toml -D work=RELEASE_WORK -j 2 --only rtl
+   FAIL  rtl          6 of 7 items passed, 289 s
+         fail random: 100 differences from the RTL in 64 random runs of 20000 cycles: u_dispatch.operand_re[0] in cycle 0, ...
+         note: not a full proof: 40 of 37668 compare points rest on 20000 random cycles (...)
+
+The synthesized netlist fails as the final one does, so placement, scan, the clock tree and the
+repair steps play no part.
+
+Cause
+-----
+
+The correlator forms each Gram term as ``{gram_half, 1'b0}``, so bit 0 of every part is a
+constant 0 at its output. ``SYNTH_HIERARCHICAL`` keeps the correlator and dispatch as separate
+units, and Yosys does not carry the constant across the boundary, so dispatch keeps flip-flops
+for those bits (``s0_gram``, ``s1_gram``, ``small_x``, ``small_y``) and for the product bits
+that they decide (``operand_re[1:0]``, ``operand_im[1:0]``, ``product``, ``stage_sum``,
+``stage_carry``, ``rhs_a``). The check's RTL reader flattens the design before it optimizes, so
+in the RTL these bits are constants. They are the 38 ``u_dispatch`` lines of ``points.txt``.
+A difference in cycle 0 means that some of them do not start equal on the two sides in the
+block's random runs. The cases above carry the same 38 registers and start them equal, and we
+have not found which part of the block makes the difference.
+
+Fix
+---
+
+``SYNTH_OPT_HIER = 1`` in ``flow/synth.mk`` adds ``-hieropt`` to the flow's ``synth`` calls.
+Yosys's ``opt_hier`` then carries constants and unread outputs across the kept units'
+boundaries, and the netlist loses the registers that the RTL reader removes. We synthesized the
+block with it (``make synth WORK=build/opt_hier THREADS=3 SYNTH_OPT_HIER=1`` at ``2a2edb7``,
+whose synthesis inputs equal those of the release's ``147cfff``) and ran the same check on its
+``1_synth.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release synthesis
+     - with ``SYNTH_OPT_HIER``
+   * - flip-flops in ``1_2_yosys.v``
+     - 12,162
+     - 12,029
+   * - Yosys chip area of the top (um²)
+     - 32,641
+     - 32,339
+   * - registers item
+     - 12,225 of 12,265
+     - 12,178 of 12,180
+   * - points on the random runs
+     - 40 of 37,668
+     - 2 of 37,517
+   * - random item
+     - fail, 100 differences
+     - pass, 0 differences
+   * - rtl check time, 2 jobs
+     - 289 s
+     - 648 s
+
+The 133 flip-flops that go are all in units that the RTL reader sees through a boundary:
+dispatch's Gram, product and reciprocal bits (``u_dispatch.u_reciprocal.r_scale`` is never
+read), the lanes' reciprocal and multiply-accumulate stage bits and ``d``, one bit of
+``u_front.u_correlator.tone_cfg`` and one of ``u_front.u_reader.read_cfg``. Two of
+``u_back.u_profile``'s unnamed flip-flops are renamed. Each removed register holds a constant or
+feeds nothing, so only its value before the first load changes, which the RTL leaves unknown.
+
+With the setting in ``flow/synth.mk``, the small case above gives 0 undecided points.
+
+Left open
+---------
+
+* The change reruns the flow from synthesis. Timing, placement, scan chain lengths, the bench on
+  gates, equivalence and the rest of sign-off have not been run with it, and the IR ECO's
+  database is of the old synthesis.
+* The two points in ``u_front.u_grid`` (``ecc_corrected``, ``ecc_uncorrectable``) still rest on the
+  random runs.
+* The small case does not reproduce the failure. Why the block's random runs start the
+  constant-bit registers apart while the cases start them equal was not found.
+* The help's advice to keep flip-flop names (``splitnets`` and ``rename -wire`` before
+  ``dfflibmap``) was not tried, because the registers in question already carry their RTL names.
