@@ -292,9 +292,11 @@ whose synthesis inputs equal those of the release's ``147cfff``) and ran the sam
 The 133 flip-flops that go are all in units that the RTL reader sees through a boundary:
 dispatch's Gram, product and reciprocal bits (``u_dispatch.u_reciprocal.r_scale`` is never
 read), the lanes' reciprocal and multiply-accumulate stage bits and ``d``, one bit of
-``u_front.u_correlator.tone_cfg`` and one of ``u_front.u_reader.read_cfg``. Two of
-``u_back.u_profile``'s unnamed flip-flops are renamed. Each removed register holds a constant or
-feeds nothing, so only its value before the first load changes, which the RTL leaves unknown.
+``u_front.u_correlator.tone_cfg`` and one of ``u_front.u_reader.read_cfg``. Two unnamed
+flip-flops of ``u_back.u_profile`` appear under other numbers. The pass removes only registers
+whose input is constant across a boundary or whose output nobody reads, so only their values
+before the first load are lost, and the RTL leaves those unknown. We did not check the 133
+registers one by one.
 
 With the setting in ``flow/synth.mk``, the small case above gives 0 undecided points.
 
