@@ -209,13 +209,18 @@ stream-ports: $(CHECK_ODB)
 	done; exit $$status
 
 # SIMULATION CHECKS
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state simulator-cases
 NETLIST ?= $(RESULTS)/6_final.v
 scan-shift:
 	BUILD=$(WORK_PATH)/scan tests/scan/run.sh $(NETLIST)
 
 four-state:
 	BUILD=$(WORK_PATH)/four_state tests/four_state/run.sh
+
+# Small cases of constructs that the benches use and that some simulator versions break
+# (runs/bench.rst), each in Verilator and in Icarus.
+simulator-cases:
+	BUILD=$(WORK_PATH)/simulator tests/simulator/run.sh
 
 # Stands in for the rtl check's random item on dispatch's small-product operands (see the
 # script). The same cones with one gate inverted must fail.
