@@ -40,3 +40,76 @@ Three survivors change nothing at the ports in any mode that the bench may use:
 
 Not run here: gate-level simulation (no final netlist yet), metastability of the toggle
 synchronizers, and scan mode.
+
+Simulator versions
+------------------
+
+The project runs the bench, coverage and mutants in Verilator 5.046 and the four-state check in
+Icarus Verilog 13.0. With Debian's Verilator 5.032 and Icarus 12 first on ``PATH``,
+``signoff run signoff/prse.toml --only bench`` at ``d4b9421`` fails three of the nine runs:
+
+::
+
+   FAIL  bench        10 of 13 items passed, 99 s
+     fail run/test=workload: ... ERROR 38553.1 ns (cycle 40970): workload: 8203 ingress stall cycles, expected at most 8192
+     fail run/test=grid_errors: ... ERROR 14793.1 ns (cycle 15721): corrected errors: CORRECTED_COUNT: expected 0x1000, seen 0xfff
+     fail run/test=registers: ... ERROR 50189.6 ns (cycle 53336): occasion 4 tone 3: estimate expected 0259ff46013b009c001b0039f9bf02ee, seen 021bf96f0381fe43ff85002bfb55f296
+
+Sign-off builds the bench in Verilator alone, so Icarus takes no part in these failures. The same
+Verilator 5.032 build fails the same way with ``+verilator+seed+1`` to ``+verilator+seed+5``. We
+dumped every signal of ``grid_errors`` and ``workload`` from a build of each version and compared
+the traces. Two faults of Verilator 5.032 explain all three runs. The RTL and the bench follow the
+language there, and both faults are gone in 5.046.
+
+* A bit-select write with a variable index, under an ``if`` inside a function that is called from a
+  branch of a clocked block, takes the value of the previous call, and 0 on the first call.
+  Verilator 5.032 puts the range-checked write's value in a static temporary and assigns that
+  temporary after the write. The grid macro model sets its fault bits this way. In ``grid_errors``
+  the first read of occasion 0 (5,419.690 ns, macro 0, address 0) returned the stored word without
+  its flipped bit while the bench counted a fault, so ``CORRECTED_COUNT`` read 0xfff against 0x1000.
+  In occasion 1 the first single fault and the second bit of the first double fault were lost, so a
+  word that must read as zero was corrected instead (``UNCORRECTABLE_COUNT`` 0xdb against 0xdc, and
+  the estimate of tone 0). ``registers`` fails the same way.
+* The local queues of ``write_config`` are not emptied when ``start_occasions`` calls the task
+  again in its loop, so each occasion's configuration also wrote every earlier occasion's registers
+  again (690 APB transfers in ``workload`` against 406). The last value written to each register was
+  still the right one, but the first START of occasion 1 came at 5,263 ns instead of 3,523 ns, and
+  ingress waited longer for a free grid half.
+
+Icarus 12 also cannot build the four-state testbench (``error: Cannot "return" from tasks.``), so
+``make four-state`` fails there at its build step.
+
+Each fault has a small self-checking case in ``tests/cases/``: ``function_bit_select.sv``,
+``task_local_queue.sv`` and ``task_return.sv``. ``make simulator-cases`` builds and runs each in
+Verilator and in Icarus and fails on any miss. ``.ci/run`` prints both versions and runs it before
+``make test``, so CI stops on Verilator 5.032 or Icarus 12 with a message instead of failing in the
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulators first on ``PATH``
+     - bench at ``d4b9421``
+     - ``function_bit_select``
+     - ``task_local_queue``
+     - ``task_return``
+   * - Verilator 5.046, Icarus 13.0
+     - 9 of 9 runs (13 of 13 items)
+     - pass, pass
+     - pass, pass
+     - pass, pass
+   * - Verilator 5.032, Icarus 12
+     - 6 of 9 runs (10 of 13 items)
+     - fail, pass
+     - fail, pass
+     - pass, fail
+
+The case columns give Verilator, then Icarus, from ``make simulator-cases`` at ``d4b9421``.
+
+As a check of the diagnosis, a copy of the bench outside the repository, with the fault bits set by
+a shift and OR and with the two queues emptied at the start of ``write_config``, passed all nine
+runs in Verilator 5.032, with the same 5,887 ingress stall cycles. The bench in the repository is
+unchanged, because the project runs with Verilator 5.046.
+
+Not checked: the Verilator versions between 5.032 and 5.046, and coverage, mutants and gate-level
+simulation with 5.032, which build the bench with the same Verilator.
