@@ -294,7 +294,10 @@ signoff-own: $(FINAL_ODB)
 # The Liberty views are written one corner a session, from the constraints
 # without the driving cell, which write_timing_model would add to every arc.
 # timing_model.tcl also takes the output load off, which the tables would count twice.
-# HANDOFF_SPEF=FILE replaces the extraction with sign-off's parasitics.
+# Each corner has a late model for the top's setup (prse_SS.lib) and a min model
+# for its hold (prse_SS_min.lib), written in the same session.
+# HANDOFF_SPEF=FILE replaces the extraction with sign-off's parasitics, and a % in
+# FILE stands for the corner.
 # HANDOFF_ODB and HANDOFF_GDS give another database than the final one (make signoff gives the
 # IR ECO's).
 HANDOFF := $(WORK_PATH)/handoff
@@ -309,7 +312,7 @@ HANDOFF_IR ?= build/signoff/prse/ir
 .PHONY: handoff-views
 handoff: handoff-views $(foreach net,VDD VSS,$(HANDOFF)/ir/$(net).voltage.csv $(HANDOFF)/ir/$(net).ir.png)
 handoff-views: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
-  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef)
+  $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner)_min.lib $(HANDOFF)/prse_$(corner).spef)
 
 # Each pin's static voltage at the workload's power, TT, fed at the bumps, and its map.
 $(HANDOFF)/ir/%.voltage.csv: $(HANDOFF_IR)/%.voltage.csv
@@ -342,9 +345,10 @@ $(HANDOFF_SDC): flow/prse_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%.spef: $(HANDOFF_ODB) $(HANDOFF_SDC) flow/handoff/timing_model.tcl
+# prse_SS_min.lib also matches prse_%.lib, but make takes the shorter stem, SS.
+$(HANDOFF)/prse_%.lib $(HANDOFF)/prse_%_min.lib $(HANDOFF)/prse_%.spef: $(HANDOFF_ODB) $(HANDOFF_SDC) flow/handoff/timing_model.tcl
 	@mkdir -p $(@D) $(LOGS)
-	HANDOFF_CORNER=$* HANDOFF_DATABASE=$< HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_CORNER=$* HANDOFF_DATABASE=$< HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(subst %,$*,$(HANDOFF_SPEF)) \
 	  $(OPENROAD) flow/handoff/timing_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log; exit $${PIPESTATUS[0]}
 
 include mk/handoff.mk

@@ -5,12 +5,12 @@ proc fail { message } {
   exit 1
 }
 
-foreach name {ARCS_CORNER ARCS_DATABASE ARCS_SDC ARCS_SPEF ARCS_LIBERTY} {
+foreach name {ARCS_CORNER ARCS_DATABASE ARCS_SDC ARCS_SPEF ARCS_LIBERTY ARCS_MIN_LIBERTY} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } { fail "$name is not set" }
 }
 set corner [string toupper $::env(ARCS_CORNER)]
 if { $corner ni {SS TT FF} } { fail "corner $corner is none of SS, TT, FF" }
-foreach name {ARCS_DATABASE ARCS_SDC ARCS_SPEF ARCS_LIBERTY} {
+foreach name {ARCS_DATABASE ARCS_SDC ARCS_SPEF ARCS_LIBERTY ARCS_MIN_LIBERTY} {
   if { ![file readable $::env($name)] } { fail "cannot read $::env($name)" }
 }
 
@@ -25,68 +25,91 @@ if { [info exists ::env(ARCS_TOLERANCE)] && $::env(ARCS_TOLERANCE) ne "" } {
 # MODEL ARCS
 # Every value line must belong to a timing group whose pin, clock and type
 # are known, and the units must be the ones this script compares in.
-set handle [open $::env(ARCS_LIBERTY)]
-set text [read $handle]
-close $handle
-if { ![regexp {time_unit\s*:\s*"1ps"} $text] } { fail "$::env(ARCS_LIBERTY) is not in ps" }
-if { ![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} $text] } { fail "$::env(ARCS_LIBERTY) is not in fF" }
-if { ![regexp {cell\s*\(\s*"?prse"?\s*\)} $text] } { fail "no cell prse in $::env(ARCS_LIBERTY)" }
+proc read_model { file } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if { ![regexp {time_unit\s*:\s*"1ps"} $text] } { fail "$file is not in ps" }
+  if { ![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} $text] } { fail "$file is not in fF" }
+  if { ![regexp {cell\s*\(\s*"?prse"?\s*\)} $text] } { fail "no cell prse in $file" }
 
-set arcs [dict create]
-set pin_capacitance [dict create]
-set pin ""
-set clock ""
-set type ""
-set table ""
-set index ""
-set line_number 0
-foreach line [split $text "\n"] {
-  incr line_number
-  if { [regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> pin] } {
-    set clock ""
-    set type ""
-    set table ""
-  } elseif { [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value] } {
-    if { $pin ne "" && ![dict exists $pin_capacitance $pin] } { dict set pin_capacitance $pin $value }
-  } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
-    set clock ""
-    set type ""
-    set table ""
-  } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock] } {
-  } elseif { [regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> type] } {
-  } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\s*\(} $line -> table] } {
-    set index ""
-  } elseif { [regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)} $line -> numbers] } {
-    set index [split [string map {" " ""} $numbers] ,]
-  } elseif { [regexp {^\s*values\s*\(\s*"([^"]*)"\s*\)} $line -> numbers] } {
-    if { $table eq "" } { continue }
-    if { $clock eq "" && $type in {min_clock_tree_path max_clock_tree_path} } {
-      set clock $pin
+  set arcs [dict create]
+  set pin_capacitance [dict create]
+  set pin ""
+  set clock ""
+  set type ""
+  set table ""
+  set index ""
+  set line_number 0
+  foreach line [split $text "\n"] {
+    incr line_number
+    if { [regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> pin] } {
+      set clock ""
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value] } {
+      if { $pin ne "" && ![dict exists $pin_capacitance $pin] } { dict set pin_capacitance $pin $value }
+    } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+      set clock ""
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> type] } {
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\s*\(} $line -> table] } {
+      set index ""
+    } elseif { [regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)} $line -> numbers] } {
+      set index [split [string map {" " ""} $numbers] ,]
+    } elseif { [regexp {^\s*values\s*\(\s*"([^"]*)"\s*\)} $line -> numbers] } {
+      if { $table eq "" } { continue }
+      if { $clock eq "" && $type in {min_clock_tree_path max_clock_tree_path} } {
+        set clock $pin
+      }
+      if { $pin eq "" || $clock eq "" || $type eq "" } {
+        fail "$file line $line_number: values outside a timing group with a pin, related pin and type"
+      }
+      set values [split [string map {" " ""} $numbers] ,]
+      foreach value $values {
+        if { ![string is double -strict $value] } { fail "$file line $line_number: '$value' is not a number" }
+      }
+      if { [llength $values] > 1 && [llength $values] != [llength $index] } {
+        fail "$file line $line_number: [llength $values] values against [llength $index] index points"
+      }
+      if { $table in {cell_rise cell_fall rise_constraint fall_constraint} } {
+        set edge [expr { [string match *rise* $table] ? "rise" : "fall" }]
+        if { [dict exists $arcs [list $pin $clock $type $edge]] } {
+          fail "$file line $line_number: a second $type $edge arc of $pin to $clock"
+        }
+        dict set arcs [list $pin $clock $type $edge] [list $index $values]
+      }
+      set table ""
     }
-    if { $pin eq "" || $clock eq "" || $type eq "" } {
-      fail "line $line_number: values outside a timing group with a pin, related pin and type"
+  }
+  if { [dict size $arcs] == 0 } { fail "no timing arc in $file" }
+  foreach key [dict keys $arcs] {
+    set kind [lindex $key 2]
+    if { $kind ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} } {
+      fail "arc $key in $file has a type that this check does not compare"
     }
-    set values [split [string map {" " ""} $numbers] ,]
-    foreach value $values {
-      if { ![string is double -strict $value] } { fail "line $line_number: '$value' is not a number" }
-    }
-    if { [llength $values] > 1 && [llength $values] != [llength $index] } {
-      fail "line $line_number: [llength $values] values against [llength $index] index points"
-    }
-    if { $table in {cell_rise cell_fall rise_constraint fall_constraint} } {
-      set edge [expr { [string match *rise* $table] ? "rise" : "fall" }]
-      dict set arcs [list $pin $clock $type $edge] [list $index $values]
-    }
-    set table ""
+  }
+  return [list $arcs $pin_capacitance]
+}
+
+# The late model serves the top's setup and the min model its hold. Both have
+# the same arcs and pins, and differ only in the output tables.
+lassign [read_model $::env(ARCS_LIBERTY)] arcs pin_capacitance
+lassign [read_model $::env(ARCS_MIN_LIBERTY)] min_arcs min_pin_capacitance
+set late_name [file tail $::env(ARCS_LIBERTY)]
+set early_name [file tail $::env(ARCS_MIN_LIBERTY)]
+if { [lsort [dict keys $arcs]] ne [lsort [dict keys $min_arcs]] } {
+  fail "$late_name and $early_name do not have the same arcs"
+}
+dict for {pin value} $pin_capacitance {
+  if { ![dict exists $min_pin_capacitance $pin] || [dict get $min_pin_capacitance $pin] != $value } {
+    fail "$pin has another capacitance in $early_name than in $late_name"
   }
 }
-if { [dict size $arcs] == 0 } { fail "no timing arc in $::env(ARCS_LIBERTY)" }
-foreach key [dict keys $arcs] {
-  set kind [lindex $key 2]
-  if { $kind ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} } {
-    fail "arc $key has a type that this check does not compare"
-  }
-}
+set models [dict create late $arcs early $min_arcs]
+set model_names [dict create late $late_name early $early_name]
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -205,10 +228,10 @@ proc at_load { index values load } {
 # Outputs and clock pins are timed first, while the inputs keep the SDC's own
 # delays, so that no path from an input reaches an output's figure.
 set rows {}
-proc add_row { pin clock kind edge model netlist } {
+proc add_row { pin clock kind edge file model netlist } {
   upvar rows rows
   if { $netlist eq "" } { fail "$kind $edge arc of $pin to $clock has no counterpart in the netlist" }
-  lappend rows [list $pin $clock $kind $edge $model $netlist]
+  lappend rows [list $pin $clock $kind $edge $file $model $netlist]
 }
 
 foreach clock [dict keys $ports_of_clock] {
@@ -222,23 +245,29 @@ foreach clock [dict keys $ports_of_clock] {
 # late arrival, so the exception is taken out here.
 unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 
-# An output has one clock-to-output arc, which the top takes for setup and for
-# hold, so it is held against both the late and the early arrival. The top
-# looks the arc up at its own load plus the pin's capacitance in the model.
-dict for {key table} $arcs {
-  lassign $key pin clock kind edge
-  lassign $table index values
-  if { $kind in {min_clock_tree_path max_clock_tree_path} } {
-    add_row $pin $clock insertion_[string range $kind 0 2] $edge [at_load $index $values 0] \
-      [insertion $clock $kind $edge]
-  } elseif { $kind eq "rising_edge" } {
-    if { ![dict exists $pin_capacitance $pin] } { fail "output $pin has no capacitance in the model" }
-    set model [at_load $index $values [expr { $load + [dict get $pin_capacitance $pin] }]]
-    set period [get_property [get_clocks $clock] period]
-    set late [only_path [list -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay max]]
-    set early [only_path [list -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min]]
-    add_row $pin $clock output_late $edge $model [expr { $late eq "" ? "" : $period - $late }]
-    add_row $pin $clock output_early $edge $model $early
+# Each output's late arc is held against the netlist's latest change and its
+# early arc against the earliest. The top looks an arc up at its own load plus
+# the pin's capacitance in the model.
+dict for {role model_arcs} $models {
+  set file [dict get $model_names $role]
+  dict for {key table} $model_arcs {
+    lassign $key pin clock kind edge
+    lassign $table index values
+    if { $kind in {min_clock_tree_path max_clock_tree_path} } {
+      add_row $pin $clock insertion_[string range $kind 0 2] $edge $file [at_load $index $values 0] \
+        [insertion $clock $kind $edge]
+    } elseif { $kind eq "rising_edge" } {
+      if { ![dict exists $pin_capacitance $pin] } { fail "output $pin has no capacitance in the model" }
+      set model [at_load $index $values [expr { $load + [dict get $pin_capacitance $pin] }]]
+      if { $role eq "late" } {
+        set period [get_property [get_clocks $clock] period]
+        set late [only_path [list -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay max]]
+        add_row $pin $clock output_late $edge $file $model [expr { $late eq "" ? "" : $period - $late }]
+      } else {
+        set early [only_path [list -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min]]
+        add_row $pin $clock output_early $edge $file $model $early
+      }
+    }
   }
 }
 
@@ -256,15 +285,18 @@ foreach clock [dict keys $ports_of_clock] {
   dict for {key table} $arcs {
     lassign $key pin arc_clock kind edge
     if { $arc_clock ne $clock || $kind ni {setup_rising hold_rising} } { continue }
-    lassign $table index values
-    set model [at_load $index $values 0]
     set period [get_property [get_clocks $clock] period]
     if { $kind eq "setup_rising" } {
       set slack [only_path [list -${edge}_from [get_ports $pin] -to [get_clocks $clock] -path_delay max]]
-      add_row $pin $clock setup $edge $model [expr { $slack eq "" ? "" : $period - $slack }]
+      set netlist [expr { $slack eq "" ? "" : $period - $slack }]
     } else {
       set slack [only_path [list -${edge}_from [get_ports $pin] -to [get_clocks $clock] -path_delay min]]
-      add_row $pin $clock hold $edge $model [expr { $slack eq "" ? "" : -$slack }]
+      set netlist [expr { $slack eq "" ? "" : -$slack }]
+    }
+    dict for {role model_arcs} $models {
+      lassign [dict get $model_arcs $key] index values
+      add_row $pin $clock [dict get {setup_rising setup hold_rising hold} $kind] $edge \
+        [dict get $model_names $role] [at_load $index $values 0] $netlist
     }
   }
 }
@@ -289,31 +321,32 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 # REPORT
 set ranked [lsort -real -decreasing -index end [lmap row $rows {
-  lassign $row pin clock kind edge model netlist
+  lassign $row pin clock kind edge file model netlist
   list {*}$row [expr { abs($model - $netlist) }]
 }]]
 if { [info exists ::env(ARCS_TABLE)] && $::env(ARCS_TABLE) ne "" } {
   set handle [open $::env(ARCS_TABLE) w]
-  puts $handle [join {port clock arc edge model_ps netlist_ps difference_ps} "\t"]
+  puts $handle [join {port clock arc edge model model_ps netlist_ps difference_ps} "\t"]
   foreach row $ranked { puts $handle [join $row "\t"] }
   close $handle
 }
 
-puts [format "%-16s %-5s %-14s %-5s %10s %10s %8s" port clock arc edge "model ps" "netlist ps" "diff"]
+puts [format "%-16s %-5s %-14s %-5s %-16s %10s %10s %8s" port clock arc edge model "model ps" "netlist ps" "diff"]
 foreach row [lrange $ranked 0 9] {
-  lassign $row pin clock kind edge model netlist difference
-  puts [format "%-16s %-5s %-14s %-5s %10.1f %10.1f %8.1f" $pin $clock $kind $edge $model $netlist $difference]
+  lassign $row pin clock kind edge file model netlist difference
+  puts [format "%-16s %-5s %-14s %-5s %-16s %10.1f %10.1f %8.1f" $pin $clock $kind $edge $file $model $netlist $difference]
 }
 
+# Setup, hold and insertion count the arcs of both models.
 set failed 0
 foreach kind {setup hold insertion_min insertion_max output_late output_early} {
   set group [lmap row $ranked { expr { [lindex $row 2] eq $kind ? $row : [continue] } }]
-  if { [llength $group] == 0 } { fail "the model has no $kind arc" }
-  lassign [lindex $group 0] pin clock - edge model netlist difference
+  if { [llength $group] == 0 } { fail "the models have no $kind arc" }
+  lassign [lindex $group 0] pin clock - edge file model netlist difference
   set over [llength [lmap row $group { expr { [lindex $row end] > $tolerance ? 1 : [continue] } }]]
   set verdict [expr { $over ? "FAIL" : "PASS" }]
   if { $over } { set failed 1 }
-  puts [format "port_arcs: %s %s %-13s %4d arcs, largest difference %6.1f ps at %s %s (model %.1f, netlist %.1f), %d over %.1f ps" \
-    $verdict $corner $kind [llength $group] $difference $pin $edge $model $netlist $over $tolerance]
+  puts [format "port_arcs: %s %s %-13s %4d arcs, largest difference %6.1f ps at %s %s in %s (model %.1f, netlist %.1f), %d over %.1f ps" \
+    $verdict $corner $kind [llength $group] $difference $pin $edge $file $model $netlist $over $tolerance]
 }
 exit $failed
