@@ -300,65 +300,112 @@ Each view can be remade alone by its file name as the make target.
    * - SDC
      - ``prse.sdc``, the ``func`` constraints as the final stage wrote them; the ``shift`` constraints are ``flow/prse_shift.sdc``
      - copied from ``make final``
-   * - Liberty
-     - ``prse_SS.lib``, ``prse_TT.lib``, ``prse_FF.lib``, one timing model for each corner
-     - ``flow/handoff/timing_model.tcl``, one session for each corner
+   * - Liberty, setup
+     - ``prse_SS.lib``, ``prse_TT.lib``, ``prse_FF.lib``, the late timing model of each corner
+     - ``flow/handoff/timing_model.tcl`` (write_timing_model), one session for each corner
+   * - Liberty, hold
+     - ``prse_SS_min.lib``, ``prse_TT_min.lib``, ``prse_FF_min.lib``, the min model of each corner, the late model with the earliest change on every output
+     - ``flow/handoff/timing_model.tcl``, in the same session as the late model
    * - SPEF
      - ``prse_SS.spef``, ``prse_TT.spef``, ``prse_FF.spef``, the routed parasitics, the same in each file because ASAP7 has one set of extraction rules
-     - extracted in the timing-model session, or sign-off's SPEF with ``HANDOFF_SPEF=FILE``
+     - extracted in the timing-model session, or sign-off's SPEF with ``HANDOFF_SPEF=FILE`` (a ``%`` in FILE stands for the corner)
    * - IR maps
      - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, each pin's static voltage at the workload's power, TT, fed at the bumps, and their maps ``ir/VDD.ir.png`` and ``ir/VSS.ir.png``
      - copied from sign-off's ir output of the same database (``HANDOFF_IR``), maps by ``flow/scripts/ir_map.py``
 
-The Liberty views are written one corner per session, because with several corners loaded the fast view takes the slow clock-to-output and hides hold at the top.
-They are written from the ``func`` constraints without the driving cell on the inputs, because the driving cell would add about 25 ps to every arc, and with the clock's source latency set to zero, so that each arc counts from the ``clk`` or ``pclk`` pin.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has two Liberty models of the cell ``prse``.
+The late model serves the top's setup analysis and the min model its hold analysis, and a top must read both for every corner it times:
+
+::
+
+   read_liberty -max prse_SS.lib
+   read_liberty -min prse_SS_min.lib
+
+With OpenSTA's scenes the pair is given as ``define_scene ... -liberty_max {... prse_SS} -liberty_min {... prse_SS_min}``.
+A top that times hold at FF reads ``prse_FF_min.lib`` for its min analysis at that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - late model (``prse_SS.lib``)
+     - min model (``prse_SS_min.lib``)
+   * - input setup and hold, to ``clk`` or ``pclk``
+     - from write_timing_model
+     - the same
+   * - clock pins' least and greatest insertion delay
+     - from write_timing_model
+     - the same
+   * - clock to output
+     - the latest change, from write_timing_model
+     - the earliest change, from the netlist's min paths
+
+Both models are written with the ``func`` constraints without the driving cell on the inputs, because the driving cell would add about 25 ps to every arc, and with the clock's source latency set to zero, so that each arc counts from the ``clk`` or ``pclk`` pin.
+They are written one corner per session, because with several corners loaded the fast view takes the slow clock-to-output and hides hold at the top.
 They are also written with no load on the outputs.
 write_timing_model places each output's arrival at the pin's own capacitance, and the top adds its own load through the table, so a load left in the constraints would be counted twice (14.7 ps at SS on ``est_tdata[114]`` in the release run's first views, run record "Hand-off output arcs and the output load").
-Each model has setup and hold arcs on the inputs, a clock-to-output arc on each output, and the clock pins' least and greatest insertion delay.
 
-``make handoff-check`` compares each arc of the three models with the full netlist's timing of the same port at the same corner, with the same constraints and SPEF (``flow/handoff/port_arcs.tcl``).
-It fails when any arc differs by more than 5 ps, about a quarter of the third pass's least stream-port slack of 21.9 ps (``ARCS_TOLERANCE`` can only tighten it).
+write_timing_model gives each output one arc, its latest path, and has no option for the earliest.
+The min model is therefore generated in the same session: each output's tables are replaced by the netlist's min arrival and slew at the port, measured at external loads of 0 to 92.16 fF, with an index that starts at the pin's own capacitance.
+These tables include the RC delay of the block's own wire, which the late tables lack.
+The library's comment names the generator.
+
+Note the following when reading the models:
+
+* A top that reads only ``prse_SS.lib`` times hold on the latest change. The reset-gated outputs (``re_tready``, ``tap_tready``, ``est_tvalid``, ``apb_pready``) change much earlier, because their earliest and latest changes start at different registers, and that top is optimistic by up to 249.6 ps (``tap_tready`` fall at SS, 203.5 ps at TT, 174.2 ps at FF).
+* OpenSTA does not take the earlier of two clock-to-output arcs in one cell. A second timing group on the same pin was given the first group's delays in a trial, so the early arcs are a separate file.
+* When the min model's arcs do not match the late model's, OpenSTA warns (``STA-1111``, timing group not found) and times the min analysis of that arc on the late model. That warning must be treated as an error.
+* With ideal clocks OpenSTA takes the model's insertion delay out of each clock-to-output arc (the greatest at max, the least at min), so a top before its own clock tree sees our outputs change earlier than the arcs say by our insertion delay (252.0 to 364.4 ps on ``clk`` at SS). The arcs apply in full with propagated clocks.
+* The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The late model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. The buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sit up to 117 um from their north-edge pins, over 10.6 fF of wire or more, so the top's load adds RC delay that the late model lacks and their late arcs are up to 11.6 ps early. These ports have 5 ns budgets, and ``scan_out`` is timed in shift mode only.
+
+Model check
+~~~~~~~~~~~
+
+``make handoff-check`` compares every arc of the six models with the full netlist's timing of the same port at the same corner, with the same constraints and SPEF (``flow/handoff/port_arcs.tcl``).
+The late arcs are held against the netlist's latest change and the early arcs against its earliest, both looked up at the SDC's 5 fF plus the pin's capacitance.
+The setup, hold and insertion arcs of both models are compared, and the two models must have the same arcs and pin capacitances.
+The check fails when any arc differs by more than 5 ps, about a quarter of the third pass's least stream-port slack of 21.9 ps (``ARCS_TOLERANCE`` can only tighten it).
 The final database's least stream-port slack with extracted parasitics is 11.1 ps, so a tighter tolerance may follow.
-An output has only one clock-to-output arc, which the top uses for setup and for hold, so each output arc is held against both the late and the early arrival of the netlist.
+A small top (``tests/cases/handoff_top.v``, a flop behind each of seven outputs) then reads each corner's pair in OpenSTA as above, and ``flow/handoff/top_read.tcl`` fails unless its max arrivals equal the late tables and its min arrivals the min tables within 1 ps.
 
 In the release run (run record "Release run") the views were written from the IR ECO's database with their own extraction, inside ``make signoff``.
-The Liberty views were then written again by ``make handoff-views`` at ``74b14d9``, with no output load, from the same database and extraction, and ``make handoff-check`` compared them with it (run record "Hand-off output arcs and the output load").
+The Liberty views were then written again, with no output load, from the same database (run record "Hand-off output arcs and the output load"), and the min models were added by ``make handoff handoff-check`` at ``0dddc57`` with sign-off's SPEF of that database (same record, "Early output arcs").
 Largest difference between model and netlist, model minus netlist, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - setup arcs (236)
-     - hold arcs (264)
-     - insertion (8)
-     - outputs, late (366)
-     - outputs, early (366)
+     - setup arcs (236 in each model)
+     - hold arcs (264 in each model)
+     - insertion (8 in each model)
+     - outputs, late (366, ``prse_SS.lib``)
+     - outputs, early (366, ``prse_SS_min.lib``)
    * - SS
      - 0.0
      - 0.0
      - 0.0
      - -9.6 (``scan_out[11]``)
-     - +249.6 (``tap_tready``)
+     - +0.3 (``apb_prdata[19]``)
    * - TT
      - 0.0
      - 0.0
      - 0.0
      - -10.7 (``scan_out[11]``)
-     - +203.5 (``tap_tready``)
+     - +0.2 (``apb_prdata[28]``)
    * - FF
      - 0.0
      - 0.0
      - 0.0
      - -11.6 (``scan_out[11]``)
-     - +174.2 (``tap_tready``)
+     - -0.1 (``apb_prdata[20]``)
 
-The check fails at every corner on the outputs, and the top must allow for two properties of the model:
-
-* The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. The buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sit up to 117 um from their north-edge pins, over 10.6 fF of wire or more, so the top's load adds RC delay that the model lacks and their arcs are up to 11.6 ps early. These ports have 5 ns budgets, and ``scan_out`` is timed in shift mode only.
-* An output has one arc, the late arrival. The earliest change of ``re_tready``, ``tap_tready``, ``est_tvalid`` and ``apb_pready`` comes much sooner, because these are gated by the synchronized resets, so their earliest and latest changes start at different registers. The top's hold check at the neighbours is optimistic by up to the figures above.
-
-A model with one setup arc scaled by 1.1 (``apb_pwdata[0]``, 216.1 to 237.7 ps) fails the setup class by 21.6 ps, where the written model passes with 0.0 ps (second pass's views).
+The check fails at every corner on the late outputs of the long north-edge nets, and passes on the rest.
+The top read passes at every corner, with every lookup within 0.31 ps of the files' tables.
+A min model with one early arc raised by 12 ps fails the early class by 12.0 ps, and a min model whose ``tap_tready`` arc OpenSTA could not map fails the top read by 249.6 ps (same record, "Seen to fail, early arcs").
 
 Estimates
 ---------
