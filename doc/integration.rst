@@ -372,7 +372,7 @@ The final database's least stream-port slack with extracted parasitics is 11.1 p
 A small top (``tests/cases/handoff_top.v``, a flop behind each of seven outputs) then reads each corner's pair in OpenSTA as above, and ``flow/handoff/top_read.tcl`` fails unless its max arrivals equal the late tables and its min arrivals the min tables within 1 ps.
 
 In the release run (run record "Release run") the views were written from the IR ECO's database with their own extraction, inside ``make signoff``.
-The Liberty views were then written again, with no output load, from the same database (run record "Hand-off output arcs and the output load"), and the min models were added by ``make handoff handoff-check`` at ``0dddc57`` with sign-off's SPEF of that database (same record, "Early output arcs").
+The Liberty views were then written again, with no output load, from the same database (run record "Hand-off output arcs and the output load"), and the min models were added by ``make handoff handoff-check`` at ``781648a`` with sign-off's SPEF of that database (same record, "Early output arcs").
 Largest difference between model and netlist, model minus netlist, in ps:
 
 .. list-table::

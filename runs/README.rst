@@ -379,7 +379,7 @@ tree the clocks are ideal.
      - 32,339 (Yosys chip area, 32,641 without the setting), 12,029 flip-flops
      - ``rtl_random.rst``
    * - hand-off early output arcs, release run's IR ECO database
-     - ``0dddc57``, ``make handoff handoff-check`` with sign-off's SPEF of that database
+     - ``781648a``, ``make handoff handoff-check`` with sign-off's SPEF of that database
      - late and min Liberty models at SS, TT and FF; early arcs within 0.3 ps of the netlist's earliest change, top read in OpenSTA within 0.31 ps; late arcs of the north-edge nets still up to 11.6 ps early
      - n/a
      - n/a

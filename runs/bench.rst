@@ -46,7 +46,7 @@ Simulator versions
 
 The project runs the bench, coverage and mutants in Verilator 5.046 and the four-state check in
 Icarus Verilog 13.0. With Debian's Verilator 5.032 and Icarus 12 first on ``PATH``,
-``signoff run signoff/prse.toml --only bench`` at ``d4b9421`` fails three of the nine runs:
+``signoff run signoff/prse.toml --only bench`` at ``2b63c1b`` fails three of the nine runs:
 
 ::
 
@@ -89,7 +89,7 @@ bench.
    :header-rows: 1
 
    * - simulators first on ``PATH``
-     - bench at ``d4b9421``
+     - bench at ``2b63c1b``
      - ``function_bit_select``
      - ``task_local_queue``
      - ``task_return``
@@ -104,7 +104,7 @@ bench.
      - fail, pass
      - pass, fail
 
-The case columns give Verilator, then Icarus, from ``make simulator-cases`` at ``d4b9421``.
+The case columns give Verilator, then Icarus, from ``make simulator-cases`` at ``2b63c1b``.
 
 As a check of the diagnosis, a copy of the bench outside the repository, with the fault bits set by
 a shift and OR and with the two queues emptied at the start of ``write_config``, passed all nine

@@ -243,7 +243,7 @@ top_read.tcl therefore propagates the clocks, and the integration notes warn of 
 Run through make, early arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff handoff-check`` ran at ``0dddc57`` in a clone of its own, with ``WORK`` in that clone's build folder, ``THREADS=3``, and the release run's IR ECO database as ``make signoff`` gives it (``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_IR``).
+``make handoff handoff-check`` ran at ``781648a`` in a clone of its own, with ``WORK`` in that clone's build folder, ``THREADS=3``, and the release run's IR ECO database as ``make signoff`` gives it (``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_IR``).
 ``HANDOFF_SPEF`` named sign-off's SPEF of that database for each corner (``ir_eco/signoff/parasitics/%.spef``, three equal files), and ``make -o`` on ``prse.sdc`` left that copy out, because its source is the final stage's file and would have started the flow in the empty build folder.
 Every other view was written again, and the release's hand-off folder was only read.
 ``output_late`` gives the figures of the table above, which came from the script's own extraction at ``74b14d9``, so the second cause is unchanged.
@@ -281,7 +281,7 @@ The early class before and after, model minus netlist's earliest change in ps:
    * - corner
      - before, late model's arcs (``74b14d9``)
      - arcs over 5 ps, before
-     - after, min model's arcs (``0dddc57``)
+     - after, min model's arcs (``781648a``)
      - arcs over 5 ps, after
    * - SS
      - +249.6 (``tap_tready`` fall)
@@ -307,7 +307,7 @@ Each model is still right for its own analysis, apart from the late arcs' known 
 Seen to fail, early arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bad input below is a copy of a model written by the run above at SS, checked by the script alone with make's settings at ``0dddc57``:
+Each bad input below is a copy of a model written by the run above at SS, checked by the script alone with make's settings at ``781648a``:
 
 .. list-table::
    :header-rows: 1

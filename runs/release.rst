@@ -222,7 +222,7 @@ Layout picture
 
 ``release/layout.png`` was drawn again from this run's final database, read in place, by ``make
 layout-png WORK=<own build folder> FINAL_ODB=<release build>/results/asap7/prse/base/6_final.odb
-THREADS=2 IR_MAP_PYTHON=/usr/bin/python3`` at ``983d413``. It shows the SRAM macros by size, the
+THREADS=2 IR_MAP_PYTHON=/usr/bin/python3`` at ``96beff0``. It shows the SRAM macros by size, the
 cells by unit, the clock tree from each driver to its buffers and inverters, and every signal pin as
 a tick on the die edge that it lies on, coloured by pin group. The picture it replaces was the metal
 rendering of the DEF, in which the macros and units could not be told apart; the same target now
