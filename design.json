@@ -72,6 +72,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=occasions",
       "+test=resets +verilator+rand+reset+2",
       "+test=resets +seed=6",

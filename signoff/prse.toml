@@ -83,8 +83,9 @@ stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement"
 
 # POWER
-# The workload's steady stretch, between the window figures that its run prints.
+# The power virus's stretch of ingress in every cycle with both lanes busy, between the window figures
+# that its run prints.
 [power]
-workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

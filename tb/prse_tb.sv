@@ -690,6 +690,7 @@ module prse_tb;
   int tap_data_mode = TAP_RANDOM;
   int tap_gap_percent = 0;
   int tap_idle_left = 0;
+  bit tap_hold = 0;         // taps stay queued while set
   longint taps_accepted = 0;
 
   // profile state that the taps must leave
@@ -887,7 +888,7 @@ module prse_tb;
       else if (tap_gap_percent > 0 && int'($urandom % 100) < tap_gap_percent) begin
         tap_tvalid <= 1'b0;
       end
-      else if (tap_queue.size() > 0) begin
+      else if (tap_queue.size() > 0 && !tap_hold) begin
         item = tap_queue.pop_front();
         if (item.idle > 0) begin
           tap_idle_left <= item.idle - 1;
@@ -1230,6 +1231,187 @@ module prse_tb;
                        (count - 1) * (period - TONES * obs)));
       end
     end
+  endtask
+
+  // POWER VIRUS
+  // The window is the unbroken run of ingress beats that ends with the last occasion's last beat. Access
+  // counts are taken at the falling edges around it, after the macro models have counted their rising edge.
+  localparam int ACCESS_KINDS = 6;
+
+  int window_first_beat = -1;
+  int window_last_beat = -1;
+  bit window_closing = 0;
+  bit window_done = 0;
+  bit beat_run = 0;
+  bit release_taps_on_run = 0;   // a stall comes before the window, so taps wait for the run after it
+  longint window_first_cycle = 0;
+  longint window_last_cycle = 0;
+  real window_from_ns = 0.0;
+  real window_to_ns = 0.0;
+  real falling_edge_ns = 0.0;
+  longint window_ingress = 0;
+  longint window_taps = 0;
+  longint window_estimates = 0;
+  int window_first_readout = 0;
+  int window_last_readout = 0;
+
+  // totals since time zero, and their values where the current run of beats began
+  longint ingress_total = 0;
+  longint tap_total = 0;
+  longint estimate_total = 0;
+  longint run_first_cycle = 0;
+  real run_from_ns = 0.0;
+  longint run_ingress = 0;
+  longint run_taps = 0;
+  longint run_estimates = 0;
+  int run_readouts = 0;
+  longint unsigned access_now [0:ACCESS_KINDS-1];
+  longint unsigned access_run [0:ACCESS_KINDS-1];
+  longint unsigned access_first [0:ACCESS_KINDS-1];
+  longint unsigned access_last [0:ACCESS_KINDS-1];
+
+  always @(negedge clk) begin
+    access_now[0] = prse_tb_fault_pkg::grid_writes;
+    access_now[1] = prse_tb_fault_pkg::grid_read_total;
+    access_now[2] = prse_tb_fault_pkg::estimate_writes;
+    access_now[3] = prse_tb_fault_pkg::estimate_reads;
+    access_now[4] = prse_tb_fault_pkg::profile_memory_writes;
+    access_now[5] = prse_tb_fault_pkg::profile_memory_reads;
+    falling_edge_ns = $realtime;
+    if (window_closing) begin
+      access_last = access_now;
+      window_to_ns = $realtime;
+      window_last_readout = profile_reads;
+      window_closing = 0;
+      window_done = 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    bit beat_taken;
+    bit in_last;
+    beat_taken = re_tvalid && re_tready;
+    in_last = ingress_accepted >= window_first_beat && ingress_accepted <= window_last_beat;
+    if (beat_taken && !beat_run) begin
+      run_first_cycle = cycle;
+      run_from_ns = falling_edge_ns;
+      run_ingress = ingress_total;
+      run_taps = tap_total;
+      run_estimates = estimate_total;
+      run_readouts = profile_reads;
+      access_run = access_now;
+      if (in_last && release_taps_on_run) tap_hold = 0;
+    end
+    if (beat_taken && ingress_accepted == window_first_beat && !release_taps_on_run) tap_hold = 0;
+    beat_run = beat_taken;
+    if (beat_taken) ingress_total++;
+    if (tap_tvalid && tap_tready) tap_total++;
+    if (est_tvalid === 1'b1 && est_tready) estimate_total++;
+    if (beat_taken && ingress_accepted == window_last_beat && !window_done) begin
+      window_first_cycle = run_first_cycle;
+      window_last_cycle = cycle;
+      window_from_ns = run_from_ns;
+      window_first_readout = run_readouts;
+      window_ingress = ingress_total - run_ingress;
+      window_taps = tap_total - run_taps;
+      window_estimates = estimate_total - run_estimates;
+      access_first = access_run;
+      window_closing = 1;
+    end
+  end
+
+  function automatic longint window_accesses(input int kind);
+    return longint'(access_last[kind] - access_first[kind]);
+  endfunction
+
+  // Ingress fills the last occasion while both lanes solve the one before it. The first occasion's taps are
+  // held back until then, so that the taps of two occasions keep the profile unit busy through the window,
+  // and APB reads the profile back to back.
+  task automatic test_virus();
+    int count;
+    int obs;
+    int period;
+    longint cycles;
+    longint readouts;
+    real tones;
+    real busy_share;
+    count = occasion_total;
+    obs = cfg_field(0, REC_OBS);
+    period = TONES * (obs > read_period() ? obs : read_period());
+    est_ready_mode = READY_ALWAYS;
+    ingress_gap_percent = 0;
+    tap_gap_percent = 0;
+    tap_data_mode = TAP_RANDOM;
+    profile_reader_pause = 0;
+    if (count < 4) begin
+      fail("virus: the vectors need four occasions");
+      return;
+    end
+    window_first_beat = cfg_field(count - 1, REC_BEAT_BASE);
+    window_last_beat = window_first_beat + cfg_field(count - 1, REC_BEATS) - 1;
+    release_taps_on_run = obs * prse_pkg::LANES < 24;
+    for (int k = 0; k < count; k++) begin
+      queue_occasion_beats(k);
+    end
+    tap_hold = 1;
+    start_in_background(0, count);
+    while (tap_hold && cycle < 2 * count * period) @(posedge clk);
+    start_profile_reader();
+    wait_ingress_empty(2 * count * period);
+    wait_estimates_done(4 * period);
+    wait_taps_done(8 * CELLS * TAPS);
+    stop_profile_reader();
+    check_counters("virus");
+
+    checks++;
+    if (!window_done) begin
+      fail("virus: ingress never took the last occasion's beats");
+      return;
+    end
+    cycles = window_last_cycle - window_first_cycle + 1;
+    readouts = window_last_readout - window_first_readout;
+    tones = real'(window_accesses(1)) / real'(cfg_field(count - 2, REC_OBS));
+    busy_share = tones * 24.0 / real'(prse_pkg::LANES * cycles);
+
+    // Ingress holds a few beats of the last occasion before its half is free, and grid writes lag the port.
+    checks++;
+    if (cycle >= 50000) fail($sformatf("virus: %0d cycles, over the 50,000 of a power virus", cycle));
+    checks++;
+    if (cycles + 8 < TONES * cfg_field(count - 1, REC_OBS)) fail($sformatf("virus: window of %0d cycles", cycles));
+    expect_equal("virus: cycles in the window without an ingress beat", cycles - window_ingress, 0);
+    checks++;
+    if (window_accesses(0) + 8 < cycles) fail($sformatf("virus: %0d grid writes in %0d cycles", window_accesses(0), cycles));
+    checks++;
+    if (busy_share < 0.99) fail($sformatf("virus: lanes busy %0.3f of the window", busy_share));
+    checks++;
+    if (window_accesses(2) * 24 < prse_pkg::LANES * (cycles - 48)) begin
+      fail($sformatf("virus: %0d estimate writes in %0d cycles", window_accesses(2), cycles));
+    end
+    expect_equal("virus: estimate beats in the window", window_estimates, TONES);
+    expect_equal("virus: estimate store reads in the window", window_accesses(3), TONES);
+    checks++;
+    if (2 * (window_taps + readouts) + 8 < cycles) begin
+      fail($sformatf("virus: %0d taps and %0d readouts in %0d cycles", window_taps, readouts, cycles));
+    end
+    checks++;
+    if (readouts < cycles / 128) fail($sformatf("virus: %0d profile readouts in %0d cycles", readouts, cycles));
+
+    $display("FIGURE virus_from_ns %0d", longint'(window_from_ns));
+    $display("FIGURE virus_to_ns %0d", longint'(window_to_ns));
+    $display("FIGURE virus_window_cycles %0d", cycles);
+    $display("FIGURE virus_ingress_share %0.3f", real'(window_ingress) / real'(cycles));
+    $display("FIGURE virus_lane_busy_share %0.3f", busy_share);
+    $display("FIGURE virus_grid_writes %0d", window_accesses(0));
+    $display("FIGURE virus_grid_reads %0d", window_accesses(1));
+    $display("FIGURE virus_estimate_writes %0d", window_accesses(2));
+    $display("FIGURE virus_estimate_reads %0d", window_accesses(3));
+    $display("FIGURE virus_profile_writes %0d", window_accesses(4));
+    $display("FIGURE virus_profile_reads %0d", window_accesses(5));
+    $display("FIGURE virus_taps %0d", window_taps);
+    $display("FIGURE virus_profile_readouts %0d", readouts);
+    $display("FIGURE virus_cycles %0d", cycle);
+    $display("virus: %0d occasions, window from cycle %0d to %0d, %0d profile reads in the run",
+             count, window_first_cycle, window_last_cycle, profile_reads);
   endtask
 
   // OCCASIONS
@@ -2040,6 +2222,7 @@ module prse_tb;
 
     case (test_name)
       "workload": test_workload();
+      "virus": test_virus();
       "occasions": test_occasions();
       "resets": test_resets();
       "framing": test_framing();

@@ -11,6 +11,15 @@ package prse_tb_fault_pkg;
   longint unsigned grid_double_faults = 0;
   longint unsigned grid_early_reads = 0;
 
+  // ACCESS COUNTS
+  // Kept by the macro models and never cleared, so a run takes differences.
+  longint unsigned grid_writes = 0;
+  longint unsigned grid_read_total = 0;
+  longint unsigned estimate_writes = 0;
+  longint unsigned estimate_reads = 0;
+  longint unsigned profile_memory_writes = 0;
+  longint unsigned profile_memory_reads = 0;
+
   // The vector generator zeroes the same words, because an uncorrectable word reads as zero.
   function automatic bit double_selected(input logic [10:0] address);
     int tone;

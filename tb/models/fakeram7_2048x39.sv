@@ -19,6 +19,7 @@ module fakeram7_2048x39 (
         rd_out <= memory[addr_in];
         memory[addr_in] <= wd_in;
         written[addr_in] <= 1'b1;
+        prse_tb_fault_pkg::grid_writes++;
       end
       else begin
         rd_out <= memory[addr_in] ^ prse_tb_fault_pkg::grid_read_mask(addr_in);
@@ -26,6 +27,7 @@ module fakeram7_2048x39 (
           prse_tb_fault_pkg::grid_early_reads++;
         end
         written[addr_in] <= 1'b0;
+        prse_tb_fault_pkg::grid_read_total++;
       end
     end
   end

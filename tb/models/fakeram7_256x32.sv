@@ -14,6 +14,10 @@ module fakeram7_256x32 (
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        prse_tb_fault_pkg::profile_memory_writes++;
+      end
+      else begin
+        prse_tb_fault_pkg::profile_memory_reads++;
       end
     end
   end

@@ -14,6 +14,10 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        prse_tb_fault_pkg::estimate_writes++;
+      end
+      else begin
+        prse_tb_fault_pkg::estimate_reads++;
       end
     end
   end

@@ -194,6 +194,16 @@ def workload(rng):
     write_set("workload", occasions, count)
 
 
+def virus(rng):
+    count = lanes()
+    obs = 6 if count == 4 else 8
+    # Four occasions: the testbench measures the last fill, while the lanes solve the third occasion and the
+    # taps of the first two return.
+    occasions = [Occasion(rng, obs, weights=[rng.randrange(0, 4096) for _ in range(CELLS)], restart=int(k == 0))
+                 for k in range(4)]
+    write_set("virus", occasions, count)
+
+
 def occasions_set(rng):
     identical = [rng.randrange(1, 1 << 31) for _ in range(32)]
     for o in range(8):
@@ -304,6 +314,7 @@ SETS = {
     "stalls": stalls_set,
     "profile": profile_set,
     "registers": registers_set,
+    "virus": virus,
 }
 
 
