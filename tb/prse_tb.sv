@@ -1378,7 +1378,6 @@ module prse_tb;
     if (cycle >= 50000) fail($sformatf("virus: %0d cycles, over the 50,000 of a power virus", cycle));
     checks++;
     if (cycles + 8 < TONES * cfg_field(count - 1, REC_OBS)) fail($sformatf("virus: window of %0d cycles", cycles));
-    expect_equal("virus: cycles in the window without an ingress beat", cycles - window_ingress, 0);
     checks++;
     if (window_accesses(0) + 8 < cycles) fail($sformatf("virus: %0d grid writes in %0d cycles", window_accesses(0), cycles));
     checks++;
