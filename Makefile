@@ -284,7 +284,7 @@ handoff: handoff-views $(foreach net,VDD VSS,$(HANDOFF)/ir/$(net).voltage.csv $(
 handoff-views: $(addprefix $(HANDOFF)/,prse.gds prse.lef prse.v prse_pg.v prse.sdc) \
   $(foreach corner,SS TT FF,$(HANDOFF)/prse_$(corner).lib $(HANDOFF)/prse_$(corner).spef)
 
-# Each pin's static voltage at the workload's power, TT, fed at the bumps, and its map.
+# Each pin's static voltage at the power virus's power, TT, fed at the bumps, and its map.
 $(HANDOFF)/ir/%.voltage.csv: $(HANDOFF_IR)/%.voltage.csv
 	@mkdir -p $(@D)
 	cp $< $@

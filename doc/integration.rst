@@ -200,14 +200,11 @@ The resets are bounded to one core period from their pins (``set_max_delay``), s
 Power
 -----
 
-The block draws 69.47 mW at TT in the workload run, from sign-off's power group on the final netlist with extracted parasitics, over the workload's steady window (17,598 to 34,942 ns).
+The block draws 75.30 mW at TT in the power virus (``+test=virus``), from sign-off's power group on the release run's final netlist with extracted parasitics, over the virus window (16,460 to 20,311 ns, run record "Power and IR at the power virus").
+In that window ingress takes a word in every cycle while both lanes solve at full rate, and egress, the taps and the profile unit run at their highest rates.
+The workload run's steady window, in which ingress takes a word in 41% of the cycles, gave 69.47 mW in the release run.
 The twelve macros' share rests on the specification's estimates (28 mW in all, on top of each macro's Liberty power).
 The specification's estimate for three lanes was 75.3 mW.
-
-The workload is the bench run ``+test=workload``, and at two lanes it is not quite the power virus of the requirements.
-The lanes and every macro access but the grid writes run at their highest functional rate on full-scale random data, but ingress can take a word in at most two cycles of three, because the two lanes take one tone every 12 cycles.
-The run counts 5,887 stalled ingress cycles (run record "Bench, coverage and mutants on the RTL").
-The power grid note (Workload) gives the access counts and puts the missing ingress cycles at about 1.3% of the power.
 
 Supply
 ------
@@ -249,7 +246,7 @@ The top joins its own grid to them on M9 or above.
 IR drop
 -------
 
-The limit is a static drop of 3% of 0.7 V on each rail at 1.25 times the workload's power, at TT, which is 2.4% at the workload's own power.
+The limit is a static drop of 3% of 0.7 V on each rail at 1.25 times the power virus's power, at TT, which is 2.4% at the virus's own power.
 It counts from the bump pads to the cells.
 The drop in the package, the bumps and the modem's grid above the pads adds to ours, so the top must keep it within its own share of the supply tolerance.
 
@@ -271,10 +268,18 @@ The drop in the package, the bumps and the modem's grid above the pads adds to o
      - 0.86% (5.99 mV)
      - 1.00% (7.00 mV)
      - 36% and 42%
+   * - sign-off's ir check on the release run's final database at the power virus (run record "Power and IR at the power virus")
+     - 75.30 mW, virus
+     - 0.99% (6.94 mV)
+     - 1.19% (8.35 mV)
+     - 41% and 50%
 
-At 1.25 times the workload's power these are 1.07% and 1.25% of 0.7 V, against 3%.
-The worst pins of both nets lie among the north-east tap's level-4 and leaf clock buffers (``BUFx24`` and ``BUFx12``, 18 to 30 uW each), east of the estimate macros.
-The maps ``runs/fifth_pass/VDD.ir.png`` and ``VSS.ir.png`` (``make ir-maps``, with the bumps drawn) are of that run, and the map data are sign-off's ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``.
+At 1.25 times the virus's power these are 1.24% and 1.49% of 0.7 V, against 3%.
+At the virus the worst pins of both nets lie at the north end of profile macros 0 and 1, in the south-east.
+At the workload they lay among the north-east tap's level-4 and leaf clock buffers (``BUFx24`` and ``BUFx12``, 18 to 30 uW each), east of the estimate macros.
+The maps ``runs/virus/VDD.ir.png`` and ``VSS.ir.png`` are of the virus run and ``runs/fifth_pass/VDD.ir.png`` and ``VSS.ir.png`` of the workload's, both drawn by ``flow/scripts/ir_map.py`` with the bumps, from sign-off's ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``.
+The hand-off's IR maps (below) come from the sign-off run inside ``make signoff``, which takes the virus window from now on.
+The maps handed off from the release run are still at the workload.
 
 Hand-off views
 --------------
@@ -307,7 +312,7 @@ Each view can be remade alone by its file name as the make target.
      - ``prse_SS.spef``, ``prse_TT.spef``, ``prse_FF.spef``, the routed parasitics, the same in each file because ASAP7 has one set of extraction rules
      - extracted in the timing-model session, or sign-off's SPEF with ``HANDOFF_SPEF=FILE``
    * - IR maps
-     - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, each pin's static voltage at the workload's power, TT, fed at the bumps, and their maps ``ir/VDD.ir.png`` and ``ir/VSS.ir.png``
+     - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, each pin's static voltage at the power of sign-off's power window (the virus's), TT, fed at the bumps, and their maps ``ir/VDD.ir.png`` and ``ir/VSS.ir.png``
      - copied from sign-off's ir output of the same database (``HANDOFF_IR``), maps by ``flow/scripts/ir_map.py``
 
 The Liberty views are written one corner per session, because with several corners loaded the fast view takes the slow clock-to-output and hides hold at the top.

@@ -55,7 +55,9 @@ Names
    * - sizing parameter
      - ``LANES`` in ``prse_pkg``: 3 planned, 2 to 4 allowed, 2 after the trial synthesis
    * - workload run
-     - the bench run ``+test=workload``, which is also the power virus
+     - the bench run ``+test=workload``, which measures throughput
+   * - power virus
+     - the bench run ``+test=virus``, whose window (``FIGURE virus_from_ns`` and ``virus_to_ns``) gives the power and IR figures
    * - throughput figures
      - the workload run prints ``FIGURE tones_per_kcycle X`` and ``FIGURE lanes N``
 
@@ -567,13 +569,13 @@ Straps along the die edges tie into each row and column.
 For IR analysis each bump is a set of feed points on its net's M9 straps under a 20 um square pad, which is an assumption of this plan.
 The grid and its analysis are described in the power grid note.
 
-The limit is 3% of 0.7 V (21 mV) on VDD and on VSS, at 1.25 times the power of the workload run, at TT.
-Static drop is linear in the load current, so the limit equals 21 / 1.25 = 16.8 mV, or 2.4%, at the workload's own power, which is the figure that sign-off measures.
+The limit is 3% of 0.7 V (21 mV) on VDD and on VSS, at 1.25 times the power of the power virus, at TT.
+Static drop is linear in the load current, so the limit equals 21 / 1.25 = 16.8 mV, or 2.4%, at the virus's own power, which is the figure that sign-off measures.
 
-The workload run stands in for the power virus, and at two lanes it cannot be the virus that the requirements describe.
-The lanes take one tone every 12 cycles, so ingress can take a word in at most two cycles of three (the run counts 5,887 stalled cycles), and the grid writes are the one macro access below its highest functional rate.
-The lanes, the grid reads, the estimate store and the profile run at their highest rates on full-scale random data.
-The IR figures rest on this workload and on the specification's macro estimates below, and the power grid note (Workload) gives the access counts and what the missing ingress cycles are worth.
+At two lanes the lanes take one tone every 12 cycles, so over a whole occasion period ingress can take a word in at most two cycles of three.
+In the other third it waits for a free half, whatever the input.
+The virus therefore measures the stretch of about 4,096 cycles in which ingress fills one half in every cycle while both lanes solve the other, with egress, the taps, the profile unit and APB readouts at their highest rates in the same stretch.
+The IR figures rest on this run and on the specification's macro estimates below, and the power grid note (Workload) gives the window's access counts.
 We size the base grid at floorplan from an early analysis with the bumps as sources, aiming at 1.6% (11.2 mV) or less at the workload's power.
 The remaining 0.8% is kept for hot spots, which are cleared by local straps and vias and by spreading clock buffers.
 The base grid does not change after floorplan, because it matches the neighbours' grids at abutment.

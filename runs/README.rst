@@ -368,3 +368,13 @@ tree the clocks are ideal.
      - n/a
      - n/a
      - ``handoff_arcs.rst``
+   * - power and IR at the power virus, release run's final database
+     - ``1a8105a``, ``signoff run --only bench,power,ir`` with ``-D work`` on the release's folder
+     - bench, power and ir pass: 75.30 mW, ir 0.99% (VDD) and 1.19% (VSS), worst pins at profile macros 0 and 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``virus.rst``
