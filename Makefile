@@ -160,8 +160,15 @@ ir-maps:
 
 # OWN CHECKS AND PICTURES
 .PHONY: vt-share placement-png utilization layout-png
+# The final database drawn twice: macros, cells by unit, clock tree and pins in layout.png, and the
+# metal of its DEF in layout_metal.png. FINAL_ODB=FILE draws another build's database, whose DEF
+# must lie beside it.
 layout-png: $(FINAL_ODB)
-	klayout -zz -r flow/checks/layout_png.py -rd def=$(RESULTS)/6_final.def -rd png=$(WORK_PATH)/layout.png -rd size=900
+	@mkdir -p $(WORK_PATH)
+	PLACE_DATABASE=$(FINAL_ODB) PLACE_CSV=$(WORK_PATH)/layout.csv $(OPENROAD) flow/checks/dump_placement.tcl
+	$(IR_MAP_PYTHON) flow/checks/placement_png.py $(WORK_PATH)/layout.csv $(WORK_PATH)/layout.png \
+	  --title "final database, $(notdir $(FINAL_ODB))"
+	klayout -zz -r flow/checks/layout_png.py -rd def=$(FINAL_ODB:.odb=.def) -rd png=$(WORK_PATH)/layout_metal.png -rd size=900
 
 # The specification's outline is 1.2 times as tall as wide.
 utilization: $(CHECK_ODB)
@@ -172,8 +179,9 @@ vt-share: $(CHECK_ODB)
 	VT_DATABASE=$(CHECK_ODB) $(OPENROAD) flow/checks/vt_share.tcl
 
 placement-png: $(CHECK_ODB)
+	@mkdir -p $(WORK_PATH)
 	PLACE_DATABASE=$(CHECK_ODB) PLACE_CSV=$(WORK_PATH)/placement.csv $(OPENROAD) flow/checks/dump_placement.tcl
-	python3 flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
+	$(IR_MAP_PYTHON) flow/checks/placement_png.py $(WORK_PATH)/placement.csv $(WORK_PATH)/placement.png --title "placement, $(notdir $(CHECK_ODB))"
 
 # CLOCK TREE CHECK
 # One session a corner, because several loaded corners mix their views.
@@ -219,6 +227,20 @@ dispatch-products:
 	  echo "dispatch_products: FAIL: the mutated netlist passed"; exit 1; \
 	else echo "dispatch_products: the mutated netlist fails, as it must"; fi
 
+# Dispatch's small products in a case of their own, synthesized with the block's settings, scan
+# flops swapped in, and judged by the rtl check alone.
+RTL_RANDOM_WORK ?= build/rtl_random
+RTL_RANDOM_CASE ?= $(ROOT)/tests/cases/rtl_random
+RTL_RANDOM_CONFIG ?= tests/cases/rtl_random/rtl_random.toml
+.PHONY: rtl-random-case
+rtl-random-case:
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/tests/cases/rtl_random/config.mk \
+	  WORK_HOME=$(abspath $(RTL_RANDOM_WORK)) PRSE_ROOT=$(ROOT) RTL_RANDOM_CASE=$(RTL_RANDOM_CASE) \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) do-yosys-canonicalize do-yosys do-1_synth
+	CASE_RESULTS=$(abspath $(RTL_RANDOM_WORK))/results/asap7/rtl_random/base \
+	  $(OPENROAD) $(RTL_RANDOM_CASE)/scan.tcl
+	signoff run $(RTL_RANDOM_CONFIG) --only rtl -D work=$(RTL_RANDOM_WORK) --out $(RTL_RANDOM_WORK)/signoff
+
 # TESTS
 # The README's test command: sign-off of the sources and bench, the four-state reset check, the
 # flow through global placement with its own check, and the early sign-off of the placed database.
@@ -254,7 +276,7 @@ signoff-block: $(FINAL_ODB)
 
 signoff-own: $(FINAL_ODB)
 	@status=0; \
-	$(MAKE) --no-print-directory layout-png || status=1; \
+	$(MAKE) --no-print-directory layout-png THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory utilization CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory vt-share CHECK_ODB=$(FINAL_ODB) THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(FINAL_ODB) CHECK_STAGE=final CHECK_TAG=_final THREADS=4 || status=1; \

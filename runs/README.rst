@@ -368,6 +368,16 @@ tree the clocks are ideal.
      - n/a
      - n/a
      - ``handoff_arcs.rst``
+   * - synthesis with ``SYNTH_OPT_HIER``, and rtl on it
+     - ``2a2edb7`` with ``SYNTH_OPT_HIER=1`` on the command line, ``make synth``; ``signoff run --only rtl`` on its ``1_synth.odb``
+     - synthesis; rtl passes (random 0 differences, against 100 on the release's synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,339 (Yosys chip area, 32,641 without the setting), 12,029 flip-flops
+     - ``rtl_random.rst``
    * - power and IR at the power virus, release run's final database
      - ``1a8105a``, ``signoff run --only bench,power,ir`` with ``-D work`` on the release's folder
      - bench, power and ir pass: 75.30 mW, ir 0.99% (VDD) and 1.19% (VSS), worst pins at profile macros 0 and 1

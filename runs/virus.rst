@@ -2,7 +2,7 @@ Power and IR at the power virus
 ===============================
 
 Until this run the power and IR figures came from the workload run's steady window, in which ingress takes a word in only 41% of the cycles.
-The bench now has a power virus run (``+test=virus``), and the ``[power]`` table of ``signoff/prse.toml``, ``prse_ir_eco.toml`` and ``prse_ir_eco_spread.toml`` names its window (``virus_from_ns``, ``virus_to_ns``).
+The bench now has a power virus run (``+test=virus``), and the ``[power]`` table of ``signoff/prse.toml`` and ``prse_ir_eco.toml`` names its window (``virus_from_ns``, ``virus_to_ns``).
 The power grid note (Workload) describes the run and its counts.
 
 ``signoff run signoff/prse.toml --only bench,power,ir -j 3 -D work=/var/cache/prse-release/build/prse`` at ``1a8105a``, with its own ``--out`` and pinned to three cores, judged the release run's final database read-only.
