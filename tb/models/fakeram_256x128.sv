@@ -7,6 +7,9 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
+  // The four-state bench builds this model with Icarus, which reaches package variables only through an import.
+  import prse_tb_fault_pkg::*;
+
   logic [127:0] memory [0:255];
 
   always @(posedge clk) begin
@@ -14,10 +17,10 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
-        prse_tb_fault_pkg::estimate_writes++;
+        estimate_writes++;
       end
       else begin
-        prse_tb_fault_pkg::estimate_reads++;
+        estimate_reads++;
       end
     end
   end

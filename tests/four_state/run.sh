@@ -46,7 +46,7 @@ timeout 600 yosys -q -l "$build/yosys.log" -p "
 
 # BUILD
 iverilog -g2012 -s four_state_tb -o "$build/four_state_tb.vvp" \
-  "$root/tests/four_state/four_state_tb.sv" "$build/prse.v" \
+  "$root/tb/prse_tb_fault_pkg.sv" "$root/tests/four_state/four_state_tb.sv" "$build/prse.v" \
   "$root/tests/four_state/fakeram7_2048x39.sv" "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_256x32.sv" \
   -l "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/build.log" 2>&1
 status=$?
