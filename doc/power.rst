@@ -195,7 +195,7 @@ The run prints the window and its counts as FIGURE lines (``virus_from_ns``, ``v
 It also checks every estimate bit-exact against the model, every profile readout, and the counters and flags over APB, like every run.
 The run takes 34,095 cycles (32.1 us).
 
-The counts of both windows, from the bench at ``c517b22`` (``signoff run signoff/prse.toml --only bench,coverage``, figures ``bench_virus_*``) and, for the workload, from the outside build described below:
+The virus counts below are the ``bench_virus_*`` figures of ``signoff run signoff/prse.toml --only bench,coverage,mutants`` at ``3fc73d5``, and the workload's come from the outside build described under Workload run.
 
 .. list-table::
    :header-rows: 1

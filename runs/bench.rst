@@ -40,3 +40,43 @@ Three survivors change nothing at the ports in any mode that the bench may use:
 
 Not run here: gate-level simulation (no final netlist yet), metastability of the toggle
 synchronizers, and scan mode.
+
+Power virus run
+---------------
+
+The bench gained its tenth run, the power virus (``+test=virus``, power grid note, Workload).
+``signoff run signoff/prse.toml --only bench,coverage,mutants`` at ``3fc73d5``, pinned to three cores, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - without the virus (``5fdace1``)
+     - with it (``3fc73d5``)
+   * - bench
+     - 9 of 9 runs pass
+     - 10 of 10 runs pass, the virus in 0.65 to 0.94 s of 34,095 cycles
+   * - coverage
+     - 98.715% of lines, 98.282% of branches
+     - the same
+   * - mutants
+     - 28 of 30 and 19 of 20, workload the first catching run of 42
+     - 28 of 30 and 19 of 20, virus the first catching run of 41
+   * - bench, coverage and mutants, wall time
+     - 17 min 10 s
+     - 14 min 20 s
+
+The survivors are the three described above.
+Sign-off runs the shorter virus before the workload, so it now catches most mutants, and the bench adds well under a second of simulation for each pass through all runs.
+The two wall times were taken on the shared machine under different loads, so the difference between them is noise and not a saving.
+
+The virus's own checks were each seen to fail once on bad input and then restored:
+
+* One bit of one expected estimate in ``tests/cases/virus.est.hex`` flipped (occasion 2, tone 474): ``occasion 2 tone 474: estimate expected ...f18d, seen ...f18c``, BENCH FAIL.
+* The first occasion's taps not held back: ``virus: 1024 taps and 48 readouts in 4092 cycles``, BENCH FAIL.
+* A 1% gap on ingress: ``virus: window of 165 cycles``, and no estimate beat or estimate read in the window, BENCH FAIL.
+
+The estimate and profile macro models count their accesses through an import of the bench package, because Icarus 13 does not accept a package-scoped variable as an l-value.
+``make four-state``, which builds those two models with Icarus, failed its build until then and passes again with known and X data.
+Not run here: gate-level simulation of the virus from the random starts of the gatesim check.
+The power group's activity run did run it on the release's final netlist, once, to BENCH PASS.
