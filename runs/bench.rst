@@ -60,8 +60,8 @@ The bench gained its tenth run, the power virus (``+test=virus``, power grid not
      - 98.715% of lines, 98.282% of branches
      - the same
    * - mutants
-     - 28 of 30 and 19 of 20, workload the first catching run of 42
-     - 28 of 30 and 19 of 20, virus the first catching run of 41
+     - 28 of 30 and 19 of 20, 42 caught by the workload run
+     - 28 of 30 and 19 of 20, 41 caught by the virus run
    * - bench, coverage and mutants, wall time
      - 17 min 10 s
      - 14 min 20 s
@@ -70,7 +70,7 @@ The survivors are the three described above.
 Sign-off runs the shorter virus before the workload, so it now catches most mutants, and the bench adds well under a second of simulation for each pass through all runs.
 The two wall times were taken on the shared machine under different loads, so the difference between them is noise and not a saving.
 
-The virus's own checks were each seen to fail once on bad input and then restored:
+The virus's own checks were each seen to fail once on bad input, in a Verilator build of the bench at ``1a8105a`` with one temporary edit at a time, each then reverted:
 
 * One bit of one expected estimate in ``tests/cases/virus.est.hex`` flipped (occasion 2, tone 474): ``occasion 2 tone 474: estimate expected ...f18d, seen ...f18c``, BENCH FAIL.
 * The first occasion's taps not held back: ``virus: 1024 taps and 48 readouts in 4092 cycles``, BENCH FAIL.
