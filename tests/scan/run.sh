@@ -29,7 +29,7 @@ python3 "$root/tests/scan/trace_chains.py" "$netlist" --chains "$build/chains.tx
 # Icarus reports its lack of support for the kit's edge-sensitive ifnone paths, which
 # only carry zero delays, so those lines are filtered from the log.
 iverilog -g2012 -s scan_tb -o "$build/scan_tb.vvp" \
-  "$root/tests/scan/scan_tb.sv" \
+  "$root/tb/prse_tb_fault_pkg.sv" "$root/tests/scan/scan_tb.sv" \
   "$root/tests/four_state/fakeram7_2048x39.sv" "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_256x32.sv" \
   "$build/netlist.v" "${libraries[@]}" \
   > "$build/build.log" 2>&1
