@@ -292,8 +292,11 @@ proc eco::place { masters } {
 # repair's estimates on the unchanged nets are the routed database's extraction.
 # Setup and hold are both repaired to a margin, which covers the new wires of the
 # changed nets and the difference between this extraction and sign-off's.
+# The route lays every wire again after the repair, and moved one net of 79 pins from under the
+# 320 ps limit to 324 ps in the sixth pass, so slew and capacitance are repaired to a tenth under
+# their limits.
 proc eco::repair { mode } {
-  repair_design -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco::step "repair_design $mode"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   eco::step "repair_setup $mode"
@@ -712,6 +715,31 @@ foreach mode {func shift} {
   eco::step "trim $mode"
 }
 puts "eco_route: trim: $swaps cells in all"
+
+# SLEW
+# The repair keeps slews a tenth under the limit (eco::repair), because the route lays every wire
+# again. Any pin still over max_transition after it fails the ECO.
+proc eco::slew_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+foreach mode {func shift} {
+  eco::constrain $mode
+  set pins [eco::slew_pins]
+  puts "eco_route: slew $mode: [llength $pins] pins over the limit [lrange $pins 0 4]"
+  if { [llength $pins] > 0 } {
+    eco::fail "[llength $pins] pins over the max_transition limit in $mode"
+  }
+}
 write_db $::env(ECO_TRIMMED)
 eco::step write_trimmed
 if { [llength $eco::failures] > 0 } {
