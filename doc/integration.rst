@@ -364,7 +364,7 @@ Note the following when reading the models:
 * OpenSTA does not take the earlier of two clock-to-output arcs in one cell. A second timing group on the same pin was given the first group's delays in a trial, so the early arcs are a separate file.
 * When the min model's arcs do not match the late model's, OpenSTA warns (``STA-1111``, timing group not found) and times the min analysis of that arc on the late model. That warning must be treated as an error.
 * With ideal clocks OpenSTA takes the model's insertion delay out of each clock-to-output arc (the greatest at max, the least at min), so a top before its own clock tree sees our outputs change earlier than the arcs say by our insertion delay (252.0 to 364.4 ps on ``clk`` at SS). The arcs apply in full with propagated clocks.
-* The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The late model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. The buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sit up to 117 um from their north-edge pins, over 10.6 fF of wire or more, so the top's load adds RC delay that the late model lacks and their late arcs are up to 11.6 ps early. These ports have 5 ns budgets, and ``scan_out`` is timed in shift mode only.
+* The top looks each arc up at its own load plus the pin's capacitance, which is the block's wire. The late model places that whole load at the driver and gives the wire no resistance. The stream outputs, with at most 6.3 fF of wire, lie within 2 ps of flat timing at 5 fF. Each output's port buffer is therefore placed at its pin since ``2d556e8`` (specification, Floorplan). In the release run the buffers of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` sat up to 117 um from their north-edge pins, over 10.6 fF of wire or more, and their late arcs were up to 11.6 ps early. In the sixth pass every output buffer lies within 5.3 um of its pin, and every late arc is within 0.6 ps of the netlist.
 
 Model check
 ~~~~~~~~~~~
@@ -408,7 +408,7 @@ Largest difference between model and netlist, model minus netlist, in ps:
      - -11.6 (``scan_out[11]``)
      - -0.1 (``apb_prdata[20]``)
 
-The check fails at every corner on the late outputs of the long north-edge nets, and passes on the rest.
+The check fails at every corner on the late outputs of the long north-edge nets, and passes on the rest. On the sixth pass's final database, with the buffers at their pins, every class passes at SS, TT and FF (run record "Hand-off output arcs and the output load", Port buffers at the pins).
 The top read passes at every corner, with every lookup within 0.31 ps of the files' tables.
 A min model with one early arc raised by 12 ps fails the early class by 12.0 ps, and a min model whose ``tap_tready`` arc OpenSTA could not map fails the top read by 249.6 ps (same record, "Seen to fail, early arcs").
 

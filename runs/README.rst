@@ -398,3 +398,23 @@ tree the clocks are ideal.
      - n/a
      - n/a
      - ``virus.rst``
+   * - sixth pass, output port buffers at their pins
+     - ``2d556e8`` from global placement on the release's floorplan, ``make final``; ``make signoff`` at ``7b1cf73`` with ``flow/synth.mk`` of ``2d556e8``
+     - sign-off FAIL on electrical slew (ten pins of one net, up to 328 ps against 320) and rtl random; power and IR at the virus 75.47 mW, 1.275%
+     - +5.5
+     - 0.0
+     - +3.0
+     - none
+     - 0
+     - 100,360 cells, 54.06%
+     - ``sixth_pass.rst``
+   * - synthesis with ``SYNTH_OPT_HIER`` and the sixth pass's placement
+     - ``aa6f67a``, ``make global-route`` into an empty folder
+     - global route
+     - +0.034
+     - 0.0
+     - +10.015
+     - none
+     - n/a
+     - 744,038 um of global route
+     - ``sixth_pass.rst``

@@ -325,6 +325,52 @@ In the last case OpenSTA warned ``STA-1111`` (timing group not found in cell ``p
 The first case passes the top read, since the top takes what the file says, and only port_arcs.tcl judges the file.
 Every other class of those sessions gave the lines of the run above.
 
+Port buffers at the pins
+------------------------
+
+The late arcs of ``scan_out``, ``apb_prdata`` and ``apb_pslverr`` read up to 11.6 ps early
+because their port buffers sat beside their registers, up to 139 um from the pins, and the model
+gives the wire between the last cell and the pin no resistance. Since ``2d556e8`` the global
+placement hook moves each output's port buffer to the core edge at its pin (specification,
+Floorplan), and in the sixth pass every one lies within 5.3 um of its pin (run record "Sixth pass").
+
+We wrote the sixth pass's models corner by corner from its final database, with sign-off's SPEF of
+that database, by make's own rule at ``7b1cf73`` (``make WORK=... HANDOFF_ODB=6_final.odb
+HANDOFF_SPEF=SS.spef .../prse_SS.lib``, one corner a run), and compared them with port_arcs.tcl as
+``make handoff-check`` calls it. The IR ECO changes only clock nets and supply shapes, so the output
+nets are the same in its database. Output classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late, release run's views
+     - late, sixth pass
+     - early, sixth pass (min model)
+   * - SS
+     - 9.6 ps (``scan_out[11]``), 32 over 5 ps
+     - 0.6 ps (``est_tdata[25]`` rise), none over
+     - 0.1 ps (``apb_prdata[23]`` fall)
+   * - TT
+     - 10.7 ps, 48 over
+     - 0.6 ps (``est_tdata[25]`` rise), none over
+     - 0.1 ps (``apb_prdata[23]`` fall)
+   * - FF
+     - 11.6 ps, 67 over
+     - 0.6 ps (``est_tdata[25]`` rise), none over
+     - 0.0 ps (``apb_prdata[23]`` fall)
+
+::
+
+   port_arcs: PASS SS output_late    366 arcs, largest difference    0.6 ps at est_tdata[25] rise in prse_SS.lib (model 445.8, netlist 446.3), 0 over 5.0 ps
+   port_arcs: PASS SS output_early   366 arcs, largest difference    0.1 ps at apb_prdata[23] fall in prse_SS_min.lib (model 383.0, netlist 383.2), 0 over 5.0 ps
+
+Setup, hold and insertion arcs of both models equal the netlist (0.0 ps) at every corner, so every
+class passes at SS, TT and FF. The small top's read (top_read.tcl, as ``make handoff-check`` runs
+it) passes on the same models: 0.26, 0.17 and 0.12 ps at SS, TT and FF (``apb_prdata[0]`` fall,
+min). This is the check's verdict on the final database. ``make handoff-check`` inside ``make
+signoff`` runs on the IR ECO's database with the views' own extraction.
+
 Not run
 -------
 

@@ -8,7 +8,9 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Final database of the release run: SRAM macros, cells coloured by unit, clock tree from each driver to its buffers](runs/release/layout.png)
+![Final database of the release run: SRAM macros by size, cells coloured by unit, clock tree from each driver to its buffers, and the signal pins by group on their die edges](runs/release/layout.png)
+
+The drawing is made by `make layout-png` (at `96beff0` for this one) from the release run's final database (`runs/release.rst`, Layout picture).
 
 ## Targets
 
@@ -18,8 +20,10 @@ and the IR ECO included, ran the sign-off command on the final database and on t
 the own checks and the hand-off views, all inside make, in 4 h 7 min. The block's sign-off gives
 **SIGNOFF OPEN**: every group passes but rtl, whose random item is open under a `tool:` row. Every
 figure equals the fifth pass's (`runs/fifth_pass.rst`), and the final DEF equals the previous
-release run's. There is no SIGNOFF PASS, so the design is not signed off. Later commits change the
-hand-off models and add a third IR attempt; their figures name their own runs (Status).
+release run's. There is no SIGNOFF PASS, so the design is not signed off. Later commits place the
+output port buffers at their pins, take power and IR from the power virus, make the IR ECO one line
+and add early hand-off arcs and `SYNTH_OPT_HIER`; the sixth pass (`runs/sixth_pass.rst`) and the
+other runs under Status give their figures, and the IR row below names both workloads.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,10 +36,10 @@ hand-off models and add a third IR attempt; their figures name their own runs (S
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT, 242.3 and 58.2 at FF, extracted | `make clock-check`, `runs/release.rst` |
 | clock-pin slew | at most 60 ps at TT | met (sign-off clocks); the ECO gave far `pclk` registers eight leaf buffers | `runs/release.rst` |
 | stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.1 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/release.rst` |
-| static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 0.86% (5.99 mV) on VDD and 1.00% (7.00 mV) on VSS, sign-off ir fed at the bumps; maps in `runs/release/` | `runs/release.rst` |
+| static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | at the virus (`+test=virus`): 0.91% (6.40 mV) on VDD and 1.28% (8.93 mV) on VSS at 75.47 mW on the sixth pass's final database, 0.99% and 1.19% at 75.30 mW on the release run's; at the workload 0.86% and 1.00% at 69.47 mW in the release run; sign-off ir fed at the bumps, worst pins at the profile macros; maps in `runs/virus/` | `runs/sixth_pass.rst`, `runs/virus.rst`, `runs/release.rst` |
 | routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/release.rst` |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 9 of 9 runs; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the release run's final netlist | `make scan-shift`, `runs/release.rst` |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs with the virus; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the release run's and the sixth pass's final netlists | `make scan-shift`, `runs/release.rst`, `runs/sixth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
@@ -46,7 +50,7 @@ the estimate and the specification now plans about 100,000 placed cells. Nothing
 ## Status
 
 RTL freeze: the RTL is frozen at `f454bc5`. Later RTL changes need a reason from a report, a review
-or a failing test, named in the commit.
+or a failing test, named in the commit. None was needed since.
 
 Closed:
 
@@ -54,70 +58,65 @@ Closed:
   with the review table in `doc/design_review.rst`.
 - Bit-exact reference model in `model/` and vectors generated from it in `tests/cases/`.
 - RTL of every unit at full size with the twelve macro wrappers. The top-level bench passes all
-  nine runs bit-exact against the model, with coverage and mutants above their bars.
+  ten runs bit-exact against the model, with coverage and mutants above their bars.
+- The power virus (`+test=virus`, `runs/virus.rst`): for 4,092 cycles ingress takes a word every
+  cycle while both lanes solve, egress sends an occasion, two occasions' taps keep the profile unit
+  at a tap every other cycle and APB reads the profile back to back. Sign-off's power window is that
+  stretch. At two lanes ingress must wait for a free grid half in a third of every occasion period,
+  whatever the input, so no longer stretch exists. The workload run stays as the throughput run.
 - Constraints for the `func` and `shift` modes, and the flow's own constraints with `scan_en`
   free, which give it a tree of 273 buffers. The SRAM views are derated per corner from the kit's
   flip-flop and buffer tables (specification, Macro derates).
 - The designed floorplan on a 1.2:1 die at 54%, the power grid to M9 with the centred bump array,
   scan swap and 16 stitched chains, and the planned clock tree (trunk, H-tree on M5 to M7 with
-  double spacing, leaf clusters, gates on their own feeds).
+  double spacing, leaf clusters, gates on their own feeds). Since `2d556e8` each output's port
+  buffer is placed at its pin (specification, Floorplan).
 - The flow repeats: two release runs rebuilt every stage from a clean clone into an empty folder
   and gave the fifth pass's figures at every stage, and the same final DEF.
 - `make signoff` runs through to its own end inside make (release run at `147cfff`). It fails, as
   it must while the items under Open stand.
-- The post-route ECO, now run whole by `make final`, passes its own check: setup at SS from -2.7 to
-  +4.3 ps, hold at FF from -10.4 to +3.6 ps, typical hold and clock-pin slew mended, SLVT at 1.97%.
-- Sign-off on the release run's final database: every group passes (slack, clocks, electrical,
-  routing, drc, lvs, grid, ir, power, gatesim, mutants and the rest) except the rtl check's random item.
-- Own checks on that database: utilization and outline, SLVT share, clock insertion and skew and
-  the stream ports with extracted parasitics, scan shift through every chain, `make check-placed`
-  (its routed-database utilization bar, `CHECK_STAGE=final`), `make four-state` and
-  `make dispatch-products`.
-- The IR ECO (`make ir-eco`) on the release run's final database, and its own sign-off: see Open.
-- Hand-off views (`make handoff`) from the IR ECO's database, with the IR maps: setup, hold and
-  insertion arcs equal the full netlist at SS, TT and FF (`make handoff-check`).
+- Release run (`147cfff`): every sign-off group passes but rtl random, the own checks pass, and the
+  post-route ECO took setup at SS from -2.7 to +4.3 ps and hold at FF from -10.4 to +3.6 ps.
+- Sixth pass (`runs/sixth_pass.rst`, output buffers at their pins, from global placement at
+  `2d556e8`, sign-off inside `make signoff` at `7b1cf73`): setup +5.5 ps at SS and hold +3.0 ps at
+  FF in both modes, no router or DRC marker, 100,360 cells at 54.06%, SLVT 1.62%, IR at the virus
+  0.91% and 1.28% (75.47 mW). Utilization, Vt share, check-placed, four-state, dispatch-products
+  and scan shift pass on it. Sign-off fails on electrical slew (Open) and rtl random.
+- Hand-off views (`make handoff`): a late and a min Liberty model per corner since `781648a`, the
+  min one for the top's hold (`doc/integration.rst`, Hand-off views).With the output buffers at
+  their pins, the sixth pass's models pass the port-arc check at SS, TT and FF: setup, hold and
+  insertion arcs equal the netlist, late output arcs lie within 0.6 ps and early ones within 0.1 ps
+  of the netlist, and a small top in OpenSTA reads them within 0.26 ps (`runs/handoff_arcs.rst`,
+  Port buffers at the pins). Before, the north-edge outputs read up to 11.6 ps early and had no
+  early arcs.
+- The Verilator 5.032 and Icarus 12 failures of the bench are two faults of that Verilator and one
+  of that Icarus, each shown by a small case (`runs/bench.rst`, Simulator versions). The project
+  runs the bench, coverage and mutants in Verilator 5.046 and the four-state check in Icarus
+  Verilog 13.0, and `.ci/run` prints both versions and stops on the known faults
+  (`make simulator-cases`).
 
-Workload: the power and IR figures come from the bench's workload run, not from the requirements'
-power virus. At two lanes the solver takes a tone every 12 cycles, so ingress can take a word in at
-most two cycles of three (5,887 stalled cycles in the run) instead of every cycle. The lanes run at
-their full rate on full-scale random data, and every macro access but the grid writes runs at its
-highest functional rate. The IR figures rest on this workload and on the specification's macro
-power estimates (power grid note, Workload).
+Workload: power and IR come from the power virus since `1a8105a`. The IR figures rest on it and on
+the specification's macro power estimates (power grid note, Workload).
 
 Open (listed in `signoff/pending`):
 
-- The rtl check's random item still fails on dispatch's small-operand registers (tried a third time
-  with sign-off 1.6d: 99 differences in cycle 0). Every start state of the registers that feed them
-  gives equal next states on both netlists (`runs/rtl_random.rst`), so it stands as a `tool:` row
-  and `make dispatch-products` stands in and passes.
-- The Liberty models (`make handoff-views` at `74b14d9` on the release's IR ECO database, written at
-  no output load since `fe677ad`) fail `make handoff-check` on the outputs. Stream outputs lie within
-  1.9 ps of the netlist, but the long north-edge nets (`scan_out`, `apb_prdata`) read up to 11.6 ps
-  early, as the model gives the block's wire no resistance, and each output has one arc, its latest
-  path, up to 249.6 ps later than its earliest change (`tap_tready`), so a top's hold check on them is
-  optimistic (`runs/handoff_arcs.rst`). The release run's own views still counted the 5 fF output
-  load twice (up to 14.7 ps late).
-- The IR ECO's own target, 0.95%, is missed at 1.0004% (7.00 mV on VSS) in the release run, after
-  ties and bridges (first attempt) and mid-row shunts (second): about 6 mV of the worst pin's drop
-  lies in the frozen grid above the rails (`runs/ir_eco.rst`). A third attempt, `make ir-eco-spread`
-  at `41d4692` on the release's final database, moves five BUFx24 and BUFx12 clock buffers onto strap
-  crossings and routes their nets again. It reads 0.9404% (6.58 mV) with setup +4.0 ps, hold +3.6 ps
-  and the clock, stream-port and Vt checks passing, but its sign-off (`signoff/prse_ir_eco_spread.toml`)
-  fails: frozen (129 new VIA12 on clock nets, and the router re-routed 182 nets where the script
-  removed ten), record (no `--record` row) and the rtl `tool:` row. It is not yet in `make signoff`.
-  The block's own IR limit (2.4%) is met.
-- The design is not signed off: no `SIGNOFF PASS` exists.
-
-Not done:
-
-- With Debian's Verilator 5.032 and Icarus 12 (`/usr/bin`) first on `PATH`, three bench runs fail
-  (`workload`, `grid_errors`, `registers`); with the machine's Verilator 5.046 and Icarus 13 all 13
-  items pass. The cause was not looked into.
+- Electrical slew on the sixth pass: ten pins of one 79-pin net of dispatch at up to 324 ps (SS) and
+  328 ps (FF) against 320 ps, after the post-route ECO's route laid its wires again. Since `2f87654`
+  the ECO repairs slew and capacitance a tenth under their limits and fails on any pin over the
+  limit; that has not been run.
+- rtl random: 99 differences in cycle 0 on the sixth pass, which has the release's synthesis. The
+  cause is not the tool: dispatch keeps flip-flops for Gram bits that the correlator ties to 0, which
+  the check's RTL reader removes. `SYNTH_OPT_HIER` (`d39af23`) removes them, and rtl passes on that
+  synthesis (`runs/rtl_random.rst`). It met timing at global route (`runs/sixth_pass.rst`) but has
+  not been through a whole pass. `make dispatch-products` passes.
+- IR_ECO_LINE
+- No release run has been made of these changes, and the design is not signed off: no
+  `SIGNOFF PASS` exists.
 
 ## Use
 
-The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys
-with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and Matplotlib, and the
+The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), OpenSTA
+(`sta`, for the hand-off top read), Yosys with `read_slang`, Verilator 5.046, Icarus Verilog 13.0, KLayout and Python 3 with NumPy and Matplotlib, and the
 ASAP7 platform of OpenROAD-flow-scripts.
 
     make test                 # what CI runs: sign-off of the RTL and bench and the four-state reset check, beside
@@ -131,7 +130,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
                               # windows' large clock buffers moved onto strap crossings and their nets routed again
                               # (make ir-eco-spread alone), then rail ties and bridges
     make handoff-check        # the Liberty models' port arcs against the full netlist
-    make handoff              # GDS, LEF, netlists, SDC, and Liberty and SPEF for SS, TT and FF
+    make handoff              # GDS, LEF, netlists, SDC, late and min Liberty and SPEF for SS, TT and FF
     make signoff              # a clean checkout to GDS, signoff, the IR ECO and its signoff, own checks, hand-off
                               # (IR_MAP_PYTHON=... names a Python with Matplotlib when python3 has none)
     make check-placed         # the placed design against the floorplan and scan targets
@@ -140,6 +139,8 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make scan-shift           # a pattern through every scan chain of the final netlist (NETLIST=...)
     make dispatch-products    # dispatch's small-product registers in a flat netlist against the RTL (NETLIST=...)
     make four-state           # no control output unknown after reset, in Icarus
+    make simulator-cases      # the small cases of the simulator faults, in Verilator and Icarus
+    make rtl-random-case      # dispatch's small products alone, through the flow's synthesis and sign-off's rtl
     make early-ir ir-maps     # static IR at floorplan, and the maps of sign-off's ir output
     signoff run signoff/prse.toml
 
