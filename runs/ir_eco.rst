@@ -509,3 +509,42 @@ What is still open on this attempt:
 
 With three attempts, this one reaches the target but its sign-off does not pass, so the
 ``prse_ir_eco:goals:ir_drop_pct`` row stays open with 0.9404% as its best figure.
+
+One ECO line on the sixth pass
+------------------------------
+
+Since ``5fdace1`` ``make ir-eco`` is one line on a copy of the final database: the spread stage
+first (``eco/ir/spread.tcl``, the hot windows' large clock buffers onto strap crossings, their nets
+routed again), then the ties and bridges of the first attempt on its result. ``make signoff`` runs
+it, the hand-off views come from its database, and its sign-off configuration is
+``signoff/prse_ir_eco.toml`` with ``--record``. Its ``[frozen]`` keeps ports, netlist, logic,
+placement, clock tree, pins, pin order and outline, with the moved buffers excepted from placement
+and clock tree by name, and of the layers only M8, V8 and M9, the base grid that meets the
+neighbours. M1 to M7 cannot be held, because the moved buffers' nets are routed again and each new
+``VIA12`` at a sink counts as an M1 change.
+
+The hot windows are those of the virus's map. On the sixth pass's final database the worst pins are
+now logic cells of the profile unit over profile macros 0 and 1 (8.93 and 8.58 mV on VSS), then the
+clock buffers of the north-east tap (7.19 mV and less). Maps before the ECO:
+``sixth_pass/VDD.ir.png`` and ``sixth_pass/VSS.ir.png``.
+
+Nets that the router touched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the third attempt the spread stage's router changed 183 nets where the script had removed the
+wires of ten. We compared the NETS sections of the DEF before and after it: 167 of the 183 nets lie
+10 um or more from every moved buffer, among them the clock nets of the APB seed gates at x = 32 um,
+130 um away. The detailed router's own report after its first iteration lists 277 markers, 239 of
+them between VDD or VSS and a signal or clock wire on M1 or M2, spread over the die (88 at x = 20 to
+40 um, 108 at 40 to 60 um), most at large clock buffers (BUFx24 and BUFx12 in SLVT). So the router
+finds markers in wiring that the flow's own route left clean and the script never touched, and
+repairs them by routing those nets again.
+
+We took that for the fill cells' supply pins beside kept wires, since the flow's routes and the
+post-route ECO's all run with no fill in place. The spread stage now takes every fill cell out for
+its route and puts the same cells back afterwards, except under the new sites (tried without
+routing on the release run's final database: 161,104 kept, 12 under the new sites, 27 added).
+On the sixth pass the router still reported 349 markers after its first iteration, 274 of them
+metal spacing on M1 and M2, again at the APB seed clocks among others, so fill is not the cause.
+The post-route ECO never meets this, because it takes every wire off and routes the whole block
+from its guides.
