@@ -548,3 +548,38 @@ On the sixth pass the router still reported 349 markers after its first iteratio
 metal spacing on M1 and M2, again at the APB seed clocks among others, so fill is not the cause.
 The post-route ECO never meets this, because it takes every wire off and routes the whole block
 from its guides.
+
+The spread stage on the sixth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at ``7b1cf73`` ran the line on the sixth pass's final database, 12 threads. Five of
+seven candidate buffers moved; ``clkbuf_3_2_0_clk_tap_south_east_out`` and
+``clkbuf_4_13__f_clk_tap_north_east_out`` found no free site at a crossing within reach. The
+detailed route did not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - markers after each iteration
+     - end
+   * - first
+     - 349, 275
+     - stopped with DRT-1231 (``u_front/u_reference/next_bank[959]`` ``SI`` has no access point)
+   * - second, that net's wires removed too
+     - 624, 550
+     - DRT-1231 again (``u_front/u_reference/current_bank[123]`` ``SE``), then the router ended
+       with 550 markers, and the stage failed: ``spread: detailed route leaves 550 violations``
+
+So the stage failed here, after about 75 minutes, and neither the ties and bridges nor the ECO's
+sign-off ran. The third attempt's route on the release run's database had finished in 28 minutes
+with 0 markers. The first route's markers sat in the same places as the third attempt's, so the
+same markers in untouched wiring are the likely cause on both databases, with more of them and
+two pins that lost their access points here. Their cause was not found. The ECO's target row stays
+open with the third attempt's figure, and the line in ``make signoff`` stands, but it has not
+finished on any database.
+
+The failure also showed a fault in ``flow/scripts/signoff_block.sh``: after ``make ir-eco`` failed,
+the ECO's sign-off and the hand-off views each asked make for the ECO's database again and started
+two more spread routes side by side, of near 40 GB each. They were stopped by hand within two
+minutes. The script now leaves those steps out when the ECO fails and says so.

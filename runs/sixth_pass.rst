@@ -137,3 +137,12 @@ and ``SYNTH_OPT_HIER``) into an empty folder, at 8 threads on three shared cores
      - no overflow, 744,038 um, +0.034 ps, +10.015 ps
 
 The setting costs nothing at global route. It has not been routed.
+
+IR ECO
+------
+
+The one-line IR ECO ran inside ``make signoff`` on this pass's final database and failed in its
+spread stage's detailed route (run record "IR hot-spot ECO", The spread stage on the sixth pass),
+so its sign-off, the hand-off views from its database and their checks did not run. The hand-off
+models were written from the final database instead (run record "Hand-off output arcs and the
+output load", Port buffers at the pins).

@@ -109,7 +109,15 @@ Open (listed in `signoff/pending`):
   the check's RTL reader removes. `SYNTH_OPT_HIER` (`d39af23`) removes them, and rtl passes on that
   synthesis (`runs/rtl_random.rst`). It met timing at global route (`runs/sixth_pass.rst`) but has
   not been through a whole pass. `make dispatch-products` passes.
-- IR_ECO_LINE
+- The IR ECO. Since `5fdace1` it is one line inside `make signoff`: the hot windows' large clock
+  buffers move onto strap crossings and their nets are routed again, then the ties and bridges go on
+  that result, and the hand-off views come from it. Its own target is 0.95% at the virus. On the
+  sixth pass (1.275% before it) the spread stage's detailed route stopped twice on pins without an
+  access point and ended with 550 markers, so the line failed and its sign-off did not run. Its
+  router also repairs markers in wiring that no step touched, which is why it re-routed 183 nets for
+  ten in the third attempt; removing the fill for the route did not change that, and the cause was
+  not found (`runs/ir_eco.rst`). Best figure so far: 0.9404% at the workload (third attempt, on the
+  release run's database). The block's own IR limit (2.4%) is met at the virus.
 - No release run has been made of these changes, and the design is not signed off: no
   `SIGNOFF PASS` exists.
 
