@@ -143,6 +143,11 @@ IR ECO
 
 The one-line IR ECO ran inside ``make signoff`` on this pass's final database and failed in its
 spread stage's detailed route (run record "IR hot-spot ECO", The spread stage on the sixth pass),
-so its sign-off, the hand-off views from its database and their checks did not run. The hand-off
+so its sign-off, the hand-off views from its database and their checks did not run. ``make
+signoff`` was stopped there, before its clock and stream-port checks of the final database, which
+then ran alone with sign-off's SS parasitics (``make clock-check`` and ``make stream-ports`` with
+``CHECK_ODB`` and the SPEF given): ``clk`` insertion and skew 340.9 and 72.9 ps at SS, 280.3 and
+67.3 at TT, 247.9 and 65.2 at FF (limits 350 and 80), and all 24 stream-port classes pass at SS,
+TT and FF, least slack 11.6 ps (``est_tdata[54]`` hold at FF). The hand-off
 models were written from the final database instead (run record "Hand-off output arcs and the
 output load", Port buffers at the pins).

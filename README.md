@@ -80,8 +80,9 @@ Closed:
 - Sixth pass (`runs/sixth_pass.rst`, output buffers at their pins, from global placement at
   `2d556e8`, sign-off inside `make signoff` at `7b1cf73`): setup +5.5 ps at SS and hold +3.0 ps at
   FF in both modes, no router or DRC marker, 100,360 cells at 54.06%, SLVT 1.62%, IR at the virus
-  0.91% and 1.28% (75.47 mW). Utilization, Vt share, check-placed, four-state, dispatch-products
-  and scan shift pass on it. Sign-off fails on electrical slew (Open) and rtl random.
+  0.91% and 1.28% (75.47 mW). Utilization, Vt share, check-placed, four-state, dispatch-products,
+  scan shift, clock insertion and skew (`clk` 340.9 and 72.9 ps at SS) and the stream ports (least
+  slack 11.6 ps) pass on it. Sign-off fails on electrical slew (Open) and rtl random.
 - Hand-off views (`make handoff`): a late and a min Liberty model per corner since `781648a`, the
   min one for the top's hold (`doc/integration.rst`, Hand-off views).With the output buffers at
   their pins, the sixth pass's models pass the port-arc check at SS, TT and FF: setup, hold and
