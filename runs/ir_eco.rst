@@ -581,5 +581,5 @@ finished on any database.
 
 The failure also showed a fault in ``flow/scripts/signoff_block.sh``: after ``make ir-eco`` failed,
 the ECO's sign-off and the hand-off views each asked make for the ECO's database again and started
-two more spread routes side by side, of near 40 GB each. They were stopped by hand within two
+two more spread routes side by side, of near 40 GB each. They were stopped within two
 minutes. The script now leaves those steps out when the ECO fails and says so.
