@@ -262,7 +262,7 @@ test-sources:
 # SIGN-OFF
 # Everything from the RTL to GDS, then two lines side by side:
 #  - the block (flow/scripts/signoff_block.sh): the sign-off command on the final database; with its
-#    parasitics, the clock and stream-port checks, beside the IR hot-spot ECO on its IR map; the
+#    parasitics, the clock and stream-port checks; then the IR hot-spot ECO on its IR map; the
 #    ECO's own sign-off beside the hand-off views written from the ECO's database, their check, and
 #    the clock and stream-port checks of that database with the views' extraction;
 #  - the project's own checks on the final database and netlist that need no parasitics.

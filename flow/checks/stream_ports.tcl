@@ -51,8 +51,14 @@ if { $corner eq "SS" } {
   set neighbour_latency [expr { 350.0 * $own_mean / $ss_mean }]
 }
 
+# The neighbours' trees share no path with ours, so their latency takes the same 5% OCV as every
+# other clock path (requirements, Targets): early 0.95 and late 1.05 at each corner. The
+# constraints' derates are -cell_delay and -net_delay only and would leave a source latency whole.
+set neighbour_early [expr { 0.95 * $neighbour_latency }]
+set neighbour_late [expr { 1.05 * $neighbour_latency }]
 create_clock -name neighbour -period 941
-set_clock_latency -source $neighbour_latency [get_clocks neighbour]
+set_clock_latency -source -early $neighbour_early [get_clocks neighbour]
+set_clock_latency -source -late $neighbour_late [get_clocks neighbour]
 set_clock_uncertainty -setup 25 [get_clocks neighbour]
 set_clock_uncertainty -hold 8 [get_clocks neighbour]
 
@@ -77,8 +83,8 @@ foreach {group names direction budget} $groups {
 }
 
 # SLACK
-puts [format "stream_ports: corner %s, %s, own mean arrival %.1f ps, neighbours' latency %.1f ps" \
-  $corner $parasitics $own_mean $neighbour_latency]
+puts [format "stream_ports: corner %s, %s, own mean arrival %.1f ps, neighbours' latency %.1f ps, early %.1f ps, late %.1f ps" \
+  $corner $parasitics $own_mean $neighbour_latency $neighbour_early $neighbour_late]
 set failed 0
 foreach {group names direction budget} $groups {
   set ports [get_ports $names]

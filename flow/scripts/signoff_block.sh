@@ -10,17 +10,20 @@ make_() { $MAKE --no-print-directory "$@"; }
 # 1. The sign-off command on the final database.
 step signoff run signoff/prse.toml -j "$SIGNOFF_JOBS" --record
 
-# 2. The IR ECO: the spread stage's detailed route takes near 40 GB, so it runs alone.
-step make_ ir-maps
-eco_built=1
-make_ ir-eco || { status=1; eco_built=0; }
-
-# 3. With its parasitics, the clock and stream-port checks of the final database.
+# 2. With its parasitics, the clock and stream-port checks of the final database, beside the IR maps.
+#    They end before the IR ECO begins.
 { s=0
   make_ clock-check CHECK_ODB="$FINAL_ODB" CLOCK_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
   make_ stream-ports CHECK_ODB="$FINAL_ODB" STREAM_SPEF="$SIGNOFF_SPEF" THREADS=3 || s=1
   exit $s; } > "$LOGS/signoff_ports_final.log" 2>&1 &
 ports_final=$!
+step make_ ir-maps
+wait $ports_final || status=1
+cat "$LOGS/signoff_ports_final.log"
+
+# 3. The IR ECO: the spread stage's detailed route takes near 40 GB, so it runs alone.
+eco_built=1
+make_ ir-eco || { status=1; eco_built=0; }
 
 # 4. The ECO's own sign-off, beside the hand-off views written from the ECO's database (their own
 #    extraction) and, with that extraction, the ECO database's clock and stream-port checks. When the
@@ -48,6 +51,4 @@ else
   wait $ports_eco || status=1
   cat "$LOGS/signoff_ports_ir_eco.log"
 fi
-wait $ports_final || status=1
-cat "$LOGS/signoff_ports_final.log"
 exit $status
