@@ -25,6 +25,7 @@ Occasion flow
   When the last beat leaves it pulses ``occasion_sent`` (FLAGS.DONE, OCCASION_COUNT) and pushes the occasion's restart bit to the profile unit.
 - The transform engine returns 1,024 taps for the occasion.
   The tap with ``tap_tuser`` takes the oldest restart bit, and the profile unit adds each tap's power into PROFILE, or writes it when the bit is set.
+  Taps that the unit drops between occasions take the bits of the occasions that they stand for (interface note, Tap stream and profile).
 
 Start handshake
 ---------------

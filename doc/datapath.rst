@@ -281,7 +281,9 @@ Each written beat is checked against ``re_tlast``:
 Padding writes one zero word per cycle with ``re_tready`` low.
 After a core reset ingress is in the wait mode and drops beats before the first ``re_tuser`` with no event.
 ``re_tready`` is high in the fill and drop modes, and in the wait mode while a taken occasion waits for data, unless the skid register is full.
-A beat with ``re_tuser`` always ends dropping, and padding completes every occasion that was begun, so the grid reader sees the same sequence of full occasions whatever the framing, and an error damages only its own occasion.
+A beat with ``re_tuser`` always ends dropping, and padding completes every occasion that was begun, so the grid reader sees the same sequence of full occasions whatever the framing.
+An error in ``re_tlast`` or in the number of beats damages only the occasion in which it occurs.
+A missing or spurious ``re_tuser`` moves the pairing of data with configurations by one occasion until a core reset.
 
 Occasion control
 ----------------

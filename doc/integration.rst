@@ -187,6 +187,7 @@ Both are active low and asserted asynchronously, and each is released through a 
 * Both clocks must run during a reset, because the registers take the reset on clock edges and each release takes two edges of its clock.
 * The resets may be released in either order.
 * ``test_mode`` must be low in function mode, because it bypasses the reset synchronizers for scan.
+* The FFT and transform engines are reset with the core, or drained before it, because data or taps of occasions from before a core reset are otherwise paired with the first occasions after it.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``re_tready``, ``tap_tready`` and ``est_tvalid`` are low while the core is in reset, and ``apb_pready`` is low while the APB side is in reset.

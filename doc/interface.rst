@@ -76,6 +76,7 @@ The beat with ``re_tuser`` is tone 0 of observation 0.
 ``re_tready`` is high while ingress writes a started occasion, while it drops beats after a missing ``re_tlast``, and while a started occasion holds a free grid half and waits for its first beat.
 It is low while no started occasion is waiting for data, while both grid halves are full, and while ingress pads with zero words.
 ``re_tready`` is a register, so in the cycle after ingress stops taking beats it can take one more, which it holds and handles in order.
+Where one padding follows another, ``re_tready`` is high for the one cycle between them, and a beat taken then is held and handled in order.
 At three lanes and eight observations, with the estimate stream always ready, ``re_tready`` stays high through back-to-back occasions.
 
 Framing
@@ -100,9 +101,12 @@ Each event below sets the sticky flag FLAGS.INGRESS_FRAMING and adds one to INGR
    * - beats before the first ``re_tuser`` after a core reset
      - dropped, with no flag
 
+A beat that shows two events counts two.
+Beats after the ``re_tlast`` that ends a drop on the last observation, and before the next ``re_tuser``, are a new run and count one more event.
 A beat with ``re_tuser`` always ends dropping.
 A zero word carries valid check bits, so it reads back as zero with no error.
-An error damages only the occasion in which it occurs, and every later occasion is solved with its own configuration.
+An error in ``re_tlast`` or in the number of beats damages only the occasion in which it occurs.
+A missing or spurious ``re_tuser`` moves the pairing of data with configurations by one occasion until a core reset.
 
 Estimate stream
 ---------------
@@ -130,7 +134,7 @@ Every occasion leaves as 512 beats in tone order.
 The estimate of a disabled cell is exactly zero.
 Beats may leave in bursts and with gaps.
 Within an occasion, beats leave in consecutive cycles while ``est_tready`` is high, and the last beat of one occasion and the first beat of the next are at least five cycles apart.
-The profile unit keeps the restart bits of up to four occasions whose estimates have left and whose taps have not begun.
+The profile unit keeps the restart bits of up to four occasions whose estimates have left and whose taps have neither begun nor been dropped.
 While it keeps four, egress does not begin the next occasion, so a transform engine that never returns taps stops the estimate stream after four occasions.
 If ``est_tready`` is held low, both estimate halves fill, the solver waits at the next occasion boundary, the grid then stays full and ``re_tready`` falls.
 No estimate is lost or repeated.
@@ -166,6 +170,7 @@ The transform engine returns 256 taps for each of the four cells, cell-major, fo
 The profile unit accumulates the tap power I²+Q² (unsigned, 32 bits) into PROFILE[cell][tap].
 The sum saturates at 2³²−1.
 The occasion's profile-restart bit, captured with its start, makes its taps write the power instead of adding it.
+An occasion's taps may begin in any cycle after the one in which its last estimate beat leaves.
 If taps begin an occasion for which no estimate stream has been sent, they are added, FLAGS.TAP_FRAMING is set and TAP_FRAMING_COUNT counts one.
 
 Each tap's accumulator is read in one cycle and written in a later one, and reads and writes of the unit's single-port memories fall in alternate cycles.
@@ -175,8 +180,15 @@ An APB read of PROFILE takes the place of one tap, so it returns the value after
 ``tap_tlast`` and ``tap_tuser`` are checked per cell exactly as ``re_tlast`` and ``re_tuser`` are per observation.
 A zero tap pads a short cell, and dropping runs through the next ``tap_tlast`` or up to a ``tap_tuser``.
 Taps that arrive after a complete occasion and before the next ``tap_tuser`` are dropped, and each run of them is one event.
+Taps after the ``tap_tlast`` that ends a drop in cell 3 are such a run and count one more event.
 Each event sets FLAGS.TAP_FRAMING and adds one to TAP_FRAMING_COUNT.
 A tap that shows two events, such as a ``tap_tuser`` with ``tap_tlast`` on tap 0 when no estimate stream has been sent, counts once.
+
+Taps dropped after a complete occasion are taken as the taps of the oldest occasion whose restart bit the unit keeps.
+The first of them takes that bit, which is discarded with the taps, and once four ``tap_tlast`` have been dropped the next dropped tap takes the following bit.
+An occasion whose taps arrive without ``tap_tuser`` therefore leaves no bit behind, and the next occasion's ``tap_tuser`` takes that occasion's own bit.
+Dropped taps take no bit while none is kept.
+A spurious ``tap_tuser`` moves the pairing of restart bits with taps by one occasion, until the taps of an occasion begin with no bit kept.
 
 APB
 ---
@@ -282,7 +294,7 @@ Bits that a register does not hold are ignored on a write and read as zero.
      - STATUS
      - R
      - 0
-     - [0] PENDING (the pending slot is full), [1] FILLING, [2] SOLVING, [3] SENDING
+     - [0] PENDING (the pending slot is full), [1] FILLING (from an occasion's first beat to its last word in the grid), [2] SOLVING (from the reader's commit to its last read of the occasion), [3] SENDING (from egress beginning an occasion to its last beat)
    * - 0x104
      - FLAGS
      - R, W1C
@@ -321,8 +333,8 @@ Bits that a register does not hold are ignored on a write and read as zero.
    * - 0x1000 + 1024c + 4k
      - PROFILE[c][k]
      - R
-     - 0
-     - [31:0] accumulated power of tap k of cell c
+     - none
+     - [31:0] accumulated power of tap k of cell c, undefined after power-up until an occasion with PROFILE_RESTART has written it
 
 Counters are 32 bits and saturate.
 A write to OBS_COUNT outside 1 to 8 ends with PSLVERR and leaves the register unchanged.
@@ -336,7 +348,8 @@ Software writes OBS_COUNT, CELL_ENABLE, the weights and the seeds, then writes C
 PROFILE_RESTART in the same write marks this occasion as the first of a new profile.
 The write is held, with ``apb_pready`` low, until the core has copied the configuration into its one pending slot, which takes four wait states.
 The configuration then travels with the occasion, so software can write the next one at once.
-The pending occasion leaves the slot when a grid half is free for it.
+The pending occasion is taken one ``clk`` cycle after the later of its own commit (C6 of the start handshake) and the reader's commit to the occasion taken before it, and an idle ingress raises ``re_tready`` one cycle after the take.
+On an idle block ``re_tready`` is then high from the second ``clk`` edge after C6.
 
 .. list-table::
    :header-rows: 1

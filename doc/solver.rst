@@ -79,7 +79,7 @@ Dispatch forms, for each tone, everything that depends on r_0 alone.
    sat18(a_ij − round(g_ij·m_0 / 2^sh)) with g_ij = a_i0·conj(a_j0) and sh = 2k − 5 + e_0,
    per real and imaginary part.
 #. v_0 = r_0·w_0 by the product rule below.
-#. Right-hand side: w_1, z′_2 and z′_3 are sat18(round((z_j·2ᵏ − a_j0·v_0) / 2ᵏ)), per part.
+#. Right-hand side: w_1, z′_2 and z′_3 are sat18(round((z_j·2ᵏ − a_j0·v_0) / 2ᵏ)), per part, with z_j the rounded z·2⁻ᵏ of step 1.
 
 Here m_0 and e_0 are the mantissa and exponent of r_0, and a_ij, a_j0 and g_ij are the exact Gram integers.
 
@@ -98,7 +98,7 @@ The reciprocal takes a pivot d in the 27-bit format and returns a mantissa, an e
 #. Newton-Raphson. t = ⌊(2³⁰ + 2¹¹ − 1 − s·m) / 2¹²⌋, which is 2 − round(s·m) with 17 fraction bits.
    The mantissa is ⌊(s·t + 2¹⁰) / 2¹¹⌋.
 
-Over every 18-bit m the mantissa is within 2 LSBs of 2³⁵/m, its mean error is −0.13 LSB, and it never reaches 2¹⁸.
+Over every 18-bit m the mantissa is within 2.4 LSBs of 2³⁵/m, and 2 LSBs of its rounded value, its mean error is −0.13 LSB, and it never reaches 2¹⁸.
 
 Products and updates
 --------------------
@@ -111,8 +111,8 @@ Products with a reciprocal use its mantissa as one operand, and the exponent set
   (x_m, n). The term is truncated, and a shift of 36 or more gives a zero term. Two updates of a 27-bit
   partial pivot stay within 29 bits, so the loop's subtraction has no saturation.
 * |u|² is normalized without rounding: the 18 bits from its leading one, zero-filled.
-* p is normalized by one right shift s = max(0, b − 17) of both parts, where b is the larger count of magnitude bits
-  (bits without the sign) of the two parts.
+* p is normalized by one right shift s = max(0, b − 17) of both parts, where b is the smallest count for which both
+  parts lie in [−2ᵇ, 2ᵇ).
 * u_32 = sat18(c_32 − ⌊p_m·m_1 / 2^sh⌋) per part, with sh = 25 + e_1 − s. The product is truncated,
   which keeps a rounding constant that depends on s out of the multiplier's first stage.
 * Accumulations (w_2, w_3, t_2, t_1, t_0) are exact sums of the base shifted left by 15 and the 18x18 products,

@@ -374,7 +374,7 @@ A lane never stalls in the middle of a tone.
 
 The transform engine returns the taps cell-major, with ``tap_tlast`` on each cell's last tap and ``tap_tuser`` on the first tap of the occasion.
 The profile unit reads an accumulator in one cycle and writes it in the next, so it takes a tap every other cycle.
-An APB read of PROFILE is placed between one tap's write and the next tap's read, so it always sees completed updates and delays the tap stream by one cycle.
+An APB read of PROFILE is placed between one tap's write and the next tap's read, so it always sees completed updates and delays the tap stream by two cycles.
 Accumulation saturates at 2³² − 1.
 
 PROFILE_RESTART belongs to the occasion.
@@ -392,7 +392,8 @@ Ingress counts tones and observations itself, and uses ``re_tlast`` and ``re_tus
 * An early ``re_tlast`` makes ingress write the rest of the observation as zero words while ``re_tready`` is low.
 * A missing ``re_tlast`` makes ingress drop beats through the next ``re_tlast``, or up to the next ``re_tuser``.
 
-An error therefore damages only the occasion in which it occurs, and each later occasion is paired with its own configuration.
+An error in ``re_tlast`` or in the number of beats damages only the occasion in which it occurs.
+A missing or spurious ``re_tuser`` moves the pairing of data with configurations by one occasion until a core reset.
 A zero word carries valid check bits and reads back as zero with no error.
 The profile unit treats ``tap_tuser`` and ``tap_tlast`` in the same way for each cell.
 Each event sets a sticky framing flag and counts.
