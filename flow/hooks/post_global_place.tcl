@@ -19,13 +19,18 @@ foreach port [$block getBTerms] {
   if { $net ne "NULL" && [llength [$net getITerms]] == 1 } {
     set driver [$net getITerms]
     set inst [$driver getInst]
-    if { [$driver isOutputSignal] && [string match output* [$inst getName]] &&
-         [string match BUF* [[$inst getMaster] getName]] } {
+    if { [$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
       set buffer $inst
     }
   }
   if { $buffer eq "" } {
-    lappend missing [$port getName]
+    set pins {}
+    if { $net ne "NULL" } {
+      foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+    }
+    lappend missing "[$port getName]: $pins"
     continue
   }
 
