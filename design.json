@@ -80,7 +80,8 @@
       "+test=grid_errors",
       "+test=stalls",
       "+test=profile",
-      "+test=registers"
+      "+test=registers",
+      "+test=tap_restart"
     ]
   },
   "spec": "doc/spec.rst",

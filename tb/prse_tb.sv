@@ -677,6 +677,7 @@ module prse_tb;
   localparam int TAP_LATE_LAST = 2;   // cell 2 runs three taps long, tap_tlast on the last
   localparam int TAP_MISSING_LAST = 3; // no tap_tlast on cell 0, its next tap_tlast ends cell 1
   localparam int TAP_EARLY_USER = 4;  // the occasion stops after tap 40 of cell 2
+  localparam int TAP_NO_USER = 5;     // tap_tuser low on tap 0 of cell 0, so every tap is dropped
 
   typedef struct {
     bit tuser;
@@ -689,6 +690,7 @@ module prse_tb;
   int tap_plan [0:255];     // framing of each occasion's taps
   int tap_data_mode = TAP_RANDOM;
   int tap_gap_percent = 0;
+  int tap_return_delay = 0;  // idle cycles between an occasion's last estimate beat and its taps
   int tap_idle_left = 0;
   bit tap_hold = 0;         // taps stay queued while set
   longint taps_accepted = 0;
@@ -701,6 +703,8 @@ module prse_tb;
 
   // tap framing state that the profile unit must follow
   int sent_restart[$];        // restart bits of occasions that left, in order
+  bit tap_drop_bit = 0;       // dropped taps between occasions hold a restart bit
+  int tap_drop_lasts = 0;     // tap_tlasts dropped since that bit was taken
   bit tap_active = 0;         // inside an occasion
   bit tap_dropping = 0;
   bit tap_synced = 0;         // a tap_tuser was seen since the core reset
@@ -751,7 +755,7 @@ module prse_tb;
         last = k == length - 1;
         if (framing == TAP_MISSING_LAST && c == 0) last = 1'b0;
         if (framing == TAP_EARLY_USER && c == 2) last = 1'b0;
-        queue_tap(c == 0 && k == 0, last, make_tap());
+        queue_tap(c == 0 && k == 0 && framing != TAP_NO_USER, last, make_tap());
       end
     end
   endfunction
@@ -759,6 +763,7 @@ module prse_tb;
   // Called when an occasion's last estimate beat leaves.
   function automatic void occasion_left(input expect_t head);
     sent_restart.push_back(head.restart);
+    if (tap_return_delay > 0) queue_tap_idle(tap_return_delay);
     queue_occasion_taps(tap_plan[head.occasion]);
   endfunction
 
@@ -806,10 +811,25 @@ module prse_tb;
     exp_flags[FLAG_TAP_FRAMING] = 1'b1;
   endfunction
 
+  // Taps dropped after a complete occasion stand for the oldest occasion whose restart bit is kept.
+  // The first takes that bit, and after four tap_tlasts the next one takes the following bit.
+  function automatic void tap_drop_restart(input bit tlast);
+    if (!tap_drop_bit) begin
+      if (sent_restart.size() == 0) return;
+      void'(sent_restart.pop_front());
+      tap_drop_bit = 1'b1;
+      tap_drop_lasts = 0;
+    end
+    if (tlast) tap_drop_lasts++;
+    if (tap_drop_lasts == 4) tap_drop_bit = 1'b0;
+  endfunction
+
   function automatic void tap_begin_occasion();
     tap_synced = 1'b1;
     tap_active = 1'b1;
     tap_dropping = 1'b0;
+    tap_drop_bit = 1'b0;
+    tap_drop_lasts = 0;
     tap_cell = 0;
     tap_index = 0;
     if (sent_restart.size() > 0) begin
@@ -836,6 +856,8 @@ module prse_tb;
         tap_framing_event();
         tap_wait_flagged = 1'b1;
       end
+      // Taps before the first tap_tuser after a core reset follow no complete occasion, so they take no bit.
+      if (tap_synced) tap_drop_restart(tlast);
       return;
     end
     else if (tap_dropping) begin
@@ -1085,6 +1107,8 @@ module prse_tb;
     tap_dropping = 1'b0;
     tap_synced = 1'b0;
     tap_wait_flagged = 1'b0;
+    tap_drop_bit = 1'b0;
+    tap_drop_lasts = 0;
     forget_counts();
     for (int e = 0; e < CELLS * TAPS; e++) begin
       if (profile_settle[e] + 16 > cycle) profile_known[e] = 1'b0;
@@ -1600,6 +1624,60 @@ module prse_tb;
     check_counters("profile");
   endtask
 
+
+  // TAP RESTART
+  // Taps dropped between occasions take the oldest kept restart bit, one bit for each four tap_tlasts,
+  // so no bit outlives its taps and egress never waits on a bit whose taps were lost.
+  task automatic test_tap_restart();
+    logic [31:0] status;
+    est_ready_mode = READY_ALWAYS;
+    tap_gap_percent = 0;
+    tap_data_mode = TAP_RANDOM;
+
+    // P restarts, X's taps lack tap_tuser, and Y restarts on its own bit
+    tap_return_delay = 20;
+    tap_plan[1] = TAP_NO_USER;
+    run_occasions(0, 3);
+    check_profile_spread();
+    check_counters("X's taps dropped");
+    apb_expect("STATUS after X's taps", STATUS, 0);
+
+    // Stray taps with no bit kept take none. A's and B's taps, held until C has left, are one dropped
+    // run that takes A's bit and then B's, so C's taps add on C's own bit.
+    for (int k = 0; k < 4; k++) queue_tap(1'b0, k == 3, make_tap());
+    wait_taps_done(2000);
+    tap_plan[3] = TAP_NO_USER;
+    tap_plan[4] = TAP_NO_USER;
+    tap_hold = 1;
+    for (int k = 3; k < 6; k++) queue_occasion_beats(k);
+    start_occasions(3, 3);
+    wait_ingress_empty(60000);
+    wait_estimates_done(60000);
+    tap_hold = 0;
+    wait_taps_done(20000);
+    check_profile_spread();
+    check_counters("A's and B's taps dropped");
+
+    // From a core reset: a clean occasion, four whose taps lack tap_tuser, then a fifth, which must leave.
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    pulse_resets(1, 0, RESET_NS);
+    settle_pclk(4);
+    tap_return_delay = 50;
+    run_occasions(6, 1);
+    for (int k = 7; k < 11; k++) tap_plan[k] = TAP_NO_USER;
+    run_occasions(7, 4);
+    queue_occasion_beats(11);
+    start_occasions(11, 1);
+    wait_ingress_empty(20000);
+    wait_estimates_done(20000);
+    apb_read(STATUS, status);
+    $display("tap_restart: STATUS 0x%0h after the fifth occasion's estimates", status);
+    wait_taps_done(20000);
+    check_profile_spread();
+    check_counters("fifth occasion");
+    apb_expect("STATUS at rest", STATUS, 0);
+  endtask
 
   // FRAMING
   // Ingress framing events come with the vectors, tap framing events from the tap plan.
@@ -2228,6 +2306,7 @@ module prse_tb;
       "grid_errors": test_grid_errors();
       "stalls": test_stalls();
       "profile": test_profile();
+      "tap_restart": test_tap_restart();
       "registers": test_registers();
       default: fail({"unknown test ", test_name});
     endcase

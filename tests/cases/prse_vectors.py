@@ -305,6 +305,13 @@ def registers_set(rng):
     write_set("registers", occasions)
 
 
+def tap_restart_set(rng):
+    # P X Y; A B C, whose taps wait until C has left; a clean occasion, four whose taps are dropped, a fifth
+    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1)
+    occasions = [Occasion(rng, 1, restart=restart, data="channel") for restart in restarts]
+    write_set("tap_restart", occasions)
+
+
 SETS = {
     "workload": workload,
     "occasions": occasions_set,
@@ -315,6 +322,7 @@ SETS = {
     "profile": profile_set,
     "registers": registers_set,
     "virus": virus,
+    "tap_restart": tap_restart_set,
 }
 
 
