@@ -678,6 +678,7 @@ module prse_tb;
   localparam int TAP_MISSING_LAST = 3; // no tap_tlast on cell 0, its next tap_tlast ends cell 1
   localparam int TAP_EARLY_USER = 4;  // the occasion stops after tap 40 of cell 2
   localparam int TAP_NO_USER = 5;     // tap_tuser low on tap 0 of cell 0, so every tap is dropped
+  localparam int TAP_NO_USER_CUT = 6; // the same, and the taps stop after cell 0
 
   typedef struct {
     bit tuser;
@@ -750,12 +751,13 @@ module prse_tb;
       if (framing == TAP_LATE_LAST && c == 2) length = TAPS + 3;
       if (framing == TAP_EARLY_USER && c == 2) length = 41;
       if (framing == TAP_EARLY_USER && c == 3) length = 0;
+      if (framing == TAP_NO_USER_CUT && c > 0) length = 0;
       for (int k = 0; k < length; k++) begin
         bit last;
         last = k == length - 1;
         if (framing == TAP_MISSING_LAST && c == 0) last = 1'b0;
         if (framing == TAP_EARLY_USER && c == 2) last = 1'b0;
-        queue_tap(c == 0 && k == 0 && framing != TAP_NO_USER, last, make_tap());
+        queue_tap(c == 0 && k == 0 && framing != TAP_NO_USER && framing != TAP_NO_USER_CUT, last, make_tap());
       end
     end
   endfunction
@@ -1642,12 +1644,14 @@ module prse_tb;
     check_counters("X's taps dropped");
     apb_expect("STATUS after X's taps", STATUS, 0);
 
-    // Stray taps with no bit kept take none. A's and B's taps, held until C has left, are one dropped
-    // run that takes A's bit and then B's, so C's taps add on C's own bit.
+    // Stray taps with no bit kept take none. The taps of A, B and C wait until C has left. A's and
+    // B's, which stop after cell 0, are one dropped run that takes A's bit and, after four tap_tlasts,
+    // B's. C's tap_tuser ends that run and takes C's bit, so D's dropped taps take D's and E's take E's.
     for (int k = 0; k < 4; k++) queue_tap(1'b0, k == 3, make_tap());
     wait_taps_done(2000);
     tap_plan[3] = TAP_NO_USER;
-    tap_plan[4] = TAP_NO_USER;
+    tap_plan[4] = TAP_NO_USER_CUT;
+    tap_plan[6] = TAP_NO_USER;
     tap_hold = 1;
     for (int k = 3; k < 6; k++) queue_occasion_beats(k);
     start_occasions(3, 3);
@@ -1655,8 +1659,9 @@ module prse_tb;
     wait_estimates_done(60000);
     tap_hold = 0;
     wait_taps_done(20000);
+    run_occasions(6, 2);
     check_profile_spread();
-    check_counters("A's and B's taps dropped");
+    check_counters("dropped runs");
 
     // From a core reset: a clean occasion, four whose taps lack tap_tuser, then a fifth, which must leave.
     @(posedge clk);
@@ -1664,11 +1669,11 @@ module prse_tb;
     pulse_resets(1, 0, RESET_NS);
     settle_pclk(4);
     tap_return_delay = 50;
-    run_occasions(6, 1);
-    for (int k = 7; k < 11; k++) tap_plan[k] = TAP_NO_USER;
-    run_occasions(7, 4);
-    queue_occasion_beats(11);
-    start_occasions(11, 1);
+    run_occasions(8, 1);
+    for (int k = 9; k < 13; k++) tap_plan[k] = TAP_NO_USER;
+    run_occasions(9, 4);
+    queue_occasion_beats(13);
+    start_occasions(13, 1);
     wait_ingress_empty(20000);
     wait_estimates_done(20000);
     apb_read(STATUS, status);

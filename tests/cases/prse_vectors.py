@@ -306,8 +306,8 @@ def registers_set(rng):
 
 
 def tap_restart_set(rng):
-    # P X Y; A B C, whose taps wait until C has left; a clean occasion, four whose taps are dropped, a fifth
-    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1)
+    # P X Y; A B C, whose taps wait until C has left, D E; a clean occasion, four whose taps are dropped, a fifth
+    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1)
     occasions = [Occasion(rng, 1, restart=restart, data="channel") for restart in restarts]
     write_set("tap_restart", occasions)
 
