@@ -1,20 +1,22 @@
 Bench, coverage and mutants on the RTL
 ======================================
 
-``signoff run signoff/prse.toml --only design,bench,coverage,mutants -v`` on the RTL at
-``LANES`` = 2 gave:
+``signoff run signoff/prse.toml --only lock,design,bench,coverage,mutants -v`` at ``087547a``, on
+the RTL at ``LANES`` = 2, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+   * - lock
+     - not compared in that run, which found no lock copy beside the checkout; ``signoff lock`` alone passes
    * - design
      - pass, 14 of 14 items
    * - bench
-     - pass, all 9 runs end in BENCH PASS, 18.9 s of simulation (limit 40 s)
+     - pass, all 11 runs end in BENCH PASS, 13.3 s of simulation (limit 40 s)
    * - coverage
-     - pass, 98.7% of lines (1,536 of 1,556) and 98.3% of branches (572 of 582)
+     - pass, 98.7% of lines (1,552 of 1,572) and 98.3% of branches (577 of 587)
    * - mutants
      - pass, 28 of 30 caught overall and 19 of 20 in control logic
    * - workload
@@ -153,3 +155,69 @@ The estimate and profile macro models count their accesses through an import of 
 ``make four-state``, which builds those two models with Icarus, failed its build until then and passes again with known and X data.
 Not run here: gate-level simulation of the virus from the random starts of the gatesim check.
 The power group's activity run did run it on the release's final netlist, once, to BENCH PASS.
+
+Restart bits of dropped taps
+----------------------------
+
+Up to ``f0356b5`` the profile unit dropped taps that came after a complete occasion and before the
+next ``tap_tuser``, but kept that occasion's restart bit in its four-entry FIFO. The next occasion's
+``tap_tuser`` then took the stale bit, and after four such occasions egress never began the next one.
+Since ``5ca53bb`` dropped taps take the oldest kept bit, one bit for each four dropped ``tap_tlast``,
+and none while none is kept (interface note, Tap stream and profile). The bench's profile model
+follows that rule since ``475e0e9``. Its eleventh run, ``+test=tap_restart``, has its own vectors of
+fourteen one-observation occasions and three parts:
+
+* P restarts, X's taps lack ``tap_tuser`` and Y restarts, so every PROFILE entry must hold Y's power
+  alone.
+* Four stray taps come while no bit is kept. A, B and C then leave with their taps held back. A's
+  taps and B's, which lack ``tap_tuser`` and stop after cell 0, are one dropped run that takes A's bit
+  and B's. C's ``tap_tuser`` ends that run, and D's dropped taps then take D's bit, so E's taps take E's.
+* After a core reset, a clean occasion, four whose taps lack ``tap_tuser``, and a fifth, whose
+  estimates must leave.
+
+Each part reads 68 PROFILE entries over the four cells against the model, then the flags and
+counters. The before case is a copy of ``087547a`` with the profile unit of ``f0356b5``, built and run
+the way sign-off builds and runs the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - profile unit
+     - ``+test=tap_restart``
+     - other ten runs
+     - lines and branches covered
+   * - ``f0356b5``
+     - BENCH FAIL, 138 errors
+     - pass
+     - not measured
+   * - ``5ca53bb``, ten runs
+     - not in the bench
+     - pass
+     - 98.2% and 97.6%, no line of the new drop logic
+   * - ``5ca53bb`` with ``087547a``'s bench
+     - BENCH PASS, 7,398 checks, 134,775 cycles, 1.7 s
+     - pass
+     - 98.7% and 98.3%, every line of the new drop logic
+
+With the limit of 40 printed errors lifted in the copy, the failing run shows each part:
+
+::
+
+   ERROR 21573.1 ns (cycle 22926): PROFILE[0][0]: expected 0x2c19e381, seen 0x38e4980b
+   ERROR 128895.8 ns (cycle 136977): estimates: occasion 7 not complete after 80000 cycles (beat 0)
+   ERROR 129963.1 ns (cycle 138112): PROFILE[0][0]: expected 0x61f6a49e, seen 0x35dcc11d
+   ERROR 192563.9 ns (cycle 204637): estimates: occasion 13 not complete after 20000 cycles (beat 0)
+   tap_restart: STATUS 0x0 after the fifth occasion's estimates
+   BENCH FAIL (138 errors)
+
+All 68 reads of each of the first two parts fail. STATUS reads 0 while egress waits on the full FIFO,
+so only the estimate stream shows the stop. No sign-off mutant fell in the new drop logic, so we tried
+seven single changes to it, each in its own copy. Six fail the run. The change that leaves a bit held
+over a ``tap_tuser`` passed the first version of the run, and the second part was extended with B's
+short taps, D and E to catch it.
+
+Not checked: a dropped run whose first tap carries ``tap_tlast`` (the change that leaves that
+``tap_tlast`` uncounted passes the run), and taps dropped after a core reset and before the first
+``tap_tuser`` while a bit is kept. The unit takes a bit for those taps, and the model takes none,
+because they follow no complete occasion. No run drops such taps while a bit is kept, so the two
+never disagree. Gate-level simulation of the new run was not done.

@@ -38,7 +38,7 @@ other runs under Status give their figures, and the IR row below names both work
 | stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.1 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/release.rst` |
 | static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | at the virus (`+test=virus`): 0.91% (6.40 mV) on VDD and 1.28% (8.93 mV) on VSS at 75.47 mW on the sixth pass's final database, 0.99% and 1.19% at 75.30 mW on the release run's; at the workload 0.86% and 1.00% at 69.47 mW in the release run; sign-off ir fed at the bumps, worst pins at the profile macros; maps in `runs/virus/` | `runs/sixth_pass.rst`, `runs/virus.rst`, `runs/release.rst` |
 | routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/release.rst` |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs with the virus; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs with `tap_restart`; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
 | scan shift | a pattern through every chain of the final netlist | every chain passes on the release run's and the sixth pass's final netlists | `make scan-shift`, `runs/release.rst`, `runs/sixth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
