@@ -38,7 +38,7 @@ module prse_tb;
   localparam int CFG_HEADER = 16;
   localparam int CFG_RECORD = 64;
   localparam int MAX_BEATS = 65536;
-  localparam int MAX_TONES = 8192;
+  localparam int MAX_TONES = 16384;
   localparam int VECTOR_MAGIC = 32'h5052_5345;   // "PRSE"
 
   // record fields
@@ -679,6 +679,7 @@ module prse_tb;
   localparam int TAP_EARLY_USER = 4;  // the occasion stops after tap 40 of cell 2
   localparam int TAP_NO_USER = 5;     // tap_tuser low on tap 0 of cell 0, so every tap is dropped
   localparam int TAP_NO_USER_CUT = 6; // the same, and the taps stop after cell 0
+  localparam int TAP_NO_USER_SHORT = 7; // tap_tuser low, and cell 0 is one tap long, with tap_tlast
 
   typedef struct {
     bit tuser;
@@ -704,7 +705,7 @@ module prse_tb;
 
   // tap framing state that the profile unit must follow
   int sent_restart[$];        // restart bits of occasions that left, in order
-  bit tap_drop_bit = 0;       // dropped taps between occasions hold a restart bit
+  bit tap_drop_bit = 0;       // dropped taps outside an occasion hold a restart bit
   int tap_drop_lasts = 0;     // tap_tlasts dropped since that bit was taken
   bit tap_active = 0;         // inside an occasion
   bit tap_dropping = 0;
@@ -752,12 +753,16 @@ module prse_tb;
       if (framing == TAP_EARLY_USER && c == 2) length = 41;
       if (framing == TAP_EARLY_USER && c == 3) length = 0;
       if (framing == TAP_NO_USER_CUT && c > 0) length = 0;
+      if (framing == TAP_NO_USER_SHORT && c == 0) length = 1;
       for (int k = 0; k < length; k++) begin
+        bit user;
         bit last;
+        user = c == 0 && k == 0;
+        if (framing == TAP_NO_USER || framing == TAP_NO_USER_CUT || framing == TAP_NO_USER_SHORT) user = 1'b0;
         last = k == length - 1;
         if (framing == TAP_MISSING_LAST && c == 0) last = 1'b0;
         if (framing == TAP_EARLY_USER && c == 2) last = 1'b0;
-        queue_tap(c == 0 && k == 0 && framing != TAP_NO_USER && framing != TAP_NO_USER_CUT, last, make_tap());
+        queue_tap(user, last, make_tap());
       end
     end
   endfunction
@@ -813,8 +818,9 @@ module prse_tb;
     exp_flags[FLAG_TAP_FRAMING] = 1'b1;
   endfunction
 
-  // Taps dropped after a complete occasion stand for the oldest occasion whose restart bit is kept.
-  // The first takes that bit, and after four tap_tlasts the next one takes the following bit.
+  // Taps dropped after a complete occasion, or after a core reset and before the first tap_tuser, stand
+  // for the oldest occasion whose restart bit is kept. The first takes that bit, and after four tap_tlasts
+  // the next one takes the following bit.
   function automatic void tap_drop_restart(input bit tlast);
     if (!tap_drop_bit) begin
       if (sent_restart.size() == 0) return;
@@ -858,8 +864,7 @@ module prse_tb;
         tap_framing_event();
         tap_wait_flagged = 1'b1;
       end
-      // Taps before the first tap_tuser after a core reset follow no complete occasion, so they take no bit.
-      if (tap_synced) tap_drop_restart(tlast);
+      tap_drop_restart(tlast);
       return;
     end
     else if (tap_dropping) begin
@@ -1628,7 +1633,7 @@ module prse_tb;
 
 
   // TAP RESTART
-  // Taps dropped between occasions take the oldest kept restart bit, one bit for each four tap_tlasts,
+  // Dropped taps outside an occasion take the oldest kept restart bit, one bit for each four tap_tlasts,
   // so no bit outlives its taps and egress never waits on a bit whose taps were lost.
   task automatic test_tap_restart();
     logic [31:0] status;
@@ -1682,6 +1687,26 @@ module prse_tb;
     check_profile_spread();
     check_counters("fifth occasion");
     apb_expect("STATUS at rest", STATUS, 0);
+
+    // J's dropped run begins on the tap_tlast of its one-tap cell 0, so J's fourth tap_tlast ends it,
+    // K's dropped taps take K's bit and L's tap_tuser takes L's. A run that left its first tap_tlast
+    // uncounted would hold K's taps too, and L would take K's bit.
+    tap_plan[14] = TAP_NO_USER_SHORT;
+    tap_plan[15] = TAP_NO_USER_CUT;
+    run_occasions(14, 3);
+    check_profile_spread();
+    check_counters("run begun on a tap_tlast");
+
+    // After a core reset F leaves and its taps lack tap_tuser. They are dropped with no event and take
+    // F's bit, so G restarts on its own bit.
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    pulse_resets(1, 0, RESET_NS);
+    settle_pclk(4);
+    tap_plan[17] = TAP_NO_USER;
+    run_occasions(17, 2);
+    check_profile_spread();
+    check_counters("taps dropped after a core reset");
   endtask
 
   // FRAMING

@@ -168,7 +168,7 @@ def write_set(name, occasions, for_lanes=0):
         beats += occasion.beats
         estimates += words
     cfg[3] = len(beats)
-    assert len(cfg) <= 4096 and len(beats) <= 65536 and len(estimates) <= 8192
+    assert len(cfg) <= 4096 and len(beats) <= 65536 and len(estimates) <= 16384
     with open(os.path.join(OUT, name + ".cfg.hex"), "w") as f:
         f.write(STAMP + "\n")
         f.writelines(f"{value:08x}\n" for value in cfg)
@@ -306,8 +306,9 @@ def registers_set(rng):
 
 
 def tap_restart_set(rng):
-    # P X Y; A B C, whose taps wait until C has left, D E; a clean occasion, four whose taps are dropped, a fifth
-    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1)
+    # P X Y; A B C, whose taps wait until C has left, D E; a clean occasion, four whose taps are dropped, a fifth;
+    # J K L, whose dropped run begins on a tap_tlast; after a core reset F, whose taps are dropped, and G
+    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 1, 0, 1, 0, 1)
     occasions = [Occasion(rng, 1, restart=restart, data="channel") for restart in restarts]
     write_set("tap_restart", occasions)
 
