@@ -1,8 +1,8 @@
 Bench, coverage and mutants on the RTL
 ======================================
 
-``signoff run signoff/prse.toml --only lock,design,bench,coverage,mutants -v`` at ``087547a``, on
-the RTL at ``LANES`` = 2, gave:
+``signoff run signoff/prse.toml --only design,bench,coverage,mutants -v`` on ``6d81881`` with the bench
+of the section Restart bits of dropped taps, on the RTL at ``LANES`` = 2, gave:
 
 .. list-table::
    :header-rows: 1
@@ -10,11 +10,11 @@ the RTL at ``LANES`` = 2, gave:
    * - check
      - result
    * - lock
-     - not compared in that run, which found no lock copy beside the checkout; ``signoff lock`` alone passes
+     - not run here; the previous run of this table, on the bench and RTL of ``5e09f1b``, found no lock copy beside the checkout
    * - design
      - pass, 14 of 14 items
    * - bench
-     - pass, all 11 runs end in BENCH PASS, 13.3 s of simulation (limit 40 s)
+     - pass, all 11 runs end in BENCH PASS, 14.5 s of simulation (limit 40 s) beside the coverage and mutant builds, 13.0 s with the bench alone
    * - coverage
      - pass, 98.7% of lines (1,552 of 1,572) and 98.3% of branches (577 of 587)
    * - mutants
@@ -163,9 +163,11 @@ Up to ``f0356b5`` the profile unit dropped taps that came after a complete occas
 next ``tap_tuser``, but kept that occasion's restart bit in its four-entry FIFO. The next occasion's
 ``tap_tuser`` then took the stale bit, and after four such occasions egress never began the next one.
 Since ``5ca53bb`` dropped taps take the oldest kept bit, one bit for each four dropped ``tap_tlast``,
-and none while none is kept (interface note, Tap stream and profile). The bench's profile model
-follows that rule since ``475e0e9``. Its eleventh run, ``+test=tap_restart``, has its own vectors of
-fourteen one-observation occasions and three parts:
+and none while none is kept. Taps dropped after a core reset and before the first ``tap_tuser`` take
+a bit by the same rule (interface note, Tap stream and profile). The bench's profile model follows
+the rule since ``4b3e24b``, and for the taps after a core reset since the bench of this section.
+Its eleventh run, ``+test=tap_restart``, has its own vectors of nineteen one-observation occasions
+and five parts:
 
 * P restarts, X's taps lack ``tap_tuser`` and Y restarts, so every PROFILE entry must hold Y's power
   alone.
@@ -174,10 +176,18 @@ fourteen one-observation occasions and three parts:
   and B's. C's ``tap_tuser`` ends that run, and D's dropped taps then take D's bit, so E's taps take E's.
 * After a core reset, a clean occasion, four whose taps lack ``tap_tuser``, and a fifth, whose
   estimates must leave.
+* J's taps lack ``tap_tuser`` and its cell 0 is one tap long with ``tap_tlast``, so its dropped run
+  begins on a ``tap_tlast`` and ends with J's fourth ``tap_tlast``. K's taps, cut after cell 0, then
+  take K's bit, and L restarts on its own bit.
+* After a second core reset, F's taps lack ``tap_tuser``. They are dropped with no event and take F's
+  bit, so G restarts on its own bit.
 
 Each part reads 68 PROFILE entries over the four cells against the model, then the flags and
-counters. The before case is a copy of ``087547a`` with the profile unit of ``f0356b5``, built and run
-the way sign-off builds and runs the bench:
+counters. The vector set keeps the first fourteen occasions of the earlier set word for word, and the
+bench's estimate store grew to 16,384 tones to hold the other five.
+
+The first three parts came with the fix. Their before case is a copy of ``5e09f1b`` with the profile
+unit of ``f0356b5``, built and run the way sign-off builds and runs the bench:
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +204,7 @@ the way sign-off builds and runs the bench:
      - not in the bench
      - pass
      - 98.2% and 97.6%, no line of the new drop logic
-   * - ``5ca53bb`` with ``087547a``'s bench
+   * - ``5ca53bb`` with ``5e09f1b``'s bench
      - BENCH PASS, 7,398 checks, 134,775 cycles, 1.7 s
      - pass
      - 98.7% and 98.3%, every line of the new drop logic
@@ -216,8 +226,48 @@ seven single changes to it, each in its own copy. Six fail the run. The change t
 over a ``tap_tuser`` passed the first version of the run, and the second part was extended with B's
 short taps, D and E to catch it.
 
-Not checked: a dropped run whose first tap carries ``tap_tlast`` (the change that leaves that
-``tap_tlast`` uncounted passes the run), and taps dropped after a core reset and before the first
-``tap_tuser`` while a bit is kept. The unit takes a bit for those taps, and the model takes none,
-because they follow no complete occasion. No run drops such taps while a bit is kept, so the two
-never disagree. Gate-level simulation of the new run was not done.
+The last two parts close the two gaps that this record listed before. A profile unit that leaves the
+first dropped tap's own ``tap_tlast`` uncounted (``drop_lasts_next = '0;`` for
+``drop_lasts_next = {1'b0, held_last};`` in the branch that takes the bit) passed the run, because no
+dropped run began on a ``tap_tlast``. With that change, J's run stays open through K's cell 0, and L's
+``tap_tuser`` takes K's bit and adds instead of restarting. The model took no bit for taps dropped
+after a core reset and before the first ``tap_tuser``, while the unit takes one. No run dropped such
+taps while a bit was kept, so the two never disagreed. A model without that bit gives G F's bit,
+which is 0, so G adds in the model and restarts in the unit.
+
+We built each case the way sign-off builds the bench and ran ``+test=tap_restart``, with the limit of
+40 printed errors lifted in the failing copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``+test=tap_restart``
+   * - ``tap_tlast`` change, bench of ``6d81881`` (that of ``5e09f1b``)
+     - BENCH PASS, 7,398 checks
+   * - ``tap_tlast`` change, bench of this section
+     - BENCH FAIL, 68 errors, all in J, K and L's part
+   * - ``6d81881``, bench of this section with the model giving no bit after a core reset
+     - BENCH FAIL, 68 errors, all in F and G's part
+   * - ``6d81881`` with the bench of this section
+     - BENCH PASS, 10,108 checks, 186,826 cycles, 1.4 s
+
+::
+
+   ERROR 148313.1 ns (cycle 157612): PROFILE[0][0]: expected 0x274ab3ea, seen 0x5d38a93f
+   ERROR 153673.1 ns (cycle 163308): PROFILE[3][255]: expected 0x128c2b6a, seen 0x442b414b
+   BENCH FAIL (68 errors)
+
+   ERROR 169953.1 ns (cycle 180609): PROFILE[0][0]: expected 0x5b9c2b7f, seen 0x34517795
+   ERROR 175313.1 ns (cycle 186305): PROFILE[3][255]: expected 0x208b55db, seen 0x0dff2a71
+   BENCH FAIL (68 errors)
+
+The first pair of lines comes from the ``tap_tlast`` change, and the second from the model without
+the bit. In both, all 68 reads of that part fail, and the flags and counters match, so J's run and
+F's taps raise the events that the interface note gives. The new parts reach no new line or branch.
+Coverage stays at 1,552 of 1,572 lines and 577 of 587 branches, and sign-off's mutant figures and
+its three survivors are those of the earlier runs. With the bench group alone, the bench takes 13.0 s
+of simulation against 12.7 s at ``6d81881`` (``tap_restart`` 1.4 s against 1.0 s).
+
+Not checked: gate-level simulation of the run, and the seven earlier hand changes to the drop logic on
+the bench of this section.
