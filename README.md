@@ -58,7 +58,7 @@ Closed:
   with the review table in `doc/design_review.rst`.
 - Bit-exact reference model in `model/` and vectors generated from it in `tests/cases/`.
 - RTL of every unit at full size with the twelve macro wrappers. The top-level bench passes all
-  ten runs bit-exact against the model, with coverage and mutants above their bars.
+  eleven runs bit-exact against the model, with coverage and mutants above their bars.
 - The power virus (`+test=virus`, `runs/virus.rst`): for 4,092 cycles ingress takes a word every
   cycle while both lanes solve, egress sends an occasion, two occasions' taps keep the profile unit
   at a tap every other cycle and APB reads the profile back to back. Sign-off's power window is that
