@@ -437,8 +437,11 @@ eco::step clock_slew
 eco::hold_clock_tree
 
 # REPAIR
-# Shift is repaired second, with its own constraints; func was loaded above.
+# Shift is repaired second, with its own constraints. func is loaded again once the fill is out,
+# since the resizer stops with EST-0104 (inconsistent parasitics state) on the extraction read
+# before remove_fillers.
 remove_fillers
+eco::constrain func
 eco::repair func
 eco::constrain shift
 eco::repair shift
