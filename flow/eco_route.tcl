@@ -342,10 +342,6 @@ if { $share > 30.0 } {
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
-# The routed database's guides can reach only some pins of a net, and the resizer stops on such a
-# net with RSZ-0074 when it estimates it from them (g_lane[1].u_lane/_00355_, seventh pass), so the
-# global route is made again first. Every signal net is routed again from guides below anyway.
-global_route -congestion_iterations 30
 global_route -start_incremental
 set signatures [eco::net_signatures]
 eco::constrain func
@@ -457,8 +453,8 @@ global_connect
 
 # ROUTE
 # Nets whose pins, or whose pins' cells, changed get new guides from the global
-# router's incremental mode; every other net keeps the guides of the global route
-# made at the start of this session. Every signal wire is then removed and the detailed router
+# router's incremental mode; every other net keeps the guides of the route that
+# made its present wires. Every signal wire is then removed and the detailed router
 # routes the whole design from those guides, as the flow's route stage does.
 # Keeping the unchanged nets' wires was tried first: the router could not mend 358
 # shorts and spacing markers between new cells' nets and the kept wires in 61
