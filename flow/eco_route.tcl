@@ -294,12 +294,13 @@ proc eco::place { masters } {
 # changed nets and the difference between this extraction and sign-off's.
 # The route lays every wire again after the repair, and moved one net of 79 pins from under the
 # 320 ps limit to 324 ps in the sixth pass, so slew and capacitance are repaired to a tenth under
-# their limits. Pins are not swapped, because a swap leaves the net's global route reaching only
-# some of its pins and the resizer then stops on it with RSZ-0074.
+# their limits. Setup repair inserts no buffers, because rebuffering builds each net's tree from the
+# global route that made its wires, and on a net whose route reaches only some of its pins the
+# resizer stops with RSZ-0074.
 proc eco::repair { mode } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco::step "repair_design $mode"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
   eco::step "repair_setup $mode"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
   eco::step "repair_hold $mode"
