@@ -222,8 +222,11 @@ four-state:
 simulator-cases:
 	BUILD=$(WORK_PATH)/simulator tests/simulator/run.sh
 
-# Stands in for the rtl check's random item on dispatch's small-product operands (see the
-# script). The same cones with one gate inverted must fail.
+# Stood in for the rtl check's random item on dispatch's small-product operands (see the script)
+# while that item failed, and is not part of make signoff since the item passes with
+# SYNTH_OPT_HIER. That synthesis removes the operand bits that the correlator ties to 0, which the
+# script takes as missing registers, so it runs on netlists without it (the sixth pass, 7b1cf73).
+# The same cones with one gate inverted must fail.
 LIBERTY_TT := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_*.lib*
 .PHONY: dispatch-products
 dispatch-products:
@@ -287,7 +290,6 @@ signoff-own: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-placed CHECK_ODB=$(FINAL_ODB) CHECK_STAGE=final CHECK_TAG=_final THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory dispatch-products NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -418,3 +418,13 @@ tree the clocks are ideal.
      - n/a
      - 744,038 um of global route
      - ``sixth_pass.rst``
+   * - seventh pass, restart bits of dropped taps, stream ports against the neighbours' derated clock
+     - ``80d2e4c``, ``make signoff`` in a clean clone into an empty folder, going on after four stops on the flow's scripts
+     - sign-off FAIL on rtl and electrical, only on pending rows whose items were met; both pass alone once the rows went; power and IR at the virus 74.99 mW, 1.072%
+     - +1.0
+     - 0.0
+     - +4.6
+     - none
+     - 0
+     - 98,065 cells, 53.64%
+     - ``seventh_pass.rst``

@@ -8,38 +8,36 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Final database of the release run: SRAM macros by size, cells coloured by unit, clock tree from each driver to its buffers, and the signal pins by group on their die edges](runs/release/layout.png)
+![Final database of the seventh pass: SRAM macros by size, cells coloured by unit, clock tree from each driver to its buffers, and the signal pins by group on their die edges](runs/seventh_pass/layout.png)
 
-The drawing is made by `make layout-png` (at `96beff0` for this one) from the release run's final database (`runs/release.rst`, Layout picture).
+The drawing is made by `make layout-png` from the seventh pass's final database (`runs/seventh_pass.rst`).
 
 ## Targets
 
-Figures come from the release run (`runs/release.rst`): `make signoff` from a clean clone of
-`147cfff` into an empty build folder rebuilt the frozen RTL of `f454bc5` to GDS, the post-route ECO
-and the IR ECO included, ran the sign-off command on the final database and on the IR ECO's, and ran
-the own checks and the hand-off views, all inside make, in 4 h 7 min. The block's sign-off gives
-**SIGNOFF OPEN**: every group passes but rtl, whose random item is open under a `tool:` row. Every
-figure equals the fifth pass's (`runs/fifth_pass.rst`), and the final DEF equals the previous
-release run's. There is no SIGNOFF PASS, so the design is not signed off. Later commits place the
-output port buffers at their pins, take power and IR from the power virus, make the IR ECO one line
-and add early hand-off arcs and `SYNTH_OPT_HIER`; the sixth pass (`runs/sixth_pass.rst`) and the
-other runs under Status give their figures, and the IR row below names both workloads.
+Figures come from the seventh pass (`runs/seventh_pass.rst`): `make signoff` in a clean clone at
+`80d2e4c`, into an empty build folder, from the RTL to GDS with the post-route ECO, then the
+sign-off command on the final database and the own checks. It carries the profile unit's restart-bit
+repair, the stream ports against the neighbours' derated clock, `SYNTH_OPT_HIER` and the ECO's slew
+margin. The run stopped four times on faults of the flow's own scripts, each fixed and committed
+before it went on from the stage that changed (the record lists them). The sign-off command gave
+**SIGNOFF FAIL** on rtl and electrical, each only because a pending row named an item that had come
+to pass (both pass, electrical 13 of 13 items and rtl 6 of 6, in a run of those two groups alone). There is no SIGNOFF PASS, so the design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: setup +4.3 ps (func, SS), hold +3.6 ps (FF, func and shift); every mode and corner met | `runs/release.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: setup +1.0 ps (func, SS), +153.8 (TT), +211.3 (FF); hold +23.2, +13.3 and +4.6 ps (SS, TT, FF), the same in shift; every mode and corner met | `runs/seventh_pass.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
-| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 100,458 cells after the post-route ECO | `runs/release.rst` |
-| utilization | 54% | 54.06% (`make utilization`, final database) | `runs/release.rst` |
-| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/release.rst` |
-| SLVT share | at most 35% of cells | 1.97% | `make vt-share`, `runs/release.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 339.7 and 71.0 ps at SS, 271.6 and 56.1 at TT, 242.3 and 58.2 at FF, extracted | `make clock-check`, `runs/release.rst` |
-| clock-pin slew | at most 60 ps at TT | met (sign-off clocks); the ECO gave far `pclk` registers eight leaf buffers | `runs/release.rst` |
-| stream ports against the neighbours' 350 ps | no violation | every stream port passes at SS, TT and FF, least slack 11.1 ps (`est_tdata` hold at FF), extracted | `make stream-ports`, `runs/release.rst` |
-| static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | at the virus (`+test=virus`): 0.91% (6.40 mV) on VDD and 1.28% (8.93 mV) on VSS at 75.47 mW on the sixth pass's final database, 0.99% and 1.19% at 75.30 mW on the release run's; at the workload 0.86% and 1.00% at 69.47 mW in the release run; sign-off ir fed at the bumps, worst pins at the profile macros; maps in `runs/virus/` | `runs/sixth_pass.rst`, `runs/virus.rst`, `runs/release.rst` |
-| routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/release.rst` |
+| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 94,474 cells after synthesis, 98,065 placed after the post-route ECO | `runs/seventh_pass.rst` |
+| utilization | 54% | 53.64% (`make utilization`, final database) | `runs/seventh_pass.rst` |
+| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/seventh_pass.rst` |
+| SLVT share | at most 35% of cells | 1.56% | `make vt-share`, `runs/seventh_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 331.4 and 64.5 ps at SS, 275.4 and 63.8 at TT, 246.5 and 65.2 at FF, extracted | `make clock-check`, `runs/seventh_pass.rst` |
+| clock-pin slew | at most 60 ps at TT | 51.9 ps (sign-off clocks) | `runs/seventh_pass.rst` |
+| stream ports against the neighbours' 350 ps, with 5% OCV on it | no violation | `est_tdata` hold at FF misses by 3.3 ps (`est_tdata[2]`); every other class passes at SS, TT and FF, least slack 22.6 ps (`re_tready` hold at FF), extracted | `make stream-ports`, `runs/seventh_pass.rst` |
+| static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | 0.86% (6.01 mV) on VDD and 1.07% (7.50 mV) on VSS at 74.99 mW, at the virus (`+test=virus`), fed at the bumps; maps in `runs/seventh_pass/` | `runs/seventh_pass.rst`, `runs/virus.rst` |
+| routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/seventh_pass.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs with `tap_restart`; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the release run's and the sixth pass's final netlists | `make scan-shift`, `runs/release.rst`, `runs/sixth_pass.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the seventh pass's final netlist | `make scan-shift`, `runs/seventh_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
@@ -49,8 +47,11 @@ the estimate and the specification now plans about 100,000 placed cells. Nothing
 
 ## Status
 
-RTL freeze: the RTL is frozen at `f454bc5`. Later RTL changes need a reason from a report, a review
-or a failing test, named in the commit. None was needed since.
+RTL freeze: the RTL was frozen at `f454bc5`, and later RTL changes need a reason from a report, a
+review or a failing test, named in the commit. One was made since: the profile unit's taps dropped
+between occasions take the oldest kept restart bit (`5ca53bb`), because an occasion whose taps came
+without `tap_tuser` left its bit behind and four such occasions stopped the estimate stream; the bench
+run `+test=tap_restart` fails without it.
 
 Closed:
 
@@ -78,11 +79,15 @@ Closed:
 - Release run (`147cfff`): every sign-off group passes but rtl random, the own checks pass, and the
   post-route ECO took setup at SS from -2.7 to +4.3 ps and hold at FF from -10.4 to +3.6 ps.
 - Sixth pass (`runs/sixth_pass.rst`, output buffers at their pins, from global placement at
-  `2d556e8`, sign-off inside `make signoff` at `7b1cf73`): setup +5.5 ps at SS and hold +3.0 ps at
-  FF in both modes, no router or DRC marker, 100,360 cells at 54.06%, SLVT 1.62%, IR at the virus
-  0.91% and 1.28% (75.47 mW). Utilization, Vt share, check-placed, four-state, dispatch-products,
-  scan shift, clock insertion and skew (`clk` 340.9 and 72.9 ps at SS) and the stream ports (least
-  slack 11.6 ps) pass on it. Sign-off fails on electrical slew (Open) and rtl random.
+  `2d556e8`): setup +5.5 ps at SS and hold +3.0 ps at FF, IR at the virus 0.91% and 1.28%; sign-off
+  failed on electrical slew and rtl random, both met by the seventh pass.
+- Seventh pass (`runs/seventh_pass.rst`, `make signoff` at `80d2e4c`): every sign-off group passes but
+  rtl and electrical, which fail only on pending rows whose items came to pass (both pass, electrical 13 of 13 items and rtl 6 of 6, in a run of those two groups alone). Setup
+  +1.0 ps at SS and hold +4.6 ps at FF in both modes, electrical slew met, rtl random met with
+  `SYNTH_OPT_HIER`, no router or DRC marker, 98,065 cells at 53.64%, SLVT 1.56%, IR at the virus
+  0.86% and 1.07% (74.99 mW). Utilization, Vt share, check-placed, four-state and scan shift pass on
+  it, and so does clock insertion and skew (`clk` 331.4 and 64.5 ps at SS). The stream ports against
+  the neighbours' derated clock fail by 3.3 ps (Open).
 - Hand-off views (`make handoff`): a late and a min Liberty model per corner since `781648a`, the
   min one for the top's hold (`doc/integration.rst`, Hand-off views).With the output buffers at
   their pins, the sixth pass's models pass the port-arc check at SS, TT and FF: setup, hold and
@@ -101,15 +106,6 @@ the specification's macro power estimates (power grid note, Workload).
 
 Open (listed in `signoff/pending`):
 
-- Electrical slew on the sixth pass: ten pins of one 79-pin net of dispatch at up to 324 ps (SS) and
-  328 ps (FF) against 320 ps, after the post-route ECO's route laid its wires again. Since `2f87654`
-  the ECO repairs slew and capacitance a tenth under their limits and fails on any pin over the
-  limit; that has not been run.
-- rtl random: 99 differences in cycle 0 on the sixth pass, which has the release's synthesis. The
-  cause is not the tool: dispatch keeps flip-flops for Gram bits that the correlator ties to 0, which
-  the check's RTL reader removes. `SYNTH_OPT_HIER` (`d39af23`) removes them, and rtl passes on that
-  synthesis (`runs/rtl_random.rst`). It met timing at global route (`runs/sixth_pass.rst`) but has
-  not been through a whole pass. `make dispatch-products` passes.
 - The IR ECO. Since `5fdace1` it is one line inside `make signoff`: the hot windows' large clock
   buffers move onto strap crossings and their nets are routed again, then the ties and bridges go on
   that result, and the hand-off views come from it. Its own target is 0.95% at the virus. On the
@@ -119,8 +115,22 @@ Open (listed in `signoff/pending`):
   ten in the third attempt; removing the fill for the route did not change that, and the cause was
   not found (`runs/ir_eco.rst`). Best figure so far: 0.9404% at the workload (third attempt, on the
   release run's database). The block's own IR limit (2.4%) is met at the virus.
-- No release run has been made of these changes, and the design is not signed off: no
-  `SIGNOFF PASS` exists.
+- The IR ECO did not run to its end on the seventh pass (`make signoff` was stopped in its spread stage's
+  detailed route, to land within the session), so neither its sign-off nor the
+  hand-off views from its database exist for this pass; the hand-off views were last written and
+  checked on the sixth pass.
+- Stream ports against the neighbours' clock with 5% OCV on its latency (`make stream-ports`): on the
+  seventh pass `est_tdata` hold at FF misses by up to 3.3 ps on three bits (`est_tdata[2]`, `[13]` and
+  `[10]`, against 262.9 ps of late latency).
+  The flow asks the stream outputs for 50 ps more hold than sign-off, but the post-route ECO and
+  sign-off time them against sign-off's own constraints, where they hold by about 46 ps, so nothing
+  after the global route saw the shortfall. Not yet met in the layout; the cause of the gap between
+  the flow's estimate and the extracted figure is not traced (`runs/seventh_pass.rst`).
+- `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
+  `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
+  takes as missing registers, so it fails on the seventh pass's netlist. It passed on the sixth
+  pass's netlist at `7b1cf73`.
+- No release run has been made, and the design is not signed off: no `SIGNOFF PASS` exists.
 
 ## Use
 
@@ -146,7 +156,7 @@ ASAP7 platform of OpenROAD-flow-scripts.
     make clock-check          # insertion delay and skew at SS, TT and FF (CHECK_ODB=..., CLOCK_SPEF=...)
     make utilization          # utilization, aspect and the die outline at 54% (CHECK_ODB=...)
     make scan-shift           # a pattern through every scan chain of the final netlist (NETLIST=...)
-    make dispatch-products    # dispatch's small-product registers in a flat netlist against the RTL (NETLIST=...)
+    make dispatch-products    # dispatch's small-product registers in a flat netlist without SYNTH_OPT_HIER against the RTL
     make four-state           # no control output unknown after reset, in Icarus
     make simulator-cases      # the small cases of the simulator faults, in Verilator and Icarus
     make rtl-random-case      # dispatch's small products alone, through the flow's synthesis and sign-off's rtl
