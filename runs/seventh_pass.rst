@@ -207,16 +207,23 @@ expected to fail by about 1.4 ps, is not on this machine and was not rebuilt.
 A count of every stream output at FF, in the same session setup with a query added, finds three
 under 0: ``est_tdata[2]`` at -3.3 ps, ``est_tdata[13]`` at -2.5 ps and ``est_tdata[10]`` at -2.3 ps.
 
-The flow asked the stream outputs for 50 ps more hold than sign-off (``flow/prse_flow.sdc``), which
-at FF is 10.5 ps more than the check needs, and its global route ended with hold at +10.0 ps by its
-own estimate. The post-route ECO and sign-off time the outputs against sign-off's constraints, in
-which they hold by about 46 ps, so nothing after the global route saw the shortfall. Why the flow's
-estimate and the extracted figure differ by that much at these outputs was not traced: the
-reference pin of the mean arrival at FF and the long wire from each output's last register to its
-port buffer at the pin are the first candidates. The miss is open. The pending list holds only the
-sign-off command's items, so it is listed in the README.
+The same database under the check as it was before the derate (``flow/checks/stream_ports.tcl`` of
+``f0356b5``, FF, same parasitics) passes with 9.2 ps, so the derate costs these outputs 12.5 ps:
 
-Before the flow's margin, the same check at the clock tree's database (``4_1_cts.odb``, placement
+::
+
+   stream_ports: corner FF, SPEF build/signoff/prse/parasitics/SS.spef, own mean arrival 213.4 ps, neighbours' latency 250.4 ps
+   stream_ports: PASS stream_out  hold  slack     9.2 ps at est_tdata[2]
+
+The flow asked the stream outputs for 50 ps more hold than sign-off (``flow/prse_flow.sdc``), which
+at FF is 10.5 ps more than the derated check needs, yet they came out with about the release run's
+margin (9.2 ps before the derate, against its 11.1 ps), so the flow's hold repair added no delay
+there. The post-route ECO and sign-off time the outputs against sign-off's constraints, in which
+they hold by about 46 ps, so no later step saw the shortfall either. Why the flow's repair passed
+these outputs by was not traced. The miss is open. The pending list holds only the sign-off
+command's items, so it is listed in the README.
+
+The same check at the clock tree's database (``4_1_cts.odb``, placement
 estimates, before the tree's repair) passed every class with 11.4 ps of ``est_tdata`` hold at FF,
 and at ``3_place.odb``, which has no clock tree, it failed by up to 20.8 ns, as it must when our own
 clock arrives 13 ns late.
