@@ -218,9 +218,22 @@ The same database under the check as it was before the derate (``flow/checks/str
 The flow asked the stream outputs for 50 ps more hold than sign-off (``flow/prse_flow.sdc``), which
 at FF is 10.5 ps more than the derated check needs, yet they came out with about the release run's
 margin (9.2 ps before the derate, against its 11.1 ps), so the flow's hold repair added no delay
-there. The post-route ECO and sign-off time the outputs against sign-off's constraints, in which
-they hold by about 46 ps, so no later step saw the shortfall either. Why the flow's repair passed
-these outputs by was not traced. The miss is open. The pending list holds only the sign-off
+there. The flow's constraints on the final database at FF, with sign-off's parasitics, show why:
+
+::
+
+   181.7 ^ u_front/u_correlator/mf_carry[110]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     8.0 189.7   clock uncertainty
+    50.0 239.7   output external delay
+         27.8   slack (MET)
+
+The port delays count from a reference pin whose clock arrival is the mean at SS
+(``at_mean_arrival``). At FF that pin is reached 31.7 ps before the FF mean of 213.4 ps, which the
+check uses, so the flow's 50 ps stood for only 18.3 ps against the check's clock, and the outputs
+met it as laid. The post-route ECO and sign-off time the outputs against sign-off's constraints, in
+which they hold by about 46 ps, so no later step saw the shortfall. Meeting it needs the outputs'
+extra hold to cover that offset too (about 82 ps in the flow's terms at FF); that needs another
+layout or a hold ECO on the three outputs, and was not done. The miss is open. The pending list holds only the sign-off
 command's items, so it is listed in the README.
 
 The same check at the clock tree's database (``4_1_cts.odb``, placement

@@ -123,9 +123,9 @@ Open (listed in `signoff/pending`):
   seventh pass `est_tdata` hold at FF misses by up to 3.3 ps on three bits (`est_tdata[2]`, `[13]` and
   `[10]`, against 262.9 ps of late latency).
   Without the derate they hold by 9.2 ps. The flow asks the stream outputs for 50 ps more hold than
-  sign-off, yet its hold repair added no delay there, and the post-route ECO and sign-off time them
-  against sign-off's own constraints, where they hold by about 46 ps. Why the flow's repair passed
-  them by is not traced, and the miss is not yet met in the layout (`runs/seventh_pass.rst`).
+  sign-off, but its port delays count from a reference pin that at FF is reached 31.7 ps before the
+  mean arrival that the check uses, so the 50 ps stood for 18.3 ps and the outputs met it as laid.
+  Not yet met in the layout (`runs/seventh_pass.rst`).
 - `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
   `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
   takes as missing registers, so it fails on the seventh pass's netlist. It passed on the sixth
