@@ -227,8 +227,8 @@ there. The flow's constraints on the final database at FF, with sign-off's paras
     50.0 239.7   output external delay
          27.8   slack (MET)
 
-The port delays count from a reference pin whose clock arrival is the mean at SS
-(``at_mean_arrival``). At FF that pin is reached 31.7 ps before the FF mean of 213.4 ps, which the
+The port delays count from the reference pin that ``at_mean_arrival`` chooses for the mean clock
+arrival. At FF that pin is reached 31.7 ps before the FF mean of 213.4 ps, which the
 check uses, so the flow's 50 ps stood for only 18.3 ps against the check's clock, and the outputs
 met it as laid. The post-route ECO and sign-off time the outputs against sign-off's constraints, in
 which they hold by about 46 ps, so no later step saw the shortfall. Meeting it needs the outputs'
