@@ -104,7 +104,7 @@ Closed:
 Workload: power and IR come from the power virus since `1a8105a`. The IR figures rest on it and on
 the specification's macro power estimates (power grid note, Workload).
 
-Open (listed in `signoff/pending`):
+Open (the sign-off command's items among them are listed in `signoff/pending`):
 
 - The IR ECO. Since `5fdace1` it is one line inside `make signoff`: the hot windows' large clock
   buffers move onto strap crossings and their nets are routed again, then the ties and bridges go on
