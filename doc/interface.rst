@@ -184,10 +184,9 @@ Taps after the ``tap_tlast`` that ends a drop in cell 3 are such a run and count
 Each event sets FLAGS.TAP_FRAMING and adds one to TAP_FRAMING_COUNT.
 A tap that shows two events, such as a ``tap_tuser`` with ``tap_tlast`` on tap 0 when no estimate stream has been sent, counts once.
 
-Taps dropped after a complete occasion, or after a core reset and before the first ``tap_tuser``, are taken as the taps of the oldest occasion whose restart bit the unit keeps.
-The first of them takes that bit, which is discarded with the taps, and once four ``tap_tlast`` have been dropped the next dropped tap takes the following bit.
-An occasion whose taps arrive without ``tap_tuser`` therefore leaves no bit behind, and the next occasion's ``tap_tuser`` takes that occasion's own bit.
-Dropped taps take no bit while none is kept.
+Taps dropped after a complete occasion, or after a core reset and before the first ``tap_tuser``, stand for an occasion's taps only once they have shown its four cells.
+The fourth ``tap_tlast`` dropped so since the last ``tap_tuser``, and every fourth after it, takes the oldest restart bit that the unit keeps, which is discarded with the taps; none is taken while none is kept.
+An occasion whose taps arrive without ``tap_tuser`` therefore leaves no bit behind, and a stray tap between occasions takes none, so the next occasion's ``tap_tuser`` takes that occasion's own bit.
 A spurious ``tap_tuser`` moves the pairing of restart bits with taps by one occasion, until the taps of an occasion begin with no bit kept.
 
 APB

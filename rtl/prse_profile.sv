@@ -128,9 +128,7 @@ module prse_profile (
   logic       quiet_next;
   logic       occasion_restart;
   logic       occasion_restart_next;
-  logic       drop_open;        // a restart bit was taken for the taps being dropped between occasions
-  logic       drop_open_next;
-  logic [1:0] drop_lasts;       // tap_tlasts dropped since that bit was taken
+  logic [1:0] drop_lasts;       // tap_tlasts dropped between occasions since the last tap_tuser, mod 4
   logic [1:0] drop_lasts_next;
   logic       launch_zero;
   logic       launch_restart;
@@ -145,7 +143,6 @@ module prse_profile (
     pad_to_end_next = pad_to_end;
     quiet_next = quiet;
     occasion_restart_next = occasion_restart;
-    drop_open_next = drop_open;
     drop_lasts_next = drop_lasts;
     consume = 1'b0;
     launch = 1'b0;
@@ -186,7 +183,6 @@ module prse_profile (
               launch_cell = 2'd0;
               launch_tap = 8'd0;
               occasion_restart_next = !fifo_empty & fifo_bits[0];
-              drop_open_next = 1'b0;
               drop_lasts_next = '0;
               framing_event = (fifo_empty | held_last) & !held_counted;
               current_cell_next = 2'd0;
@@ -199,17 +195,12 @@ module prse_profile (
             end else begin
               framing_event = !quiet;
               quiet_next = 1'b1;
-              // Dropped taps are taken as the taps of the oldest occasion sent, whose restart bit
-              // goes with them: a bit for each four tap_tlasts, while one is kept.
-              if (drop_open) begin
-                if (held_last) begin
-                  drop_lasts_next = drop_lasts + 2'd1;
-                  drop_open_next = drop_lasts != 2'd3;
-                end
-              end else if (!fifo_empty) begin
-                pop = 1'b1;
-                drop_open_next = 1'b1;
-                drop_lasts_next = {1'b0, held_last};
+              // Dropped taps stand for a whole occasion only once they have shown its four cells: the
+              // fourth tap_tlast dropped since the last tap_tuser takes the oldest kept restart bit,
+              // and none while none is kept.
+              if (held_last) begin
+                drop_lasts_next = drop_lasts + 2'd1;
+                pop = (drop_lasts == 2'd3) & !fifo_empty;
               end
             end
           end
@@ -287,7 +278,6 @@ module prse_profile (
       pad_to_end <= 1'b0;
       quiet <= 1'b1;
       occasion_restart <= 1'b0;
-      drop_open <= 1'b0;
       drop_lasts <= '0;
       tap_framing <= 1'b0;
     end else begin
@@ -297,7 +287,6 @@ module prse_profile (
       pad_to_end <= pad_to_end_next;
       quiet <= quiet_next;
       occasion_restart <= occasion_restart_next;
-      drop_open <= drop_open_next;
       drop_lasts <= drop_lasts_next;
       tap_framing <= framing_event;
     end
