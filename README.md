@@ -48,10 +48,13 @@ the estimate and the specification now plans about 100,000 placed cells. Nothing
 ## Status
 
 RTL freeze: the RTL was frozen at `f454bc5`, and later RTL changes need a reason from a report, a
-review or a failing test, named in the commit. One was made since: the profile unit's taps dropped
-between occasions take the oldest kept restart bit (`5ca53bb`), because an occasion whose taps came
-without `tap_tuser` left its bit behind and four such occasions stopped the estimate stream; the bench
-run `+test=tap_restart` fails without it.
+review or a failing test, named in the commit. Two were made since, both in the profile unit's
+pairing of restart bits with taps dropped between occasions. At `5ca53bb` such taps took the oldest
+kept restart bit, because an occasion whose taps came without `tap_tuser` left its bit behind and
+four such occasions stopped the estimate stream. At `fe098d2` they take it only at the fourth
+`tap_tlast` dropped since the last `tap_tuser`, because under the first change one stray tap after a
+complete occasion took the next occasion's bit (interface note, Tap stream and profile). The
+seventh pass, whose figures the targets table gives, was laid out at `80d2e4c`, before `fe098d2`.
 
 Closed:
 
@@ -104,7 +107,7 @@ Closed:
 Workload: power and IR come from the power virus since `1a8105a`. The IR figures rest on it and on
 the specification's macro power estimates (power grid note, Workload).
 
-Open (the sign-off command's items among them are listed in `signoff/pending`):
+Open (the sign-off command's items among them, and the stream-port check, are listed in `signoff/pending`):
 
 - The IR ECO. Since `5fdace1` it is one line inside `make signoff`: the hot windows' large clock
   buffers move onto strap crossings and their nets are routed again, then the ties and bridges go on
@@ -125,7 +128,8 @@ Open (the sign-off command's items among them are listed in `signoff/pending`):
   Without the derate they hold by 9.2 ps. The flow asks the stream outputs for 50 ps more hold than
   sign-off, but its port delays count from a reference pin that at FF is reached 31.7 ps before the
   mean arrival that the check uses, so the 50 ps stood for 18.3 ps and the outputs met it as laid.
-  Not yet met in the layout (`runs/seventh_pass.rst`).
+  Since `fe098d2` the flow asks them for 110 ps, which no layout has yet carried
+  (`runs/seventh_pass.rst`). The miss stands in `signoff/pending` under `stream_ports`.
 - `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
   `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
   takes as missing registers, so it fails on the seventh pass's netlist. It passed on the sixth
