@@ -705,8 +705,7 @@ module prse_tb;
 
   // tap framing state that the profile unit must follow
   int sent_restart[$];        // restart bits of occasions that left, in order
-  bit tap_drop_bit = 0;       // dropped taps outside an occasion hold a restart bit
-  int tap_drop_lasts = 0;     // tap_tlasts dropped since that bit was taken
+  int tap_drop_lasts = 0;     // tap_tlasts dropped outside an occasion since the last tap_tuser
   bit tap_active = 0;         // inside an occasion
   bit tap_dropping = 0;
   bit tap_synced = 0;         // a tap_tuser was seen since the core reset
@@ -819,24 +818,18 @@ module prse_tb;
   endfunction
 
   // Taps dropped after a complete occasion, or after a core reset and before the first tap_tuser, stand
-  // for the oldest occasion whose restart bit is kept. The first takes that bit, and after four tap_tlasts
-  // the next one takes the following bit.
+  // for an occasion only once they have shown four cells. Every fourth tap_tlast dropped so since the last
+  // tap_tuser discards the oldest kept restart bit, and a fourth that finds none kept takes nothing.
   function automatic void tap_drop_restart(input bit tlast);
-    if (!tap_drop_bit) begin
-      if (sent_restart.size() == 0) return;
-      void'(sent_restart.pop_front());
-      tap_drop_bit = 1'b1;
-      tap_drop_lasts = 0;
-    end
-    if (tlast) tap_drop_lasts++;
-    if (tap_drop_lasts == 4) tap_drop_bit = 1'b0;
+    if (!tlast) return;
+    tap_drop_lasts++;
+    if (tap_drop_lasts % CELLS == 0 && sent_restart.size() > 0) void'(sent_restart.pop_front());
   endfunction
 
   function automatic void tap_begin_occasion();
     tap_synced = 1'b1;
     tap_active = 1'b1;
     tap_dropping = 1'b0;
-    tap_drop_bit = 1'b0;
     tap_drop_lasts = 0;
     tap_cell = 0;
     tap_index = 0;
@@ -1114,7 +1107,6 @@ module prse_tb;
     tap_dropping = 1'b0;
     tap_synced = 1'b0;
     tap_wait_flagged = 1'b0;
-    tap_drop_bit = 1'b0;
     tap_drop_lasts = 0;
     forget_counts();
     for (int e = 0; e < CELLS * TAPS; e++) begin
@@ -1633,8 +1625,8 @@ module prse_tb;
 
 
   // TAP RESTART
-  // Dropped taps outside an occasion take the oldest kept restart bit, one bit for each four tap_tlasts,
-  // so no bit outlives its taps and egress never waits on a bit whose taps were lost.
+  // Every fourth tap_tlast dropped outside an occasion takes the oldest kept restart bit, so no bit outlives
+  // its taps and egress never waits on a bit whose taps were lost.
   task automatic test_tap_restart();
     logic [31:0] status;
     est_ready_mode = READY_ALWAYS;
@@ -1649,9 +1641,10 @@ module prse_tb;
     check_counters("X's taps dropped");
     apb_expect("STATUS after X's taps", STATUS, 0);
 
-    // Stray taps with no bit kept take none. The taps of A, B and C wait until C has left. A's and
-    // B's, which stop after cell 0, are one dropped run that takes A's bit and, after four tap_tlasts,
-    // B's. C's tap_tuser ends that run and takes C's bit, so D's dropped taps take D's and E's take E's.
+    // Stray taps with no bit kept take none, but their tap_tlast counts, so A's third tap_tlast takes
+    // A's bit. The taps of A, B and C wait until C has left. B's taps stop after cell 0 and take none,
+    // so C's tap_tuser ends the dropped run and takes B's bit. D's dropped taps then take C's bit, and
+    // E's tap_tuser takes D's.
     for (int k = 0; k < 4; k++) queue_tap(1'b0, k == 3, make_tap());
     wait_taps_done(2000);
     tap_plan[3] = TAP_NO_USER;
@@ -1688,9 +1681,8 @@ module prse_tb;
     check_counters("fifth occasion");
     apb_expect("STATUS at rest", STATUS, 0);
 
-    // J's dropped run begins on the tap_tlast of its one-tap cell 0, so J's fourth tap_tlast ends it,
-    // K's dropped taps take K's bit and L's tap_tuser takes L's. A run that left its first tap_tlast
-    // uncounted would hold K's taps too, and L would take K's bit.
+    // J's dropped run begins on the tap_tlast of its one-tap cell 0, and J's fourth tap_tlast takes J's
+    // bit. K's taps stop after cell 0 and take none, so L's tap_tuser takes K's bit and adds.
     tap_plan[14] = TAP_NO_USER_SHORT;
     tap_plan[15] = TAP_NO_USER_CUT;
     run_occasions(14, 3);
