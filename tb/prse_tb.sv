@@ -680,6 +680,7 @@ module prse_tb;
   localparam int TAP_NO_USER = 5;     // tap_tuser low on tap 0 of cell 0, so every tap is dropped
   localparam int TAP_NO_USER_CUT = 6; // the same, and the taps stop after cell 0
   localparam int TAP_NO_USER_SHORT = 7; // tap_tuser low, and cell 0 is one tap long, with tap_tlast
+  localparam int TAP_STRAY_AFTER = 8; // clean, then one more tap with tap_tlast and tap_tuser low
 
   typedef struct {
     bit tuser;
@@ -764,6 +765,7 @@ module prse_tb;
         queue_tap(user, last, make_tap());
       end
     end
+    if (framing == TAP_STRAY_AFTER) queue_tap(1'b0, 1'b0, make_tap());
   endfunction
 
   // Called when an occasion's last estimate beat leaves.
@@ -1631,7 +1633,24 @@ module prse_tb;
     logic [31:0] status;
     est_ready_mode = READY_ALWAYS;
     tap_gap_percent = 0;
+
+    // From power-up P restarts with full-scale taps. X and Y leave before X's taps return, and one stray
+    // tap follows X's taps. It takes no bit and counts one event, so Y restarts on its own bit.
+    tap_data_mode = TAP_FULL;
+    run_occasions(0, 1);
     tap_data_mode = TAP_RANDOM;
+    tap_plan[1] = TAP_STRAY_AFTER;
+    tap_hold = 1;
+    for (int k = 1; k < 3; k++) queue_occasion_beats(k);
+    start_occasions(1, 2);
+    wait_ingress_empty(20000);
+    wait_estimates_done(20000);
+    settle_clk(20);
+    tap_hold = 0;
+    wait_taps_done(5000);
+    check_profile_spread();
+    check_counters("stray tap between X and Y");
+    apb_expect("stray tap between X and Y: TAP_FRAMING_COUNT", TAP_FRAMING_COUNT, 1);
 
     // P restarts, X's taps lack tap_tuser, and Y restarts on its own bit
     tap_return_delay = 20;
