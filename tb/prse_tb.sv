@@ -681,6 +681,7 @@ module prse_tb;
   localparam int TAP_NO_USER_CUT = 6; // the same, and the taps stop after cell 0
   localparam int TAP_NO_USER_SHORT = 7; // tap_tuser low, and cell 0 is one tap long, with tap_tlast
   localparam int TAP_STRAY_AFTER = 8; // clean, then one more tap with tap_tlast and tap_tuser low
+  localparam int TAP_NO_USER_TWO_CELLS = 9; // tap_tuser low, and the taps stop after cell 1
 
   typedef struct {
     bit tuser;
@@ -754,11 +755,13 @@ module prse_tb;
       if (framing == TAP_EARLY_USER && c == 3) length = 0;
       if (framing == TAP_NO_USER_CUT && c > 0) length = 0;
       if (framing == TAP_NO_USER_SHORT && c == 0) length = 1;
+      if (framing == TAP_NO_USER_TWO_CELLS && c > 1) length = 0;
       for (int k = 0; k < length; k++) begin
         bit user;
         bit last;
         user = c == 0 && k == 0;
-        if (framing == TAP_NO_USER || framing == TAP_NO_USER_CUT || framing == TAP_NO_USER_SHORT) user = 1'b0;
+        if (framing == TAP_NO_USER || framing == TAP_NO_USER_CUT || framing == TAP_NO_USER_SHORT
+            || framing == TAP_NO_USER_TWO_CELLS) user = 1'b0;
         last = k == length - 1;
         if (framing == TAP_MISSING_LAST && c == 0) last = 1'b0;
         if (framing == TAP_EARLY_USER && c == 2) last = 1'b0;
@@ -1718,6 +1721,24 @@ module prse_tb;
     run_occasions(17, 2);
     check_profile_spread();
     check_counters("taps dropped after a core reset");
+
+    // A core reset and a tap_tuser each begin the count again. Two stray tap_tlasts come before a core
+    // reset, R's taps lack tap_tuser and stop after cell 1, so they take no bit and S's tap_tuser takes
+    // R's. S's own bit stays kept, T's taps are cut like R's, and U's tap_tuser takes S's bit and adds.
+    for (int k = 0; k < 2; k++) queue_tap(1'b0, 1'b1, make_tap());
+    wait_taps_done(2000);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    pulse_resets(1, 0, RESET_NS);
+    settle_pclk(4);
+    tap_plan[19] = TAP_NO_USER_TWO_CELLS;
+    run_occasions(19, 2);
+    check_profile_spread();
+    check_counters("count begun again by a core reset");
+    tap_plan[21] = TAP_NO_USER_TWO_CELLS;
+    run_occasions(21, 2);
+    check_profile_spread();
+    check_counters("count begun again by a tap_tuser");
   endtask
 
   // FRAMING

@@ -307,8 +307,9 @@ def registers_set(rng):
 
 def tap_restart_set(rng):
     # P X Y; A B C, whose taps wait until C has left, D E; a clean occasion, four whose taps are dropped, a fifth;
-    # J K L, whose dropped run begins on a tap_tlast; after a core reset F, whose taps are dropped, and G
-    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 1, 0, 1, 0, 1)
+    # J K L, whose dropped run begins on a tap_tlast; after a core reset F, whose taps are dropped, and G;
+    # after another core reset R and T, whose taps stop after cell 1, each followed by a clean occasion
+    restarts = (1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 0)
     occasions = [Occasion(rng, 1, restart=restart, data="channel") for restart in restarts]
     write_set("tap_restart", occasions)
 
