@@ -1,8 +1,9 @@
 Bench, coverage and mutants on the RTL
 ======================================
 
-``signoff run signoff/prse.toml --only design,bench,coverage,mutants -v`` on ``6d81881`` with the bench
-of the section Restart bits of dropped taps, on the RTL at ``LANES`` = 2, gave:
+``signoff run signoff/prse.toml --only design,bench,coverage,mutants -j 3`` on ``868aace``, with the
+bench of the section The fourth dropped tap_tlast and the profile unit of ``fe098d2``, on the RTL at
+``LANES`` = 2, gave:
 
 .. list-table::
    :header-rows: 1
@@ -10,17 +11,24 @@ of the section Restart bits of dropped taps, on the RTL at ``LANES`` = 2, gave:
    * - check
      - result
    * - lock
-     - not run here; the previous run of this table, on the bench and RTL of ``5e09f1b``, found no lock copy beside the checkout
+     - not run here
    * - design
      - pass, 14 of 14 items
    * - bench
-     - pass, all 11 runs end in BENCH PASS, 14.5 s of simulation (limit 40 s) beside the coverage and mutant builds, 13.0 s with the bench alone
+     - pass, all 11 runs end in BENCH PASS, 9.7 s of simulation (limit 40 s), ``tap_restart`` 1.9 s
    * - coverage
-     - pass, 98.7% of lines (1,552 of 1,572) and 98.3% of branches (577 of 587)
+     - pass, 98.7% of lines (1,543 of 1,563) and 98.3% of branches (574 of 584)
    * - mutants
-     - pass, 28 of 30 caught overall and 19 of 20 in control logic
+     - pass, 28 of 30 caught overall and 19 of 20 in control logic, with the three survivors described below
    * - workload
      - 83.333 tones per kcycle at 2 lanes (lane-rate ratio 1.000), 40,790 cycles, 8 observations, 5,887 ingress stall cycles
+
+The run was pinned to three cores of a shared machine, so its simulation time is
+only a guide. The same bench group on ``fe098d2`` with the earlier bench took 12.4 s.
+The line and branch totals fell by nine lines and three branches with the smaller drop logic of
+``fe098d2``, the only RTL change since ``6d81881``. Twenty lines and ten branches are still not
+reached, as before, and every line of the new drop logic is reached. No mutant of this draw falls
+in the drop logic, so the hand changes below stand in for such mutants.
 
 The first mutant run left four survivors.
 The estimate store's ``reserved[0]`` stuck at 0 survived because the stalls run released
@@ -40,8 +48,8 @@ Three survivors change nothing at the ports in any mode that the bench may use:
   because the lane uses ``z3`` before dispatch writes the next tone's value. The occasions run fails
   on it at four lanes.
 
-Not run here: gate-level simulation (no final netlist yet), metastability of the toggle
-synchronizers, and scan mode.
+Not run here: the lock check, gate-level simulation (this checkout holds no synthesized or final
+netlist), metastability of the toggle synchronizers, and scan mode.
 
 Simulator versions
 ------------------
@@ -271,3 +279,134 @@ of simulation against 12.7 s at ``6d81881`` (``tap_restart`` 1.4 s against 1.0 s
 
 Not checked: gate-level simulation of the run, and the seven earlier hand changes to the drop logic on
 the bench of this section.
+
+The fourth dropped tap_tlast
+----------------------------
+
+Up to ``6b6b2fd`` the first tap dropped after a complete occasion took the oldest kept restart bit.
+A stray tap between two occasions therefore took the next occasion's bit once that occasion had left.
+The next ``tap_tuser`` then found no bit, so its taps were added instead of restarting the profile,
+and it counted one more framing event. Since ``fe098d2`` the unit takes a bit only at every fourth
+``tap_tlast`` dropped since the last ``tap_tuser`` or core reset, and none while none is kept
+(interface note, Tap stream and profile). A stray tap without ``tap_tlast`` takes nothing, and
+dropped taps that stop before their fourth cell leave their bit to the next ``tap_tuser``.
+
+The bench's profile model still followed the earlier rule, so ``+test=tap_restart`` failed on
+``fe098d2`` with 136 errors, all 68 PROFILE reads of the part with A to E and of the part with J, K
+and L. The model now counts the dropped ``tap_tlast`` from the last ``tap_tuser`` or core reset and
+discards the oldest kept bit at every fourth. Two of the five earlier parts expect another pairing
+under that rule, and the run passes again. The run now has seven parts over 23 one-observation occasions:
+
+* From power-up, P restarts with full-scale taps (I and Q at 0x8000), so every entry holds 2^31. X
+  and Y then leave, and 20 cycles after Y's last beat X's taps return, followed by one tap with
+  neither ``tap_tlast`` nor ``tap_tuser`` and at once by Y's taps. The stray tap must be one framing
+  event and take no bit. Y then restarts on its own bit, every entry holds Y's power alone, and
+  TAP_FRAMING_COUNT reads 1. This part is new.
+* P restarts, X's taps lack ``tap_tuser`` and Y restarts, as before.
+* Four stray taps come while no bit is kept, and their one ``tap_tlast`` counts, so A's third
+  ``tap_tlast`` takes A's bit. B's taps stop after cell 0 and take none, so C's ``tap_tuser`` takes
+  B's bit and restarts. D's dropped taps take C's bit, and E's ``tap_tuser`` takes D's and restarts.
+  Under the earlier rule C and E took their own bits and added.
+* After a core reset, a clean occasion, four whose taps lack ``tap_tuser``, and a fifth, whose
+  estimates must leave, as before.
+* J's taps lack ``tap_tuser`` and its cell 0 is one tap long with ``tap_tlast``, so J's fourth
+  ``tap_tlast`` takes J's bit. K's taps stop after cell 0 and take none, so L's ``tap_tuser`` takes
+  K's bit and adds. Under the earlier rule L restarted on its own bit.
+* After a second core reset, F's taps lack ``tap_tuser``, are dropped with no event and take F's
+  bit, so G restarts on its own bit, as before.
+* Two stray taps with ``tap_tlast`` come before a third core reset. R's taps then lack ``tap_tuser``
+  and stop after cell 1, so they take no bit and S's ``tap_tuser`` takes R's and restarts. T's taps
+  are cut in the same way, and U's ``tap_tuser`` takes S's bit, which is still kept, and adds. This
+  part is new.
+
+Each part reads 68 PROFILE entries (every 17th of each cell, and its last) against the model, then
+the flags and counters. The last part does so after S and after U. The first two parts share the
+vectors of P, X and Y. The generator adds R, S, T and U after the nineteen earlier occasions, which
+stay word for word.
+
+The last part came from two hand changes to the drop logic of ``fe098d2`` that passed the run with
+only the first new part: a count of dropped ``tap_tlast`` that a ``tap_tuser`` does not clear, and
+one that a core reset does not clear. Both passed because the earlier parts' dropped runs cross as
+many multiples of four with the carried count as without it. The last part carries two
+``tap_tlast`` over the core reset and two over S's ``tap_tuser``, and follows each with a run of two,
+which reaches a fourth only with the carried count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - profile unit
+     - bench
+     - ``+test=tap_restart``
+   * - ``fe098d2``
+     - ``9f67519``, earlier model
+     - BENCH FAIL, 136 errors
+   * - ``fe098d2``
+     - ``a897a5d``, model alone
+     - BENCH PASS, 10,108 checks, 186,826 cycles
+   * - ``fe098d2``, count not cleared by ``tap_tuser``
+     - ``c7a323b``
+     - BENCH PASS
+   * - ``fe098d2``, count not cleared by a core reset
+     - ``c7a323b``
+     - BENCH PASS
+   * - ``fe098d2``
+     - ``868aace``
+     - BENCH PASS, 13,918 checks, 269,206 cycles, 1.9 s
+   * - ``6b6b2fd``
+     - ``868aace``
+     - BENCH FAIL, stopped after 200 errors (344 with the limits lifted)
+   * - ``fe098d2``, bit taken at the first dropped ``tap_tlast`` of four
+     - ``868aace``
+     - BENCH FAIL, stopped after 200 errors (204 with the limits lifted)
+   * - ``fe098d2``, bit taken at every dropped ``tap_tlast``
+     - ``868aace``
+     - BENCH FAIL, stopped after 200 errors (273 with the limits lifted)
+   * - ``fe098d2``, count not cleared by ``tap_tuser``
+     - ``868aace``
+     - BENCH FAIL, 68 errors, all after U
+   * - ``fe098d2``, count not cleared by a core reset
+     - ``868aace``
+     - BENCH FAIL, 136 errors, all in the last part
+
+The rows on ``868aace`` and the first row come from
+``signoff run signoff/prse.toml --only bench -j 3``, on ``fe098d2`` itself or on a copy of
+``868aace`` outside the repository with ``rtl/prse_profile.sv`` taken from ``6b6b2fd`` or changed
+by hand. The other ten runs pass in each. The rows on ``a897a5d`` and ``c7a323b``, and the counts
+with the limits lifted, come from a Verilator build with sign-off's options that ran
+``+test=tap_restart`` alone. The limits are the 40 printed errors and the stop at 200, both lifted
+only in the copies.
+
+On the profile unit of ``6b6b2fd`` sign-off reports:
+
+::
+
+   fail run/test=tap_restart: BENCH FAIL (stopped after 200 errors), after: ERROR 27523.1 ns (cycle 29249): PROFILE[0][0]: expected 0x28b562e1, seen 0xc8aa81a3
+
+With the limits lifted, the first line of each failing part is:
+
+::
+
+   ERROR 27523.1 ns (cycle 29249): PROFILE[0][0]: expected 0x28b562e1, seen 0xc8aa81a3
+   ERROR 33233.1 ns (cycle 35317): stray tap between X and Y: TAP_FRAMING_COUNT: expected 0x1, seen 0x2
+   ERROR 60613.1 ns (cycle 64413): X's taps dropped: TAP_FRAMING_COUNT: expected 0x2, seen 0x3
+   ERROR 101333.1 ns (cycle 107687): PROFILE[0][0]: expected 0x447bc8a1, seen 0x927f42d5
+   ERROR 181643.1 ns (cycle 193032): PROFILE[0][0]: expected 0x320b885a, seen 0x2f381d7d
+   ERROR 225913.1 ns (cycle 240078): PROFILE[0][0]: expected 0x01886404, seen 0x4fa7c645
+   ERROR 247473.1 ns (cycle 262989): PROFILE[0][0]: expected 0x0a026525, seen 0x5821c766
+   BENCH FAIL (344 errors)
+
+The first new part gives 70 of them. All 68 reads fail, and TAP_FRAMING_COUNT reads 2 both in the
+counter check and in the part's own read. The first read is 0x9ff51ec2 above Y's power, which is P's
+2^31 and one more tap's power, as X's taps added to P's would give. The extra count stays until the
+core reset of the fourth part, so the second part fails on it alone and the third on it too. The
+third, fifth and last parts fail on all their reads. The fourth and sixth parts pass, because their
+dropped runs hold four ``tap_tlast`` each and no stray tap.
+
+The bit taken at the first dropped ``tap_tlast`` of four fails the fifth part and both checks of the
+last part. The bit taken at every dropped ``tap_tlast`` also fails the third part. Neither is
+caught by the first new part, whose stray tap has no ``tap_tlast``.
+
+Not checked: gate-level simulation of the run, and the count of a ``tap_tuser`` that finds no bit
+kept. The interface note counts one framing event for it. The bench's model sets only
+FLAGS.TAP_FRAMING there, and the framing run prints TAP_FRAMING_COUNT after such taps without
+checking it. No correct run of ``tap_restart`` reaches that case.
