@@ -1,7 +1,7 @@
 Bench, coverage and mutants on the RTL
 ======================================
 
-``signoff run signoff/prse.toml --only design,bench,coverage,mutants -j 3`` on ``868aace``, with the
+``signoff run signoff/prse.toml --only design,bench,coverage,mutants -j 3`` on ``d5cb891``, with the
 bench of the section The fourth dropped tap_tlast and the profile unit of ``fe098d2``, on the RTL at
 ``LANES`` = 2, gave:
 
@@ -50,6 +50,11 @@ Three survivors change nothing at the ports in any mode that the bench may use:
 
 Not run here: the lock check, gate-level simulation (this checkout holds no synthesized or final
 netlist), metastability of the toggle synchronizers, and scan mode.
+
+A gap of the bench: when a ``tap_tuser`` finds no restart bit kept, the interface note counts one
+framing event in TAP_FRAMING_COUNT, but the bench model only sets FLAGS.TAP_FRAMING there, and the
+framing run prints the count without checking it. No passing ``tap_restart`` part reaches that case,
+so no run checks that count.
 
 Simulator versions
 ------------------
@@ -341,37 +346,37 @@ which reaches a fourth only with the carried count.
      - ``9f67519``, earlier model
      - BENCH FAIL, 136 errors
    * - ``fe098d2``
-     - ``a897a5d``, model alone
+     - ``ee78e79``, model alone
      - BENCH PASS, 10,108 checks, 186,826 cycles
    * - ``fe098d2``, count not cleared by ``tap_tuser``
-     - ``c7a323b``
+     - ``5b8206a``
      - BENCH PASS
    * - ``fe098d2``, count not cleared by a core reset
-     - ``c7a323b``
+     - ``5b8206a``
      - BENCH PASS
    * - ``fe098d2``
-     - ``868aace``
+     - ``d5cb891``
      - BENCH PASS, 13,918 checks, 269,206 cycles, 1.9 s
    * - ``6b6b2fd``
-     - ``868aace``
+     - ``d5cb891``
      - BENCH FAIL, stopped after 200 errors (344 with the limits lifted)
    * - ``fe098d2``, bit taken at the first dropped ``tap_tlast`` of four
-     - ``868aace``
+     - ``d5cb891``
      - BENCH FAIL, stopped after 200 errors (204 with the limits lifted)
    * - ``fe098d2``, bit taken at every dropped ``tap_tlast``
-     - ``868aace``
+     - ``d5cb891``
      - BENCH FAIL, stopped after 200 errors (273 with the limits lifted)
    * - ``fe098d2``, count not cleared by ``tap_tuser``
-     - ``868aace``
+     - ``d5cb891``
      - BENCH FAIL, 68 errors, all after U
    * - ``fe098d2``, count not cleared by a core reset
-     - ``868aace``
+     - ``d5cb891``
      - BENCH FAIL, 136 errors, all in the last part
 
-The rows on ``868aace`` and the first row come from
+The rows on ``d5cb891`` and the first row come from
 ``signoff run signoff/prse.toml --only bench -j 3``, on ``fe098d2`` itself or on a copy of
-``868aace`` outside the repository with ``rtl/prse_profile.sv`` taken from ``6b6b2fd`` or changed
-by hand. The other ten runs pass in each. The rows on ``a897a5d`` and ``c7a323b``, and the counts
+``d5cb891`` outside the repository with ``rtl/prse_profile.sv`` taken from ``6b6b2fd`` or changed
+by hand. The other ten runs pass in each. The rows on ``ee78e79`` and ``5b8206a``, and the counts
 with the limits lifted, come from a Verilator build with sign-off's options that ran
 ``+test=tap_restart`` alone. The limits are the 40 printed errors and the stop at 200, both lifted
 only in the copies.
