@@ -428,3 +428,13 @@ tree the clocks are ideal.
      - 0
      - 98,065 cells, 53.64%
      - ``seventh_pass.rst``
+   * - eighth pass, the fourth dropped ``tap_tlast``, 110 ps of extra hold on the stream outputs
+     - ``fe098d2``, ``make signoff`` in a clean clone into an empty folder, without a stop (bench and records of ``71f3acf``)
+     - SIGNOFF PASS on ``prse``; clock check and stream ports against the neighbours' derated clock pass at SS, TT and FF; power and IR at the virus 74.68 mW, 1.259%
+     - +1.9
+     - 0.0
+     - +4.9
+     - none
+     - 0
+     - 98,747 cells, 53.69%
+     - ``eighth_pass.rst``

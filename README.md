@@ -8,36 +8,35 @@ It is a flat ASAP7 block at 1.0625 GHz with twelve SRAM macros: a 4 x 2048x39 SE
 a 4 x 256x128 estimate store and a 4 x 256x32 tap-power profile, with APB control on its own
 100 MHz clock.
 
-![Final database of the seventh pass: SRAM macros by size, cells coloured by unit, clock tree from each driver to its buffers, and the signal pins by group on their die edges](runs/seventh_pass/layout.png)
+![Final database of the eighth pass: SRAM macros by size, cells coloured by unit, clock tree from each driver to its buffers, and the signal pins by group on their die edges](runs/eighth_pass/layout.png)
 
-The drawing is made by `make layout-png` from the seventh pass's final database (`runs/seventh_pass.rst`).
+The drawing is made by `make layout-png` from the eighth pass's final database (`runs/eighth_pass.rst`).
 
 ## Targets
 
-Figures come from the seventh pass (`runs/seventh_pass.rst`): `make signoff` in a clean clone at
-`80d2e4c`, into an empty build folder, from the RTL to GDS with the post-route ECO, then the
-sign-off command on the final database and the own checks. It carries the profile unit's restart-bit
-repair, the stream ports against the neighbours' derated clock, `SYNTH_OPT_HIER` and the ECO's slew
-margin. The run stopped four times on faults of the flow's own scripts, each fixed and committed
-before it went on from the stage that changed (the record lists them). The sign-off command gave
-**SIGNOFF FAIL** on rtl and electrical, each only because a pending row named an item that had come
-to pass (both pass, electrical 13 of 13 items and rtl 6 of 6, in a run of those two groups alone). There is no SIGNOFF PASS, so the design is not signed off.
+Figures come from the eighth pass (`runs/eighth_pass.rst`): `make signoff` in a clean clone at
+`fe098d2`, into an empty build folder, from the RTL to GDS with the post-route ECO, then the
+sign-off command on the final database, the own checks and the clock and stream-port checks. It
+carries the profile unit's fourth-`tap_tlast` rule and 110 ps of extra hold on the stream outputs in
+the flow's constraints. It ran through without a stop. The sign-off command gave **SIGNOFF PASS** on
+the block `prse`. The IR ECO's level `prse_ir_eco` is not signed off (Open), so the design as a whole
+is not yet signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: setup +1.0 ps (func, SS), +153.8 (TT), +211.3 (FF); hold +23.2, +13.3 and +4.6 ps (SS, TT, FF), the same in shift; every mode and corner met | `runs/seventh_pass.rst` |
+| core clock | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 25 ps setup uncertainty | sign-off, extracted: setup +1.9 ps (func, SS), +212.6 (TT), +269.9 (FF); hold +27.4, +14.5 and +4.9 ps (SS, TT, FF), the same in shift; every mode and corner met | `runs/eighth_pass.rst` |
 | lane rate | lanes/24 tones per cycle, ratio at least 0.999 | 83.333 tones per kcycle at 2 lanes, ratio 1.000 | bench `+test=workload`, `runs/bench.rst` |
-| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 94,474 cells after synthesis, 98,065 placed after the post-route ECO | `runs/seventh_pass.rst` |
-| utilization | 54% | 53.64% (`make utilization`, final database) | `runs/seventh_pass.rst` |
-| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/seventh_pass.rst` |
-| SLVT share | at most 35% of cells | 1.56% | `make vt-share`, `runs/seventh_pass.rst` |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 331.4 and 64.5 ps at SS, 275.4 and 63.8 at TT, 246.5 and 65.2 at FF, extracted | `make clock-check`, `runs/seventh_pass.rst` |
-| clock-pin slew | at most 60 ps at TT | 51.9 ps (sign-off clocks) | `runs/seventh_pass.rst` |
-| stream ports against the neighbours' 350 ps, with 5% OCV on it | no violation | `est_tdata` hold at FF misses by 3.3 ps (`est_tdata[2]`); every other class passes at SS, TT and FF, least slack 22.6 ps (`re_tready` hold at FF), extracted | `make stream-ports`, `runs/seventh_pass.rst` |
-| static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | 0.86% (6.01 mV) on VDD and 1.07% (7.50 mV) on VSS at 74.99 mW, at the virus (`+test=virus`), fed at the bumps; maps in `runs/seventh_pass/` | `runs/seventh_pass.rst`, `runs/virus.rst` |
-| routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/seventh_pass.rst` |
+| size | about 52,000 placed cells (original estimate); corrected plan about 97,600 after synthesis and 100,000 placed at `LANES` = 2 | 94,535 cells after synthesis, 98,747 placed after the post-route ECO | `runs/eighth_pass.rst` |
+| utilization | 54% | 53.69% (`make utilization`, final database) | `runs/eighth_pass.rst` |
+| aspect | 1.2:1 tall | die 235.062 x 282.15 um (1.2003), core 1.1994 | `runs/eighth_pass.rst` |
+| SLVT share | at most 35% of cells | 1.18% | `make vt-share`, `runs/eighth_pass.rst` |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `clk` 316.8 and 61.8 ps at SS, 259.2 and 61.2 at TT, 229.5 and 63.6 at FF, extracted | `make clock-check`, `runs/eighth_pass.rst` |
+| clock-pin slew | at most 60 ps at TT | 53.2 ps (sign-off clocks) | `runs/eighth_pass.rst` |
+| stream ports against the neighbours' 350 ps, with 5% OCV on it | no violation | every class passes at SS, TT and FF, extracted; least slack 9.2 ps (`re_tready` hold at FF), `est_tdata` hold at FF at least 41.2 ps | `make stream-ports`, `runs/eighth_pass.rst` |
+| static IR drop | at most 2.4% at the power virus's power (3% at 1.25 times) | 1.07% (7.50 mV) on VDD and 1.26% (8.81 mV) on VSS at 74.68 mW, at the virus (`+test=virus`), fed at the bumps; maps in `runs/eighth_pass/` | `runs/eighth_pass.rst`, `runs/virus.rst` |
+| routing, DRC, LVS | clean | routing, drc and lvs pass (no marker; lvs traces metal to cell pins, as the kit has no device deck) | `runs/eighth_pass.rst` |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs with `tap_restart`; 98.7% and 98.3%; 28 of 30 and 19 of 20 | `runs/bench.rst` |
-| scan shift | a pattern through every chain of the final netlist | every chain passes on the seventh pass's final netlist | `make scan-shift`, `runs/seventh_pass.rst` |
+| scan shift | a pattern through every chain of the final netlist | every chain passes on the eighth pass's final netlist | `make scan-shift`, `runs/eighth_pass.rst` |
 | four-state reset | no control output unknown after reset | passes with known and with X data | `make four-state` |
 
 The size target was an estimate made before synthesis. Each lane came out at about 25,000 cells
@@ -54,7 +53,7 @@ kept restart bit, because an occasion whose taps came without `tap_tuser` left i
 four such occasions stopped the estimate stream. At `fe098d2` they take it only at the fourth
 `tap_tlast` dropped since the last `tap_tuser`, because under the first change one stray tap after a
 complete occasion took the next occasion's bit (interface note, Tap stream and profile). The
-seventh pass, whose figures the targets table gives, was laid out at `80d2e4c`, before `fe098d2`.
+eighth pass, whose figures the targets table gives, was laid out at `fe098d2`.
 
 Closed:
 
@@ -90,7 +89,13 @@ Closed:
   `SYNTH_OPT_HIER`, no router or DRC marker, 98,065 cells at 53.64%, SLVT 1.56%, IR at the virus
   0.86% and 1.07% (74.99 mW). Utilization, Vt share, check-placed, four-state and scan shift pass on
   it, and so does clock insertion and skew (`clk` 331.4 and 64.5 ps at SS). The stream ports against
-  the neighbours' derated clock fail by 3.3 ps (Open).
+  the neighbours' derated clock fail by 3.3 ps, met on the eighth pass.
+- Eighth pass (`runs/eighth_pass.rst`, `make signoff` at `fe098d2`): **SIGNOFF PASS** on `prse`.
+  Setup +1.9 ps at SS and hold +4.9 ps at FF in both modes, no router or DRC marker, 98,747 cells
+  at 53.69%, SLVT 1.18%, IR at the virus 1.07% and 1.26% (74.68 mW). Utilization, Vt share,
+  check-placed, four-state, scan shift, clock insertion and skew (`clk` 316.8 and 61.8 ps at SS) and
+  the stream ports against the neighbours' derated clock (least slack 9.2 ps, `re_tready` hold at
+  FF) pass on it.
 - Hand-off views (`make handoff`): a late and a min Liberty model per corner since `781648a`, the
   min one for the top's hold (`doc/integration.rst`, Hand-off views).With the output buffers at
   their pins, the sixth pass's models pass the port-arc check at SS, TT and FF: setup, hold and
@@ -107,7 +112,7 @@ Closed:
 Workload: power and IR come from the power virus since `1a8105a`. The IR figures rest on it and on
 the specification's macro power estimates (power grid note, Workload).
 
-Open (the sign-off command's items among them, and the stream-port check, are listed in `signoff/pending`):
+Open (the sign-off command's items among them are listed in `signoff/pending`):
 
 - The IR ECO. Since `5fdace1` it is one line inside `make signoff`: the hot windows' large clock
   buffers move onto strap crossings and their nets are routed again, then the ties and bridges go on
@@ -118,23 +123,14 @@ Open (the sign-off command's items among them, and the stream-port check, are li
   ten in the third attempt; removing the fill for the route did not change that, and the cause was
   not found (`runs/ir_eco.rst`). Best figure so far: 0.9404% at the workload (third attempt, on the
   release run's database). The block's own IR limit (2.4%) is met at the virus.
-- The IR ECO did not run to its end on the seventh pass (`make signoff` was stopped in its spread stage's
-  detailed route, to land within the session), so neither its sign-off nor the
-  hand-off views from its database exist for this pass; the hand-off views were last written and
-  checked on the sixth pass.
-- Stream ports against the neighbours' clock with 5% OCV on its latency (`make stream-ports`): on the
-  seventh pass `est_tdata` hold at FF misses by up to 3.3 ps on three bits (`est_tdata[2]`, `[13]` and
-  `[10]`, against 262.9 ps of late latency).
-  Without the derate they hold by 9.2 ps. The flow asks the stream outputs for 50 ps more hold than
-  sign-off, but its port delays count from a reference pin that at FF is reached 31.7 ps before the
-  mean arrival that the check uses, so the 50 ps stood for 18.3 ps and the outputs met it as laid.
-  Since `fe098d2` the flow asks them for 110 ps, which no layout has yet carried
-  (`runs/seventh_pass.rst`). The miss stands in `signoff/pending` under `stream_ports`.
+- The IR ECO on the eighth pass: see its record (`runs/eighth_pass.rst`, The IR ECO). The
+  hand-off views were last written and checked on the sixth pass.
 - `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
   `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
-  takes as missing registers, so it fails on the seventh pass's netlist. It passed on the sixth
+  takes as missing registers, so it fails on the seventh pass's netlist (not run on the eighth). It passed on the sixth
   pass's netlist at `7b1cf73`.
-- No release run has been made, and the design is not signed off: no `SIGNOFF PASS` exists.
+- No release run has been made. The block `prse` has SIGNOFF PASS on the eighth pass, but the IR
+  ECO's level `prse_ir_eco` has none, so the design is not signed off.
 
 ## Use
 
