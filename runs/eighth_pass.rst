@@ -188,7 +188,39 @@ Not run or not met
 The IR ECO
 ----------
 
-``make signoff`` went on into the IR ECO line on the final database. Its hot-spot stage found the
-windows around the profile macros and the lane-1 clock buffers named above, and its spread stage
-moved 11 of 11 clock buffers onto strap crossings and began the detailed route of their nets at
-20:18. Its outcome is not yet recorded here, and the IR ECO's sign-off has not run on this pass.
+``make signoff`` went on into the IR ECO line on the final database (1.259% at the virus before it,
+against the ECO's own target of 0.95%). Its spread stage moved 11 of 11 clock buffers onto strap
+crossings at 20:15, and its detailed route then failed as on the sixth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - markers after each iteration
+     - end
+   * - first
+     - 394
+     - DRT-1231 (``u_dispatch/s1_gram[17]`` ``SE`` has no access point)
+   * - second, that net's wires removed too
+     - 279
+     - DRT-1231 on two more pins (``u_front/u_reference/next_bank[374]`` ``SI`` and
+       ``u_core_control/pending_seeds[948]`` ``SI``)
+   * - third, those nets' wires removed too
+     - 663, 548, 550, 276, then 269 in every iteration to the 64th
+     - ``spread: detailed route leaves 269 violations``, 21:27
+
+::
+
+   Error: spread.tcl, 297 spread: detailed route leaves 269 violations
+   signoff_block: the IR ECO failed, so its sign-off, the hand-off views and their checks did not run
+
+``make signoff`` therefore ended with status 2. The 269 markers are metal spacing on M1 and M2
+(260, and 9 rechecks), 206 of them between x = 20 and 80 um and y = 180 and 240 um, in the reference
+unit's dense corner and away from every moved buffer. That matches the sixth pass: the router
+repairs markers in wiring that no step touched, and the cause is still not found
+(``runs/ir_eco.rst``). The post-route ECO, which removes every signal wire and routes again from the
+guides, ended clean on the same block. The stage's own log (``prse_spread.log``) was left empty, so
+the list of moved buffers is only in the stage's output.
+
+The IR ECO's sign-off, and the hand-off views that ``make signoff`` writes from the ECO's database,
+were not made on this pass. Its pending row stays, with this pass's figures.

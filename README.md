@@ -123,8 +123,12 @@ Open (the sign-off command's items among them are listed in `signoff/pending`):
   ten in the third attempt; removing the fill for the route did not change that, and the cause was
   not found (`runs/ir_eco.rst`). Best figure so far: 0.9404% at the workload (third attempt, on the
   release run's database). The block's own IR limit (2.4%) is met at the virus.
-- The IR ECO on the eighth pass: see its record (`runs/eighth_pass.rst`, The IR ECO). The
-  hand-off views were last written and checked on the sixth pass.
+- On the eighth pass (1.259% before the IR ECO) the spread stage failed the same way: two routes
+  stopped with DRT-1231 on three pins, and the third ended with 269 spacing markers on M1 and M2,
+  most of them in the reference unit's corner, away from the moved buffers
+  (`runs/eighth_pass.rst`, The IR ECO). So `make signoff` ends with a failure, the ECO's sign-off
+  did not run, and the hand-off views, which it writes from the ECO's database, were last written
+  and checked on the sixth pass.
 - `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
   `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
   takes as missing registers, so it fails on the seventh pass's netlist (not run on the eighth). It passed on the sixth
