@@ -224,3 +224,22 @@ the list of moved buffers is only in the stage's output.
 
 The IR ECO's sign-off, and the hand-off views that ``make signoff`` writes from the ECO's database,
 were not made on this pass. Its pending row stays, with this pass's figures.
+
+Hand-off views from the final database
+--------------------------------------
+
+Since the IR ECO failed, ``make handoff`` then wrote the views from the final database (its
+default), in the same build folder at 8 threads, in 17 minutes: GDS, LEF, both netlists, the SDC,
+a late and a min Liberty model and the extraction at SS, TT and FF, and the IR maps. ``make
+handoff-check`` passed at every corner:
+
+::
+
+   port_arcs: PASS SS output_late    366 arcs, largest difference    0.6 ps at est_tdata[28] rise in prse_SS.lib (model 567.6, netlist 568.2), 0 over 5.0 ps
+   port_arcs: PASS SS output_early   366 arcs, largest difference    0.1 ps at apb_prdata[2] fall in prse_SS_min.lib (model 346.6, netlist 346.8), 0 over 5.0 ps
+   top_read: PASS SS 28 lookups, largest difference 0.26 ps at est_tdata[114] fall min from prse_SS_min.lib (top 526.30, model 526.56), 0 over 1.0 ps
+   top_read: PASS TT 28 lookups, largest difference 0.16 ps at est_tdata[114] fall min from prse_TT_min.lib (top 400.53, model 400.69), 0 over 1.0 ps
+   top_read: PASS FF 28 lookups, largest difference 0.12 ps at est_tdata[114] fall min from prse_FF_min.lib (top 331.14, model 331.26), 0 over 1.0 ps
+
+Setup, hold and insertion arcs equal the netlist at each corner, and output arcs lie within 0.6 ps.
+These views carry no IR ECO, which the block's own IR limit does not need.

@@ -126,9 +126,10 @@ Open (the sign-off command's items among them are listed in `signoff/pending`):
 - On the eighth pass (1.259% before the IR ECO) the spread stage failed the same way: two routes
   stopped with DRT-1231 on three pins, and the third ended with 269 spacing markers on M1 and M2,
   most of them in the reference unit's corner, away from the moved buffers
-  (`runs/eighth_pass.rst`, The IR ECO). So `make signoff` ends with a failure, the ECO's sign-off
-  did not run, and the hand-off views, which it writes from the ECO's database, were last written
-  and checked on the sixth pass.
+  (`runs/eighth_pass.rst`, The IR ECO). So `make signoff` ends with a failure and the ECO's
+  sign-off did not run. The hand-off views were then written from the eighth pass's final database
+  by `make handoff` and pass `make handoff-check` at SS, TT and FF (same record, Hand-off views from
+  the final database).
 - `make dispatch-products` stood in for rtl random and is no longer part of `make signoff`: with
   `SYNTH_OPT_HIER` synthesis removes the operand bits that the correlator ties to 0, which the script
   takes as missing registers, so it fails on the seventh pass's netlist (not run on the eighth). It passed on the sixth
