@@ -102,7 +102,8 @@ Closed:
   insertion arcs equal the netlist, late output arcs lie within 0.6 ps and early ones within 0.1 ps
   of the netlist, and a small top in OpenSTA reads them within 0.26 ps (`runs/handoff_arcs.rst`,
   Port buffers at the pins). Before, the north-edge outputs read up to 11.6 ps early and had no
-  early arcs.
+  early arcs. The eighth pass's views, written from its final database, pass the same check
+  (`runs/eighth_pass.rst`).
 - The Verilator 5.032 and Icarus 12 failures of the bench are two faults of that Verilator and one
   of that Icarus, each shown by a small case (`runs/bench.rst`, Simulator versions). The project
   runs the bench, coverage and mutants in Verilator 5.046 and the four-state check in Icarus
