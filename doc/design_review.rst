@@ -75,7 +75,7 @@ Where a check is still to be written or run, the row says so.
      - The stream ports were timed from the block's own mean clock arrival, while the neighbours' trees are 350 ps. With a 270 ps tree the ingress path loses 80 ps, and an estimate output that changes 60 ps after our edge fails hold at the transform engine.
      - high
      - The tree is balanced close to 350 ps without exceeding it (stream-port registers at 320 to 350 ps at SS). The project's own port timing script times the stream ports against an external clock with the neighbours' latency at each corner.
-     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. On the fourth pass's final database with sign-off's extracted parasitics (runs/fourth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.4 ps at SS and the least slack 11.5 ps (``est_tdata`` hold at FF), and the tree's insertion is 328.3 ps at SS. On the fifth pass's final database, after the post-route ECO, with sign-off's SPEF (runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 12.9 ps (``est_tdata`` hold at FF), and the insertion is 336.2 ps at SS. On the fifth pass's final database after the present post-route ECO (third sign-off run, sign-off's SPEF, runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 11.1 ps (``est_tdata[45]`` hold at FF), and the insertion is 339.7 ps at SS.
+     - ``make stream-ports`` (flow/checks/stream_ports.tcl) times the stream ports against a virtual clock at the neighbours' 350 ps at SS, scaled at TT and FF by our own mean arrival. On the second pass's global route with the planned tree (placement parasitics, runs/route.rst) every stream port passes at SS, TT and FF, with our mean arrival at 318 ps at SS and the least slack 25.3 ps (``est_tdata`` hold at FF); on the third pass's, at 314.5 ps and 21.9 ps (runs/third_pass.rst). On the stock tree, with a mean of 425 ps, ``tap_tready`` failed setup by 74.4 ps at SS, which is the fault this row describes. On the fourth pass's final database with sign-off's extracted parasitics (runs/fourth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.4 ps at SS and the least slack 11.5 ps (``est_tdata`` hold at FF), and the tree's insertion is 328.3 ps at SS. On the fifth pass's final database, after the post-route ECO, with sign-off's SPEF (runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 12.9 ps (``est_tdata`` hold at FF), and the insertion is 336.2 ps at SS. On the fifth pass's final database after the present post-route ECO (third sign-off run, sign-off's SPEF, runs/fifth_pass.rst), every stream port passes at SS, TT and FF, with our mean arrival at 299.0 ps at SS and the least slack 11.1 ps (``est_tdata[45]`` hold at FF), and the insertion is 339.7 ps at SS. Since ``5ca53bb`` the check derates the neighbours' latency by 0.95 early and 1.05 late. The seventh pass's final database (runs/seventh_pass.rst) failed it by 3.3 ps (``est_tdata[2]`` hold at FF). On the eighth pass's final database (runs/eighth_pass.rst), with the flow asking the stream outputs for 110 ps more hold, every class passes at SS, TT and FF, with our mean arrival at 288.0 ps at SS and the least slack 9.2 ps (``re_tready`` hold at FF), and the insertion is 316.8 ps at SS.
    * - S3
      - One missing ``re_tlast`` paired every later occasion with the wrong configuration, because ingress dropped through the next occasion's first observation.
      - medium
